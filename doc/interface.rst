@@ -73,10 +73,12 @@ may send one flit for each credit it holds. A credit is returned by a
 one-cycle pulse on the channel's credit signal, one credit per cycle.
 
 The block is the receiver of the request and write-data channels. Each has
-an 8-flit input buffer. After the restart handshake of section 7 ends, the
-block returns 8 credits on each of ``mesh_req_credit`` and
-``mesh_wdat_credit``, one per cycle, and afterwards one credit for every flit
-it removes from the buffer. A flit sent without a credit is lost and the
+an 8-flit input buffer. When the restart handshake of section 7 that follows
+``nrst_n`` ends, the block returns 8 credits on each of ``mesh_req_credit``
+and ``mesh_wdat_credit``, one per cycle, and afterwards one credit for every
+flit it removes from the buffer. A reset of the ``mclk`` domain alone keeps
+the buffers and the credits held by the mesh stop, so no credits are added
+after its handshake. A flit sent without a credit is lost and the
 behaviour of the block is undefined.
 
 The mesh stop is the receiver of the response and read-data channels. The
@@ -178,8 +180,10 @@ command has issued at the DFI. A configuration request is never refused; it
 takes effect as section 5 describes and is answered by one configuration
 completion.
 
-A request counts against its class's cap from its acceptance until its column
-command issues. The source paces its reissue of a refused request from the
+A request counts against its class's cap from its acceptance until the
+``nclk`` side learns that its column command has issued, which is the
+crossing latency (at most 8 ``nclk`` cycles) after the command leaves the DFI.
+A request refused in that window was correctly refused. The source paces its reissue of a refused request from the
 busy level of section 6.
 
 4 Ordering
@@ -248,10 +252,10 @@ Index        Side    Bits        Field                             Reset
 0x11         mclk    [13:8]      tRRD_L                            5
 0x11         mclk    [21:16]     tFAW                              10
 0x11         mclk    [29:24]     tCCD_L                            5
-0x12         mclk    [5:0]       tWTR_S                            3
-0x12         mclk    [13:8]      tWTR_L                            9
+0x12         mclk    [5:0]       tWTR_S                            19
+0x12         mclk    [13:8]      tWTR_L                            25
 0x12         mclk    [21:16]     tRTW                              6
-0x12         mclk    [29:24]     tWR                               27
+0x12         mclk    [29:24]     tWR                               43
 0x13         mclk    [11:0]      tREFI                             3510
 0x13         mclk    [24:16]     tRFC                              266
 0x14         mclk    [3:0]       write latency ``wl``, 3 to 15     3
@@ -261,7 +265,8 @@ Index        Side    Bits        Field                             Reset
 A timing parameter counts from the cycle in which the first command appears at
 the DFI to the earliest cycle in which the second may appear. tCCD_S is two
 cycles and is not programmable. tRTW is the read-to-write column command
-spacing. tWTR counts from the write's column command. The timing registers
+spacing. tWR and tWTR count from the write's column command, so they include
+the write latency and the burst. The timing registers
 must be written while no request is queued, and cap and threshold registers at
 any time.
 
@@ -370,7 +375,9 @@ For a RD command in cycle t, ``dfi_rddata_en`` is ``1111`` in cycles t +
 with ``dfi_rddata_valid`` set, bytes 0 to 31 first, in the order of the RD
 commands, at any later time. The beats use the layout of section 8.2. The
 block takes a data cycle when any bit of ``dfi_rddata_valid`` is set, and
-flags the read uncorrectable when the four bits differ.
+flags the read uncorrectable when the four bits differ. Data that arrives
+while no read is outstanding, such as data of a read issued before a reset of
+the ``mclk`` domain, is ignored.
 
 8.4 Error code
 --------------
