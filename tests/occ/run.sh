@@ -55,5 +55,6 @@ if [ $status -eq 0 ] || ! grep -q '^FAIL capture' "$out/negative.log"; then
   exit 1
 fi
 echo "negative run with +expect_pulses=3 failed as expected:"
-grep -E '^(FAIL|[0-9]+ passed)' "$out/negative.log" | sed 's/^/  /'
+grep -E '^FAIL' "$out/negative.log" | sed 's/^/  /'
+echo "occ: clock controller checks passed"
 exit 0
