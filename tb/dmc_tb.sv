@@ -1,0 +1,2121 @@
+// =============================================================================
+// dmc_tb.sv : self-checking top-level testbench of dmc
+// Usage: +test=reset_nclk|reset_mclk|chains|caps|ecc|order|refresh|busy|config|workload [+seed=N] [+mclk_ns=1.111] [+verbose=1]
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module dmc_tb;
+  import dmc_tb_pkg::*;
+
+  localparam int MAX_REQ      = 65536;
+  localparam int ST_QUEUED    = 0;
+  localparam int ST_SENT      = 1;
+  localparam int ST_DONE      = 2;
+  localparam int ST_RETRIED   = 3;
+  localparam int ST_LOST      = 4;
+  localparam int ST_CANCELLED = 5;
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+
+  string  test_name = "workload";
+  real    nclk_ns   = 0.909;
+  real    mclk_ns   = 1.111;
+  int     seed      = 1;
+  int     verbose   = 0;
+  real    timeout_us = 200.0;
+
+  // ===========================================================================
+  // Clocks, resets and the design
+  // ===========================================================================
+
+  logic nclk = 0;
+  logic mclk = 0;
+  logic nrst_n = 0;
+  logic mrst_n = 0;
+  logic scan_clk = 0;
+
+  logic [79:0]  mesh_req_flit    = '0;
+  logic         mesh_req_valid   = 0;
+  logic         mesh_req_credit;
+  logic [255:0] mesh_wdat_flit   = '0;
+  logic         mesh_wdat_valid  = 0;
+  logic         mesh_wdat_credit;
+  logic [31:0]  mesh_rsp_flit;
+  logic         mesh_rsp_valid;
+  logic         mesh_rsp_credit  = 0;
+  logic [255:0] mesh_rdat_flit;
+  logic         mesh_rdat_valid;
+  logic         mesh_rdat_credit = 0;
+  logic [7:0]   busy_level;
+  logic [55:0]  dfi_address;
+  logic [3:0]   dfi_cs_n;
+  logic [3:0]   dfi_wrdata_en;
+  logic [3:0]   dfi_rddata_en;
+  logic [319:0] dfi_wrdata;
+  logic [319:0] dfi_rddata;
+  logic [3:0]   dfi_rddata_valid;
+  logic         dfi_init_complete;
+  logic [31:0]  scan_out;
+
+  dmc dut (
+    .nclk              (nclk),
+    .nrst_n            (nrst_n),
+    .mesh_req_flit     (mesh_req_flit),
+    .mesh_req_valid    (mesh_req_valid),
+    .mesh_req_credit   (mesh_req_credit),
+    .mesh_wdat_flit    (mesh_wdat_flit),
+    .mesh_wdat_valid   (mesh_wdat_valid),
+    .mesh_wdat_credit  (mesh_wdat_credit),
+    .mesh_rsp_flit     (mesh_rsp_flit),
+    .mesh_rsp_valid    (mesh_rsp_valid),
+    .mesh_rsp_credit   (mesh_rsp_credit),
+    .mesh_rdat_flit    (mesh_rdat_flit),
+    .mesh_rdat_valid   (mesh_rdat_valid),
+    .mesh_rdat_credit  (mesh_rdat_credit),
+    .busy_level        (busy_level),
+    .mclk              (mclk),
+    .mrst_n            (mrst_n),
+    .dfi_address       (dfi_address),
+    .dfi_cs_n          (dfi_cs_n),
+    .dfi_wrdata_en     (dfi_wrdata_en),
+    .dfi_rddata_en     (dfi_rddata_en),
+    .dfi_wrdata        (dfi_wrdata),
+    .dfi_rddata        (dfi_rddata),
+    .dfi_rddata_valid  (dfi_rddata_valid),
+    .dfi_init_complete (dfi_init_complete),
+    .scan_clk          (scan_clk),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .test_capture_nclk (1'b0),
+    .test_capture_mclk (1'b0),
+    .scan_in           (32'h0),
+    .scan_out          (scan_out)
+  );
+
+  dmc_tb_ddr u_ddr (
+    .mclk              (mclk),
+    .mrst_n            (mrst_n),
+    .dfi_address       (dfi_address),
+    .dfi_cs_n          (dfi_cs_n),
+    .dfi_wrdata_en     (dfi_wrdata_en),
+    .dfi_rddata_en     (dfi_rddata_en),
+    .dfi_wrdata        (dfi_wrdata),
+    .dfi_rddata        (dfi_rddata),
+    .dfi_rddata_valid  (dfi_rddata_valid),
+    .dfi_init_complete (dfi_init_complete)
+  );
+
+  // ===========================================================================
+  // Errors and random numbers
+  // ===========================================================================
+
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH ERROR %.1f ns nclk %0d: %s", $realtime, ncycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    if (verbose > 0)
+      $display("%.1f ns: %s", $realtime, text);
+  endfunction
+
+  logic [63:0] rng_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic int roll(int range);
+    rng_state = mix64(rng_state + 64'h9E37_79B9_7F4A_7C15);
+    return (range <= 0) ? 0 : int'(rng_state[31:0] % 32'(range));
+  endfunction
+
+  function automatic logic [63:0] roll64();
+    rng_state = mix64(rng_state + 64'h9E37_79B9_7F4A_7C15);
+    return rng_state;
+  endfunction
+
+  // ===========================================================================
+  // Request records
+  // ===========================================================================
+
+  logic [1:0]   rq_op     [MAX_REQ];
+  logic [1:0]   rq_class  [MAX_REQ];
+  logic [15:0]  rq_tag    [MAX_REQ];
+  logic [9:0]   rq_source [MAX_REQ];
+  logic [29:0]  rq_addr   [MAX_REQ];
+  logic [511:0] rq_data   [MAX_REQ];
+  int           rq_state  [MAX_REQ];
+  int           rq_copy   [MAX_REQ];
+  logic [31:0]  rq_value  [MAX_REQ];
+  logic [511:0] staged    [int];
+  int           rq_prev   [MAX_REQ];
+  int           rq_maybe  [MAX_REQ];     // index of the mrst_n that caught it, 0 for none
+  bit           rq_late   [MAX_REQ];
+  longint       rq_sent   [MAX_REQ];
+  longint       rq_answer [MAX_REQ];
+
+  int           request_count = 0;
+  int           open_count    = 0;
+  int           key_seq   [int unsigned];
+  int           line_last [int unsigned];
+  logic [511:0] read_got  [int];
+  int           read_status [int];
+  int           deferred  [$];
+  int           done_reads  [int unsigned];
+  int           sent_reads  [int unsigned];
+  int           sent_writes [int unsigned];
+  int           done_writes [int unsigned];
+  int           line_owner  [int unsigned];
+  logic [15:0]  next_tag  [1024];
+  logic [63:0]  data_serial = 0;
+
+  int           req_fifo  [$];
+  int           wdat_fifo [$];
+  int           reissue_seq [$];
+  longint       reissue_at  [$];
+
+  function automatic int unsigned request_key(logic [9:0] source, logic [15:0] tag);
+    return {6'd0, source, tag};
+  endfunction
+
+  function automatic logic [511:0] fresh_data();
+    data_serial++;
+    return make_line({data_serial[31:0], 32'(seed)} ^ 64'h5A5A_0000_0000_0000);
+  endfunction
+
+  // Every request goes through here, so request order is record order. The
+  // per-cycle work links it to its line and queues its flits.
+  int arrivals [$];
+
+  function automatic int enqueue(int op, int cls, logic [29:0] address, int source, int tag,
+                                 int copy_from = -1, logic [31:0] value = 0);
+    int s;
+    s = request_count;
+    if (s >= MAX_REQ) begin
+      table_full = 1;
+      return 0;
+    end
+    request_count++;
+    rq_op[s]     = 2'(op);
+    rq_class[s]  = 2'(cls);
+    rq_source[s] = 10'(source);
+    rq_tag[s]    = tag < 0 ? next_tag[source] : 16'(tag);
+    if (tag < 0)
+      next_tag[source]++;
+    rq_addr[s]   = address;
+    rq_copy[s]   = copy_from;
+    rq_value[s]  = value;
+    rq_state[s]  = ST_QUEUED;
+    rq_maybe[s]  = 0;
+    arrivals.push_back(s);
+    return s;
+  endfunction
+
+  bit table_full = 0;
+
+  function automatic void register_arrivals();
+    while (arrivals.size() > 0) begin
+      int s;
+      s = arrivals.pop_front();
+      if (rq_op[s] == 2'(OP_WRITE))
+        rq_data[s] = rq_copy[s] >= 0 ? rq_data[rq_copy[s]] :
+                     rq_copy[s] == -2 ? staged[s] : fresh_data();
+      else
+        rq_data[s] = {480'd0, rq_value[s]};
+      staged.delete(s);
+      rq_late[s]    = 0;
+      rq_sent[s]    = 0;
+      rq_answer[s]  = 0;
+      rq_prev[s]    = -1;
+      if (rq_state[s] != ST_QUEUED)
+        continue;
+      if (rq_op[s] == 2'(OP_READ) || rq_op[s] == 2'(OP_WRITE)) begin
+        if (line_last.exists(int'(rq_addr[s])))
+          rq_prev[s] = line_last[int'(rq_addr[s])];
+        line_last[int'(rq_addr[s])] = s;
+      end
+      req_fifo.push_back(s);
+      if (rq_op[s] == 2'(OP_WRITE)) begin
+        wdat_fifo.push_back(2 * s);
+        wdat_fifo.push_back(2 * s + 1);
+      end
+    end
+  endfunction
+
+  function automatic int read(int cls, logic [29:0] address, int source = -1);
+    return enqueue(OP_READ, cls, address, source < 0 ? cls : source, -1);
+  endfunction
+
+  function automatic int write(int cls, logic [29:0] address, int source = -1);
+    return enqueue(OP_WRITE, cls, address, source < 0 ? cls : source, -1);
+  endfunction
+
+  function automatic int write_data(int cls, logic [29:0] address, logic [511:0] data);
+    int s;
+    s = enqueue(OP_WRITE, cls, address, cls, -1, -2);
+    staged[s] = data;
+    return s;
+  endfunction
+
+  function automatic int configure(int index, logic [31:0] value);
+    return enqueue(OP_CONFIG, 0, 30'(index), 1000, -1, -1, value);
+  endfunction
+
+  function automatic int reserved_opcode();
+    return enqueue(OP_RESERVED, roll(4), 30'(roll(1 << 30)), 1001, -1);
+  endfunction
+
+  // ===========================================================================
+  // Mesh-side state
+  // ===========================================================================
+
+  longint ncycle          = 0;
+  int     req_credits     = 0;
+  int     wdat_credits    = 0;
+  int     req_reserve     = 0;
+  int     wdat_reserve    = 0;
+  bit     pause_req       = 0;
+  bit     pause_wdat      = 0;
+  int     rsp_held        = 0;     // credits the block holds
+  int     rdat_held       = 0;
+  bit     egress_open     = 0;
+  bit     rsp_withhold    = 0;
+  bit     rdat_withhold   = 0;
+  int     rsp_budget      = 0;
+  int     rdat_budget     = 0;
+  int     credit_gap_pct  = 0;
+  bit     auto_reissue    = 1;
+  int     reissue_base    = 16;
+
+  bit     second_due      = 0;
+  int     second_seq      = 0;
+  logic [255:0] first_half;
+
+  logic [7:0] busy_now    = 8'hFF;
+  int     nrst_low        = 0;
+  int     mrst_low        = 0;
+  bit     judge           = 0;
+  bit     handshake_wait  = 1;
+  bit     mclk_wait       = 0;
+  longint handshake_end   = 0;
+  longint mclk_end        = 0;
+  int     credit_window   = 0;
+  int     req_after       = 0;
+  int     wdat_after      = 0;
+  int     epoch           = 0;
+  int     nclk_resets     = 0;
+  int     mclk_resets     = 0;
+  longint first_send      = -1;
+  int     responses       = 0;
+  int     response_flits  = 0;
+  int     retries         = 0;
+
+  // Read-data lines the bench knows to be in use, per class
+  bit     track_lines     = 0;
+  int     class_lines [4];
+  int     line_cap    [4];
+  int     lines_peak      = 0;
+
+  // Lines whose column commands must not appear yet
+  int     forbid_line [int unsigned];
+  int     act_seen [32];
+  int     ref_seen        = 0;
+  int     rd_seen         = 0;
+
+  // ===========================================================================
+  // Scoreboard
+  // ===========================================================================
+
+  function automatic logic [511:0] expected_read(logic [511:0] line_value, logic [29:0] address,
+                                                 output int status);
+    logic [511:0] result;
+    logic [639:0] mask;
+    logic [3:0]   valid;
+    mask   = u_ddr.inject_mask.exists(int'(address)) ? u_ddr.inject_mask[int'(address)] : '0;
+    valid  = u_ddr.inject_valid.exists(int'(address)) ? u_ddr.inject_valid[int'(address)] : 4'b1111;
+    status = ST_CLEAN;
+    for (int b = 0; b < 16; b++) begin
+      logic [31:0] word;
+      int          beat_status;
+      beat_status = ecc_decode(ecc_encode(line_value[32*b +: 32]) ^ mask[40*b +: 40], word);
+      result[32*b +: 32] = word;
+      if (beat_status > status)
+        status = beat_status;
+    end
+    if (valid != 4'b1111 && valid != 4'b0000)
+      status = ST_UNCORRECTABLE;
+    return result;
+  endfunction
+
+  // Returns 1 when an earlier write to the line is still undecided.
+  function automatic bit candidates(int s, ref logic [511:0] values [$]);
+    int e;
+    values.delete();
+    e = rq_prev[s];
+    while (e >= 0) begin
+      if (rq_op[e] == OP_WRITE) begin
+        case (rq_state[e])
+          ST_RETRIED, ST_CANCELLED: ;
+          ST_DONE: begin
+            values.push_back(rq_data[e]);
+            return 0;
+          end
+          ST_LOST: begin
+            values.push_back(rq_data[e]);
+            values.push_back(poison_pattern(rq_addr[e]));
+          end
+          default:
+            return 1;
+        endcase
+      end
+      e = rq_prev[e];
+    end
+    values.push_back(line_pattern(rq_addr[s]));
+    return 0;
+  endfunction
+
+  function automatic void show_chain(int s);
+    int e, shown;
+    e = s;
+    shown = 0;
+    while (e >= 0 && shown < 8) begin
+      $display("  line %h: op %0d tag %h state %0d mrst %0d sent %0d answered %0d data %h",
+               rq_addr[e], rq_op[e], rq_tag[e], rq_state[e], rq_maybe[e], rq_sent[e], rq_answer[e],
+               rq_data[e][31:0]);
+      e = rq_prev[e];
+      shown++;
+    end
+  endfunction
+
+  function automatic bit check_read(int s, bit last_pass);
+    logic [511:0] values [$];
+    logic [511:0] expect_data;
+    int           expect_status;
+    if (candidates(s, values) && !last_pass)
+      return 0;
+    foreach (values[k]) begin
+      expect_data = expected_read(values[k], rq_addr[s], expect_status);
+      if (expect_data == read_got[s] && expect_status == read_status[s])
+        return 1;
+    end
+    expect_data = expected_read(values[0], rq_addr[s], expect_status);
+    show_chain(s);
+    for (int b = 0; b < 16; b++)
+      if (expect_data[32*b +: 32] != read_got[s][32*b +: 32]) begin
+        fail($sformatf("read tag %h line %h beat %0d: data %h, expected %h (%0d candidates)",
+                       rq_tag[s], rq_addr[s], b, read_got[s][32*b +: 32], expect_data[32*b +: 32],
+                       values.size()));
+        return 1;
+      end
+    fail($sformatf("read tag %h line %h: status %0d, expected %0d",
+                   rq_tag[s], rq_addr[s], read_status[s], expect_status));
+    return 1;
+  endfunction
+
+  function automatic void retry_deferred(bit last_pass);
+    int keep [$];
+    foreach (deferred[k])
+      if (!check_read(deferred[k], last_pass))
+        keep.push_back(deferred[k]);
+    deferred = keep;
+  endfunction
+
+  function automatic void count_line(ref int counts [int unsigned], logic [29:0] address);
+    if (counts.exists(int'(address)))
+      counts[int'(address)]++;
+    else
+      counts[int'(address)] = 1;
+  endfunction
+
+  function automatic void answered(int s, int kind);
+    rq_answer[s] = ncycle;
+    if (kind != RSP_RETRY)
+      last_progress = ncycle;
+    responses++;
+    if (rq_maybe[s] != 0) begin
+      if (!mclk_wait && ncycle > mclk_end)
+        rq_late[s] = 1;
+    end else
+      open_count--;
+    key_seq.delete(request_key(rq_source[s], rq_tag[s]));
+  endfunction
+
+  function automatic void schedule_reissue(int s);
+    int level;
+    level = int'(busy_now[2*rq_class[s] +: 2]);
+    reissue_seq.push_back(s);
+    reissue_at.push_back(ncycle + longint'(reissue_base << level) + longint'(roll(8)));
+  endfunction
+
+  function automatic void response(logic [31:0] flit, bit rdat_valid, logic [255:0] rdat_flit,
+                                   bit rdat_taken);
+    int        kind, cls, status, s;
+    int unsigned key;
+    kind   = int'(flit[1:0]);
+    cls    = int'(flit[3:2]);
+    status = int'(flit[31:30]);
+    key    = request_key(flit[29:20], flit[19:4]);
+
+    if (rsp_held == 0)
+      fail("response sent without a response credit");
+    else
+      rsp_held--;
+
+    if (kind == RSP_READ) begin
+      if (rdat_taken)
+        fail("read response in the cycle of another read's second data flit");
+      else if (!rdat_valid)
+        fail("read response without its first read-data flit");
+    end
+
+    if (!key_seq.exists(key)) begin
+      fail($sformatf("response type %0d for no outstanding request (source %h tag %h)",
+                     kind, flit[29:20], flit[19:4]));
+      return;
+    end
+    s = key_seq[key];
+    if (verbose > 1)
+      $display("%.1f ns: response type %0d status %0d to op %0d class %0d tag %h line %h sent at nclk %0d",
+               $realtime, kind, status, rq_op[s], rq_class[s], rq_tag[s], rq_addr[s], rq_sent[s]);
+
+    if (int'(rq_class[s]) != cls)
+      fail($sformatf("response tag %h: class %0d, request class %0d", flit[19:4], cls, rq_class[s]));
+    if (kind != RSP_READ && status != 0)
+      fail($sformatf("response type %0d with status %0d", kind, status));
+
+    case (kind)
+      RSP_RETRY: begin
+        if (rq_op[s] == OP_CONFIG)
+          fail("configuration request refused");
+        rq_state[s] = ST_RETRIED;
+        retries++;
+        if (rq_op[s] == 2'(OP_READ))
+          sent_reads[int'(rq_addr[s])]--;
+        if (rq_op[s] == 2'(OP_WRITE))
+          sent_writes[int'(rq_addr[s])]--;
+        answered(s, kind);
+        if (auto_reissue && rq_maybe[s] == 0)
+          schedule_reissue(s);
+      end
+      RSP_WRITE: begin
+        if (rq_op[s] != OP_WRITE)
+          fail($sformatf("write completion for opcode %0d tag %h", rq_op[s], rq_tag[s]));
+        rq_state[s] = ST_DONE;
+        answered(s, kind);
+        count_line(done_writes, rq_addr[s]);
+        if (!u_ddr.wr_count.exists(int'(rq_addr[s])) ||
+            u_ddr.wr_count[int'(rq_addr[s])] < done_writes[int'(rq_addr[s])])
+          fail($sformatf("write completion of line %h before its WR command", rq_addr[s]));
+        retry_deferred(0);
+      end
+      RSP_CONFIG: begin
+        if (rq_op[s] != OP_CONFIG)
+          fail($sformatf("configuration completion for opcode %0d tag %h", rq_op[s], rq_tag[s]));
+        rq_state[s] = ST_DONE;
+        answered(s, kind);
+      end
+      RSP_READ: begin
+        if (rq_op[s] != OP_READ)
+          fail($sformatf("read response for opcode %0d tag %h", rq_op[s], rq_tag[s]));
+        if (rdat_valid && !rdat_taken) begin
+          if (rdat_held == 0)
+            fail("read-data flit sent without a read-data credit");
+          else
+            rdat_held--;
+          first_half  = rdat_flit;
+          second_due  = 1;
+          second_seq  = s;
+          read_status[s] = status;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void finish_read(int s, logic [255:0] second_half);
+    rq_state[s] = ST_DONE;
+    answered(s, RSP_READ);
+    read_got[s] = {second_half, first_half};
+    count_line(done_reads, rq_addr[s]);
+    if (!u_ddr.rd_count.exists(int'(rq_addr[s])) ||
+        u_ddr.rd_count[int'(rq_addr[s])] < done_reads[int'(rq_addr[s])])
+      fail($sformatf("read response of line %h before its RD command", rq_addr[s]));
+    if (track_lines && line_owner.exists(int'(rq_addr[s]))) begin
+      class_lines[rq_class[line_owner[int'(rq_addr[s])]]]--;
+      line_owner.delete(int'(rq_addr[s]));
+    end
+    if (!check_read(s, 0))
+      deferred.push_back(s);
+  endfunction
+
+  // ===========================================================================
+  // Resets seen from the mesh side
+  // ===========================================================================
+
+  // The mesh stop's side of the channels restarts with nrst_n, so every
+  // unanswered request is lost and unsent flits are dropped.
+  function automatic void mesh_reset();
+    for (int s = 0; s < request_count; s++) begin
+      if (rq_state[s] == ST_SENT) begin
+        rq_state[s] = ST_LOST;
+        key_seq.delete(request_key(rq_source[s], rq_tag[s]));
+      end else if (rq_state[s] == ST_QUEUED)
+        rq_state[s] = ST_CANCELLED;
+    end
+    while (arrivals.size() > 0)
+      rq_state[arrivals.pop_front()] = ST_CANCELLED;
+    req_fifo.delete();
+    wdat_fifo.delete();
+    reissue_seq.delete();
+    reissue_at.delete();
+    open_count     = 0;
+    req_credits    = 0;
+    wdat_credits   = 0;
+    rsp_held       = 0;
+    rdat_held      = 0;
+    egress_open    = 0;
+    second_due     = 0;
+    handshake_wait = 1;
+    mesh_req_valid  = 0;
+    mesh_wdat_valid = 0;
+    mesh_rsp_credit = 0;
+    mesh_rdat_credit = 0;
+    for (int c = 0; c < 4; c++)
+      class_lines[c] = 0;
+    epoch++;
+  endfunction
+
+  function automatic void mclk_reset_seen();
+    for (int s = 0; s < request_count; s++)
+      if (rq_state[s] == ST_SENT && rq_maybe[s] == 0) begin
+        rq_maybe[s] = mclk_resets;
+        open_count--;
+      end
+    for (int c = 0; c < 4; c++)
+      class_lines[c] = 0;
+    mclk_wait = 1;
+    epoch++;
+  endfunction
+
+  // ===========================================================================
+  // Per-cycle mesh work, at the falling edge of nclk
+  // ===========================================================================
+
+  function automatic logic [79:0] request_flit(int s);
+    logic [79:0] flit;
+    flit = {roll64()[15:0], roll64()};
+    flit[1:0]   = rq_op[s];
+    if (rq_op[s] != OP_RESERVED) begin
+      flit[3:2]   = rq_class[s];
+      flit[19:4]  = rq_tag[s];
+      flit[29:20] = rq_source[s];
+    end
+    if (rq_op[s] == OP_CONFIG) begin
+      flit[37:30] = rq_addr[s][7:0];
+      flit[79:48] = rq_data[s][31:0];
+    end else if (rq_op[s] != OP_RESERVED)
+      flit[59:30] = rq_addr[s];
+    return flit;
+  endfunction
+
+  function automatic void drain_events();
+    while (u_ddr.log_queue.size() > 0) begin
+      event_t       entry;
+      int           line;
+      entry = u_ddr.log_queue.pop_front();
+      line  = int'(entry.line);
+      if (entry.kind == 8'(CMD_ACT))
+        act_seen[entry.bank]++;
+      if (entry.kind == 8'(CMD_REF) || entry.kind == 8'(CMD_PREA))
+        ref_seen++;
+      if (entry.kind == 8'(CMD_RD) || entry.kind == 8'(CMD_WR)) begin
+        int commands, requests;
+        if (entry.kind == 8'(CMD_RD)) begin
+          commands = u_ddr.rd_count.exists(line) ? u_ddr.rd_count[line] : 0;
+          requests = sent_reads.exists(line) ? sent_reads[line] : 0;
+        end else begin
+          commands = u_ddr.wr_count.exists(line) ? u_ddr.wr_count[line] : 0;
+          requests = sent_writes.exists(line) ? sent_writes[line] : 0;
+        end
+        if (commands > requests)
+          fail($sformatf("%s %0d to line %h (bank %0d, open row %0d, column %0d) at mclk %0d: only %0d such requests were sent",
+                         entry.kind == 8'(CMD_RD) ? "RD" : "WR", commands, line, entry.bank, line[29:12],
+                         line[6:0], entry.at, requests));
+        if (forbid_line.exists(line))
+          fail($sformatf("column command for line %h of a request the block must not have examined", line));
+      end
+      if (entry.kind == 8'(CMD_RD)) begin
+        rd_seen++;
+        if (track_lines && line_owner.exists(line)) begin
+          int c, total;
+          c = int'(rq_class[line_owner[line]]);
+          class_lines[c]++;
+          total = class_lines[0] + class_lines[1] + class_lines[2] + class_lines[3];
+          if (total > lines_peak)
+            lines_peak = total;
+          if (class_lines[c] > line_cap[c])
+            fail($sformatf("class %0d has %0d read lines in flight, cap %0d", c, class_lines[c], line_cap[c]));
+          if (total > 64)
+            fail($sformatf("%0d read lines in flight, 64 exist", total));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void mesh_tick();
+    bit rdat_taken;
+
+    // reset windows
+    if (!nrst_n) begin
+      nrst_low++;
+      if (nrst_low == 1)
+        mesh_reset();
+      if (nrst_low >= 2)
+        judge = 1;
+    end else
+      nrst_low = 0;
+    if (!mrst_n) begin
+      mrst_low++;
+      if (mrst_low == 1 && judge && nrst_n)
+        mclk_reset_seen();
+    end else
+      mrst_low = 0;
+
+    drain_events();
+
+    if (!judge)
+      return;
+
+    if (!nrst_n) begin
+      if (nrst_low < 2)
+        return;
+      if (mesh_req_credit || mesh_wdat_credit || mesh_rsp_valid || mesh_rdat_valid)
+        fail($sformatf("falling edge %0d after nrst_n fell: credits %b%b, valids %b%b", nrst_low,
+                       mesh_req_credit, mesh_wdat_credit, mesh_rsp_valid, mesh_rdat_valid));
+      if (busy_level != 8'hFF)
+        fail($sformatf("falling edge %0d after nrst_n fell: busy_level %h, reads 3 per class in reset",
+                       nrst_low, busy_level));
+      return;
+    end
+
+    // handshake after nrst_n
+    if (handshake_wait) begin
+      if (mesh_req_credit || mesh_wdat_credit) begin
+        handshake_wait = 0;
+        handshake_end  = ncycle;
+        egress_open    = 1;
+        credit_window  = 24;
+        req_after      = 0;
+        wdat_after     = 0;
+        note($sformatf("restart handshake ended at nclk %0d", ncycle));
+      end else begin
+        if (mesh_rsp_valid || mesh_rdat_valid)
+          fail("response before the restart handshake ended");
+        if (busy_level != 8'hFF)
+          fail($sformatf("busy_level %h before the restart handshake ended", busy_level));
+        return;
+      end
+    end
+
+    // handshake after mrst_n
+    if (!mrst_n && mrst_low >= 8) begin
+      if (busy_level != 8'hFF)
+        fail($sformatf("busy_level %h while mrst_n is low", busy_level));
+      if (mesh_req_credit || mesh_wdat_credit)
+        fail("ingress credit returned while mrst_n is low");
+    end
+    if (mrst_n && mclk_wait && (busy_level != 8'hFF || mesh_req_credit || mesh_wdat_credit)) begin
+      mclk_wait = 0;
+      mclk_end  = ncycle;
+      note($sformatf("restart handshake after mrst_n ended at nclk %0d", ncycle));
+    end
+
+    busy_now = busy_level;
+
+    // responses
+    rdat_taken = 0;
+    if (second_due) begin
+      second_due = 0;
+      rdat_taken = 1;
+      if (!mesh_rdat_valid)
+        fail("second read-data flit missing in the cycle after the first");
+      else begin
+        if (rdat_held == 0)
+          fail("read-data flit sent without a read-data credit");
+        else
+          rdat_held--;
+        finish_read(second_seq, mesh_rdat_flit);
+      end
+    end
+    if (mesh_rsp_valid) begin
+      response_flits++;
+      response(mesh_rsp_flit, mesh_rdat_valid, mesh_rdat_flit, rdat_taken);
+    end
+    else if (mesh_rdat_valid && !rdat_taken)
+      fail("read-data flit with no read response");
+
+    // reissues due
+    for (int k = 0; k < reissue_seq.size(); k++) begin
+      if (reissue_at[k] <= ncycle) begin
+        int s;
+        s = reissue_seq[k];
+        void'(enqueue(int'(rq_op[s]), int'(rq_class[s]), rq_addr[s], int'(rq_source[s]),
+                      int'(rq_tag[s]), s));
+        reissue_seq.delete(k);
+        reissue_at.delete(k);
+        k--;
+      end
+    end
+
+    generate_traffic();
+    register_arrivals();
+    if (table_full && !stall_told) begin
+      fail($sformatf("request table full after %0d retries, %0d open", retries, open_count));
+      stall_told = 1;
+      show_open  = 1;
+      stop_soon  = 200;
+    end
+
+    // request channel
+    mesh_req_valid = 0;
+    if (req_fifo.size() > 0 && !pause_req && req_credits > req_reserve) begin
+      int s;
+      s = req_fifo.pop_front();
+      mesh_req_flit  = request_flit(s);
+      mesh_req_valid = 1;
+      req_credits--;
+      rq_sent[s] = ncycle;
+      if (first_send < 0)
+        first_send = ncycle;
+      if (rq_op[s] == OP_RESERVED)
+        rq_state[s] = ST_DONE;
+      else begin
+        int unsigned key;
+        key = request_key(rq_source[s], rq_tag[s]);
+        if (key_seq.exists(key))
+          fail($sformatf("bench reused tag %h of source %h", rq_tag[s], rq_source[s]));
+        key_seq[key] = s;
+        rq_state[s]  = ST_SENT;
+        open_count++;
+        if (rq_op[s] == 2'(OP_READ))
+          count_line(sent_reads, rq_addr[s]);
+        if (rq_op[s] == 2'(OP_WRITE))
+          count_line(sent_writes, rq_addr[s]);
+      end
+      if (rq_op[s] == OP_CONFIG)
+        u_ddr.configure(int'(rq_addr[s][7:0]), rq_data[s][31:0]);
+    end else
+      mesh_req_flit = {roll64()[15:0], roll64()};
+
+    // write-data channel
+    mesh_wdat_valid = 0;
+    if (wdat_fifo.size() > 0 && !pause_wdat && wdat_credits > wdat_reserve) begin
+      int entry;
+      entry = wdat_fifo.pop_front();
+      mesh_wdat_flit  = rq_data[entry / 2][256 * (entry % 2) +: 256];
+      mesh_wdat_valid = 1;
+      wdat_credits--;
+    end else
+      mesh_wdat_flit = {4{roll64()}};
+
+    // ingress credits, counted after the send so they are used next cycle
+    if (mesh_req_credit) begin
+      req_credits++;
+      req_after++;
+      if (req_credits > 8)
+        fail("more than 8 request credits returned");
+    end
+    if (mesh_wdat_credit) begin
+      wdat_credits++;
+      wdat_after++;
+      if (wdat_credits > 8)
+        fail("more than 8 write-data credits returned");
+    end
+    if (credit_window > 0) begin
+      credit_window--;
+      if (credit_window == 0 && (req_after < 8 || wdat_after < 8))
+        fail($sformatf("after the handshake %0d request and %0d write-data credits in 24 cycles",
+                       req_after, wdat_after));
+    end
+
+    // egress credits
+    mesh_rsp_credit  = 0;
+    mesh_rdat_credit = 0;
+    if (egress_open) begin
+      if (rsp_held < 15 && (!rsp_withhold || rsp_budget > 0) && roll(100) >= credit_gap_pct) begin
+        mesh_rsp_credit = 1;
+        rsp_held++;
+        if (rsp_withhold)
+          rsp_budget--;
+      end
+      if (rdat_held < 15 && (!rdat_withhold || rdat_budget > 0) && roll(100) >= credit_gap_pct) begin
+        mesh_rdat_credit = 1;
+        rdat_held++;
+        if (rdat_withhold)
+          rdat_budget--;
+      end
+    end
+  endfunction
+
+  bit     show_open     = 0;
+  longint last_progress = 0;
+  bit     stall_told    = 0;
+  int     stop_soon     = 0;
+
+  always @(negedge nclk) begin
+    ncycle++;
+    mesh_tick();
+    if (open_count == 0 || rsp_withhold || rdat_withhold)
+      last_progress = ncycle;
+    if (!stall_told && ncycle - last_progress > 20000) begin
+      fail($sformatf("no request answered for 20000 cycles, %0d open, %0d RD and %0d WR so far, %0d response flits",
+                     open_count, u_ddr.column_reads, u_ddr.column_writes, response_flits));
+      stall_told = 1;
+      show_open  = 1;
+      stop_soon  = 200;
+    end
+    if (stop_soon > 0) begin
+      stop_soon--;
+      if (stop_soon == 0)
+        finish();
+    end
+    if (final_mode != 0) begin
+      final_work(final_mode == 2);
+      final_mode = 0;
+    end
+    if (show_open) begin
+      show_open = 0;
+      for (int s = 0; s < request_count; s++)
+        if (rq_state[s] == ST_SENT && rq_maybe[s] == 0) begin
+          $display("  history of the line of the oldest open request, newest first:");
+          show_chain(s);
+          break;
+        end
+      $display("  source holds %0d request and %0d write-data credits, block holds %0d response and %0d read-data credits",
+               req_credits, wdat_credits, rsp_held, rdat_held);
+      $display("  PHY has %0d reads to return, busy_level %h", u_ddr.return_queue.size(), busy_now);
+      begin
+        int shown;
+        shown = 0;
+        foreach (u_ddr.wr_count[address])
+          if (shown < 4 && u_ddr.wr_count[address] > (done_writes.exists(address) ? done_writes[address] : 0)) begin
+            $display("  line %h: %0d WR commands, %0d write completions", address, u_ddr.wr_count[address],
+                     done_writes.exists(address) ? done_writes[address] : 0);
+            shown++;
+          end
+        foreach (u_ddr.rd_count[address])
+          if (shown < 8 && u_ddr.rd_count[address] > (done_reads.exists(address) ? done_reads[address] : 0)) begin
+            $display("  line %h: %0d RD commands, %0d read responses", address, u_ddr.rd_count[address],
+                     done_reads.exists(address) ? done_reads[address] : 0);
+            shown++;
+          end
+      end
+      for (int s = 0, shown = 0; s < request_count && shown < 4; s++)
+        if (rq_state[s] == ST_SENT && rq_maybe[s] == 0) begin
+          $display("  open: op %0d class %0d tag %h line %h (bank %0d row %0d) sent at nclk %0d, line has %0d RD %0d WR, bank %0s row %0d",
+                   rq_op[s], rq_class[s], rq_tag[s], rq_addr[s], rq_addr[s][11:7], rq_addr[s][29:12], rq_sent[s],
+                   u_ddr.rd_count.exists(int'(rq_addr[s])) ? u_ddr.rd_count[int'(rq_addr[s])] : 0,
+                   u_ddr.wr_count.exists(int'(rq_addr[s])) ? u_ddr.wr_count[int'(rq_addr[s])] : 0,
+                   u_ddr.bank_open[rq_addr[s][11:7]] ? "open" : "closed", u_ddr.bank_row[rq_addr[s][11:7]]);
+          shown++;
+        end
+    end
+  end
+
+  // ===========================================================================
+  // Waiting
+  // ===========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge nclk);
+  endtask
+
+  task automatic mclk_cycles(int count);
+    repeat (count) @(negedge mclk);
+  endtask
+
+  function automatic bit idle();
+    return arrivals.size() == 0 && req_fifo.size() == 0 && wdat_fifo.size() == 0 && reissue_seq.size() == 0 &&
+           open_count == 0 && !second_due;
+  endfunction
+
+  task automatic wait_idle(string what, int limit = 60000);
+    int waited;
+    waited = 0;
+    while (!idle() && waited < limit) begin
+      @(negedge nclk);
+      waited++;
+    end
+    if (!idle()) begin
+      fail($sformatf("%s: %0d requests unanswered after %0d cycles", what, open_count, limit));
+      show_open = 1;
+    end
+  endtask
+
+  task automatic wait_answer(int s, string what, int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((rq_state[s] == ST_QUEUED || rq_state[s] == ST_SENT) && waited < limit) begin
+      @(negedge nclk);
+      waited++;
+    end
+    if (rq_state[s] == ST_QUEUED || rq_state[s] == ST_SENT)
+      fail($sformatf("%s: no response after %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_fifo(int depth);
+    while (req_fifo.size() + arrivals.size() > depth)
+      @(negedge nclk);
+  endtask
+
+  task automatic wait_handshake(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (handshake_wait && waited < limit) begin
+      @(negedge nclk);
+      waited++;
+    end
+    if (handshake_wait)
+      fail("no ingress credit after reset");
+  endtask
+
+  task automatic wait_rd(int count, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (rd_seen < count && waited < limit) begin
+      @(negedge nclk);
+      waited++;
+    end
+  endtask
+
+  task automatic set_register(int index, logic [31:0] value);
+    int s;
+    s = configure(index, value);
+    wait_answer(s, $sformatf("configuration of register %h", index));
+  endtask
+
+  // ===========================================================================
+  // Addresses and traffic
+  // ===========================================================================
+
+  int gen_banks    = 32;
+  int gen_rows     = 2;
+  int gen_row_base = 100;
+  int gen_columns  = 128;
+  int gen_hot      = 0;
+  int gen_write    = 40;
+  int gen_rmw      = 10;
+  int gen_classes  = 4;
+  int gen_depth    = 12;
+  logic [29:0] hot_lines [64];
+
+  function automatic logic [29:0] bank_line(int bank_index, int row, int column);
+    int b;
+    b = bank_index % 32;
+    return line_address(row, b % 8, (b / 8) % 4, column);
+  endfunction
+
+  function automatic logic [29:0] random_line();
+    if (gen_hot > 0 && roll(100) < 30)
+      return hot_lines[roll(gen_hot)];
+    return bank_line(roll(gen_banks), gen_row_base + roll(gen_rows), roll(gen_columns));
+  endfunction
+
+  function automatic void make_hot(int count);
+    gen_hot = count;
+    for (int k = 0; k < count; k++)
+      hot_lines[k] = bank_line(roll(gen_banks), gen_row_base + roll(gen_rows), roll(gen_columns));
+  endfunction
+
+  // Random traffic comes from the per-cycle work, so the tests only set counts.
+  int gen_remaining = 0;
+  bit gen_forever   = 0;
+  bit gen_hold      = 0;
+
+  function automatic void generate_traffic();
+    logic [29:0] line;
+    int          cls, length;
+    if (gen_hold || (gen_remaining <= 0 && !gen_forever))
+      return;
+    if (req_fifo.size() + arrivals.size() > gen_depth || roll(100) < 3)
+      return;
+    line   = random_line();
+    cls    = roll(gen_classes);
+    length = roll(100) < gen_rmw ? 3 : 1;
+    for (int k = 0; k < length; k++) begin
+      int op;
+      op = (length == 3) ? (k == 1 ? OP_WRITE : OP_READ) : (roll(100) < gen_write ? OP_WRITE : OP_READ);
+      void'(enqueue(op, cls, line, cls, -1));
+    end
+    gen_remaining -= length;
+  endfunction
+
+  task automatic traffic(int count);
+    gen_remaining = count;
+    while (gen_remaining > 0)
+      @(negedge nclk);
+  endtask
+
+  // ===========================================================================
+  // Final checks
+  // ===========================================================================
+
+  // Reads back every line the run touched, so no completed write is lost.
+  task automatic read_back(string what);
+    int lines [$];
+    foreach (line_last[address])
+      lines.push_back(int'(address));
+    foreach (lines[k]) begin
+      wait_fifo(gen_depth);
+      void'(read(k % 4, 30'(lines[k])));
+    end
+    wait_idle(what);
+  endtask
+
+  int final_mode = 0;
+
+  task automatic final_checks(bit exact_counts);
+    final_mode = exact_counts ? 2 : 1;
+    cycles(2);
+  endtask
+
+  function automatic void final_work(bit exact_counts);
+    // anything still open was lost to a reset or never answered
+    for (int s = 0; s < request_count; s++) begin
+      if (rq_state[s] == ST_SENT) begin
+        if (rq_maybe[s] != 0)
+          rq_state[s] = ST_LOST;
+        else
+          fail($sformatf("request op %0d tag %h line %h never answered", rq_op[s], rq_tag[s], rq_addr[s]));
+      end
+    end
+    retry_deferred(1);
+
+    // requests pending at an mrst_n and answered after its handshake must be
+    // the unexamined tail of the request buffer
+    for (int r = 1; r <= mclk_resets; r++) begin
+      int first_late, late;
+      first_late = -1;
+      late = 0;
+      for (int s = 0; s < request_count; s++)
+        if (rq_maybe[s] == r && rq_late[s]) begin
+          late++;
+          if (first_late < 0)
+            first_late = s;
+        end
+      if (late > 8)
+        fail($sformatf("%0d requests pending at mrst_n answered after its handshake, buffer holds 8", late));
+      if (first_late >= 0)
+        for (int s = first_late; s < request_count; s++)
+          if (rq_maybe[s] == r && rq_state[s] == ST_LOST)
+            fail($sformatf("request tag %h lost although a later one survived mrst_n", rq_tag[s]));
+    end
+
+    // command counts against responses
+    foreach (done_reads[address])
+      if (!u_ddr.rd_count.exists(address) || u_ddr.rd_count[address] < done_reads[address])
+        fail($sformatf("line %h: %0d read responses, fewer RD commands", address, done_reads[address]));
+    foreach (done_writes[address])
+      if (!u_ddr.wr_count.exists(address) || u_ddr.wr_count[address] < done_writes[address])
+        fail($sformatf("line %h: %0d write completions, fewer WR commands", address, done_writes[address]));
+    if (exact_counts) begin
+      foreach (u_ddr.rd_count[address])
+        if (!done_reads.exists(address) || done_reads[address] != u_ddr.rd_count[address])
+          fail($sformatf("line %h: %0d RD commands for %0d accepted reads", address,
+                         u_ddr.rd_count[address], done_reads.exists(address) ? done_reads[address] : 0));
+      foreach (u_ddr.wr_count[address])
+        if (!done_writes.exists(address) || done_writes[address] != u_ddr.wr_count[address])
+          fail($sformatf("line %h: %0d WR commands for %0d accepted writes", address,
+                         u_ddr.wr_count[address], done_writes.exists(address) ? done_writes[address] : 0));
+    end
+
+    // credits all home
+    if (nrst_n && !handshake_wait && (req_credits != 8 || wdat_credits != 8))
+      fail($sformatf("at rest the source holds %0d request and %0d write-data credits, not 8",
+                     req_credits, wdat_credits));
+  endfunction
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Shared steps
+  // ---------------------------------------------------------------------------
+
+  function automatic real test_timeout(string name);
+    if (name == "workload")
+      return 150.0;
+    return 90.0;
+  endfunction
+
+  // A line whose latest write has completed, or a hot line when none has.
+  function automatic logic [29:0] completed_line();
+    foreach (line_last[address]) begin
+      int e;
+      e = line_last[address];
+      while (e >= 0 && rq_op[e] != OP_WRITE)
+        e = rq_prev[e];
+      if (e >= 0 && rq_state[e] == ST_DONE)
+        return 30'(address);
+    end
+    return hot_lines[0];
+  endfunction
+
+  function automatic int tracked_read(int cls, logic [29:0] address);
+    int s;
+    s = read(cls, address);
+    if (s >= 0)
+      line_owner[int'(address)] = s;
+    return s;
+  endfunction
+
+  // Spends the read-data credits the block holds, so a later withhold bites.
+  task automatic drain_rdat_credits();
+    int k;
+    rdat_withhold = 1;
+    rdat_budget   = 0;
+    k = 0;
+    while (rdat_held >= 2) begin
+      int s;
+      s = read(0, bank_line(31, 7000, k % 128));
+      wait_answer(s, "read that spends read-data credits");
+      k++;
+    end
+    cycles(20);
+  endtask
+
+  task automatic send_first_access(logic [29:0] old_line, logic [29:0] new_line);
+    void'(read(0, old_line));
+    void'(write(1, new_line));
+    void'(read(2, new_line));
+    void'(write(3, old_line));
+    void'(read(1, old_line));
+  endtask
+
+  task automatic check_first_send(longint ready, string what);
+    if (first_send != ready + 1)
+      fail($sformatf("%s: first request sent at nclk %0d, credits returned at %0d", what, first_send, ready));
+    else
+      note($sformatf("%s: first request sent in cycle %0d, the cycle after the first credit", what, first_send));
+  endtask
+
+  task automatic power_on();
+    nrst_n = 0;
+    mrst_n = 0;
+    cycles(20);
+    #(0.31);
+    mrst_n = 1;
+    #(1.73);
+    nrst_n = 1;
+    first_send = -1;
+    send_first_access(bank_line(3, 11, 5), bank_line(4, 12, 6));
+    wait_handshake();
+    cycles(2);
+    check_first_send(handshake_end, "power-on");
+    wait_idle("power-on accesses");
+  endtask
+
+  task automatic start_background();
+    gen_forever = 1;
+    gen_hold    = 0;
+  endtask
+
+  task automatic stop_background();
+    gen_forever = 0;
+    cycles(4);
+  endtask
+
+  // nrst_n alone, asserted between clock edges
+  task automatic nclk_reset(int length, real offset);
+    logic [29:0] old_line;
+    gen_hold = 1;
+    cycles(1);
+    old_line = completed_line();
+    #(offset);
+    nrst_n = 0;
+    nclk_resets++;
+    cycles(2);
+    first_send = -1;
+    send_first_access(old_line, bank_line(roll(32), 60 + nclk_resets, roll(128)));
+    cycles(length);
+    #(offset / 2.0);
+    nrst_n = 1;
+    wait_handshake();
+    cycles(2);
+    check_first_send(handshake_end, "nrst_n alone");
+    gen_hold = 0;
+  endtask
+
+  // mrst_n alone; the source keeps one request and two write-data credits
+  // through the reset so it can send in the first cycle after it.
+  task automatic mclk_reset(int length, real offset);
+    logic [29:0] old_line;
+    longint      rise;
+    req_reserve  = 1;
+    wdat_reserve = 2;
+    cycles(3);
+    old_line = completed_line();
+    #(offset);
+    mrst_n = 0;
+    mclk_resets++;
+    mclk_cycles(length);
+    gen_hold = 1;
+    cycles(1);
+    send_first_access(old_line, bank_line(roll(32), 80 + mclk_resets, roll(128)));
+    for (int c = 0; c < 4; c++)
+      line_cap[c] = 16;
+    #(offset / 3.0);
+    mrst_n = 1;
+    rise = ncycle;
+    req_reserve  = 0;
+    wdat_reserve = 0;
+    first_send   = -1;
+    cycles(2);
+    if (first_send != rise + 1)
+      fail($sformatf("mrst_n alone: first request sent at nclk %0d, reset ended in %0d", first_send, rise));
+    gen_hold = 0;
+    while (mclk_wait && ncycle < rise + 4000)
+      cycles(1);
+    if (mclk_wait)
+      fail("restart handshake after mrst_n did not end");
+  endtask
+
+  task automatic both_reset(int length);
+    logic [29:0] old_line;
+    gen_hold = 1;
+    cycles(1);
+    old_line = completed_line();
+    #(0.27);
+    nrst_n = 0;
+    #(0.61);
+    mrst_n = 0;
+    cycles(2);
+    first_send = -1;
+    send_first_access(old_line, bank_line(roll(32), 90, roll(128)));
+    for (int c = 0; c < 4; c++)
+      line_cap[c] = 16;
+    mclk_cycles(length);
+    #(0.13);
+    mrst_n = 1;
+    #(0.52);
+    nrst_n = 1;
+    wait_handshake();
+    cycles(2);
+    check_first_send(handshake_end, "both resets");
+    gen_hold = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_nclk: nrst_n alone in mid-traffic (E1, E2, E3)
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reset_nclk();
+    power_on();
+    gen_banks = 16;
+    gen_rows  = 3;
+    gen_write = 50;
+    gen_rmw   = 15;
+    make_hot(16);
+    start_background();
+    cycles(2500);
+    nclk_reset(12, 0.21);
+    cycles(2500);
+    nclk_reset(5, 0.67);
+    cycles(1500);
+    nclk_reset(30, 0.05);
+    cycles(1500);
+    stop_background();
+    wait_idle("after nrst_n");
+    read_back("read-back after nrst_n");
+    final_checks(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_mclk: mrst_n alone in mid-traffic, then both (E1, E2)
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reset_mclk();
+    power_on();
+    set_register(REG_LATENCY, 32'h0000_0406);
+    for (int c = 0; c < 4; c++) begin
+      set_register(REG_CLASS + c, 32'h0000_0C20);
+      line_cap[c] = 12;
+    end
+    gen_banks = 16;
+    gen_rows  = 3;
+    gen_write = 50;
+    gen_rmw   = 15;
+    make_hot(16);
+    start_background();
+    cycles(2500);
+    mclk_reset(64, 0.37);
+    cycles(2500);
+    mclk_reset(40, 0.81);
+    cycles(1500);
+    both_reset(48);
+    cycles(1500);
+    stop_background();
+    wait_idle("after mrst_n");
+    read_back("read-back after mrst_n");
+    final_checks(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // chains: same-line order, read-modify-write (O2, E5)
+  // ---------------------------------------------------------------------------
+
+  task automatic test_chains();
+    logic [29:0] lines [48];
+    power_on();
+
+    note("read, write, read on closed banks");
+    for (int i = 0; i < 16; i++) begin
+      logic [29:0] line;
+      line = bank_line(2 * i, 300 + i, i);
+      void'(read(i % 4, line));
+      void'(write(i % 4, line));
+      void'(read(i % 4, line));
+    end
+    wait_idle("read-write-read on closed banks");
+
+    note("R W R W W R interleaved over 32 lines");
+    for (int i = 0; i < 32; i++)
+      lines[i] = bank_line(i, 400 + i % 3, (5 * i) % 128);
+    for (int step = 0; step < 6; step++)
+      for (int i = 0; i < 32; i++) begin
+        wait_fifo(24);
+        if (step == 1 || step == 3 || step == 4)
+          void'(write((i + step) % 4, lines[i]));
+        else
+          void'(read((i + step) % 4, lines[i]));
+      end
+    wait_idle("interleaved chains");
+
+    note("read-modify-write on 48 lines above the write watermark of 40");
+    for (int i = 0; i < 48; i++) begin
+      lines[i] = bank_line(i % 32, 500 + i / 32, i);
+      void'(read(i % 4, lines[i]));
+      void'(write(i % 4, lines[i]));
+    end
+    for (int i = 0; i < 48; i++)
+      void'(read(i % 4, lines[i]));
+    wait_idle("read-modify-write on 48 lines");
+
+    note("hot lines across both queues");
+    gen_banks = 8;
+    gen_rows  = 2;
+    gen_write = 45;
+    gen_rmw   = 25;
+    make_hot(8);
+    traffic(5000);
+    wait_idle("hot-line chains");
+    final_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // caps: queue caps, read-line caps, full queue, retry stalls (E4)
+  // ---------------------------------------------------------------------------
+
+  task automatic test_caps();
+    int batch [70];
+    int mark;
+    logic [29:0] stuck_line;
+    power_on();
+    track_lines = 1;
+
+    note("queue cap of 10 reached exactly");
+    set_register(REG_CLASS + 1, 32'h0000_020A);
+    line_cap[1] = 2;
+    drain_rdat_credits();
+    mark = rd_seen;
+    void'(tracked_read(1, bank_line(1, 1200, 0)));
+    void'(tracked_read(1, bank_line(2, 1200, 0)));
+    wait_rd(mark + 2);
+    cycles(100);
+    auto_reissue = 0;
+    for (int k = 0; k < 20; k++)
+      batch[k] = tracked_read(1, bank_line(3 + k, 1201, k));
+    cycles(600);
+    for (int k = 0; k < 20; k++) begin
+      if (k < 10 && rq_state[batch[k]] != ST_SENT)
+        fail($sformatf("read %0d of a class at cap 10 with 0 queued refused", k));
+      if (k >= 10 && rq_state[batch[k]] != ST_RETRIED)
+        fail($sformatf("read %0d of a class at cap 10 not refused (state %0d)", k, rq_state[batch[k]]));
+    end
+
+    note("a raised cap acts at once");
+    void'(configure(REG_CLASS + 1, 32'h0000_0220));
+    cycles(50);
+    for (int k = 10; k < 20; k++)
+      if (rq_state[batch[k]] == ST_RETRIED) begin
+        int s;
+        s = enqueue(OP_READ, 1, rq_addr[batch[k]], int'(rq_source[batch[k]]), int'(rq_tag[batch[k]]));
+        line_owner[int'(rq_addr[batch[k]])] = s;
+        batch[k] = s;
+      end
+    cycles(600);
+    for (int k = 10; k < 20; k++)
+      if (rq_state[batch[k]] == ST_RETRIED)
+        fail($sformatf("reissued read %0d refused below the raised cap", k));
+    auto_reissue  = 1;
+    rdat_withhold = 0;
+    wait_idle("queue cap");
+
+    note("read-line caps summing to 80 against 64 lines");
+    for (int c = 0; c < 4; c++) begin
+      set_register(REG_CLASS + c, 32'h0000_1420);
+      line_cap[c] = 20;
+    end
+    drain_rdat_credits();
+    cycles(200);
+    mark = rd_seen;
+    lines_peak = 0;
+    for (int k = 0; k < 120; k++) begin
+      wait_fifo(8);
+      void'(tracked_read(k % 4, bank_line(k % 32, 1300 + k / 32, k)));
+    end
+    cycles(2500);
+    if (rd_seen - mark != 64)
+      fail($sformatf("%0d reads issued with read-data credits withheld, 64 lines are free", rd_seen - mark));
+    rdat_withhold = 0;
+    wait_idle("read-line caps");
+
+    note("full write queue: writes chained behind a read that cannot issue");
+    set_register(REG_CLASS + 0, 32'h0000_0120);
+    line_cap[0] = 1;
+    for (int c = 1; c < 4; c++) begin
+      set_register(REG_CLASS + c, 32'h0000_1040);
+      line_cap[c] = 16;
+    end
+    drain_rdat_credits();
+    mark = rd_seen;
+    void'(tracked_read(0, bank_line(5, 1400, 0)));
+    wait_rd(mark + 1);
+    stuck_line = bank_line(6, 1400, 1);
+    void'(tracked_read(0, stuck_line));
+    cycles(100);
+    auto_reissue = 0;
+    for (int k = 0; k < 70; k++) begin
+      wait_fifo(8);
+      batch[k] = write(1 + k % 3, stuck_line);
+    end
+    cycles(1000);
+    if (u_ddr.rd_count.exists(int'(stuck_line)) || u_ddr.wr_count.exists(int'(stuck_line)))
+      fail("column command for a line chained behind a read at its read-line cap");
+    for (int k = 0; k < 70; k++) begin
+      if (k < 64 && rq_state[batch[k]] != ST_SENT)
+        fail($sformatf("write %0d refused with %0d writes queued, 64 entries and lines", k, k));
+      if (k >= 64 && rq_state[batch[k]] != ST_RETRIED)
+        fail($sformatf("write %0d not refused with 64 writes queued (state %0d)", k, rq_state[batch[k]]));
+    end
+    auto_reissue  = 1;
+    rdat_withhold = 0;
+    wait_idle("full write queue");
+    void'(read(2, stuck_line));
+    wait_idle("read of the chained line");
+
+    note("refusal stalls without a response credit");
+    set_register(REG_CLASS + 0, 32'h0000_1020);
+    line_cap[0] = 16;
+    set_register(REG_CLASS + 2, 32'h0000_1000);
+    rsp_withhold = 1;
+    rsp_budget   = 0;
+    while (rsp_held > 0) begin
+      int s;
+      s = configure(REG_BUSY, RESET_BUSY);
+      wait_answer(s, "configuration that spends response credits");
+    end
+    begin
+      int refused, behind;
+      logic [29:0] behind_line;
+      refused = read(2, bank_line(7, 1500, 0));
+      behind_line = bank_line(8, 1500, 1);
+      forbid_line[int'(behind_line)] = 1;
+      behind = read(3, behind_line);
+      cycles(400);
+      if (rq_state[refused] != ST_SENT || rq_state[behind] != ST_SENT)
+        fail("response with no response credit held");
+      forbid_line.delete(int'(behind_line));
+      auto_reissue = 0;
+      rsp_budget = 1;
+      wait_answer(refused, "retry after one response credit");
+      if (rq_state[refused] != ST_RETRIED)
+        fail("class at cap 0 accepted a read");
+      auto_reissue = 1;
+      rsp_withhold = 0;
+      wait_answer(behind, "read behind a stalled refusal");
+    end
+    set_register(REG_CLASS + 2, 32'h0000_1020);
+
+    note("write stalls until its data flits arrive");
+    begin
+      int held, behind;
+      logic [29:0] held_line, behind_line;
+      held_line   = bank_line(9, 1600, 0);
+      behind_line = bank_line(10, 1600, 1);
+      pause_wdat = 1;
+      forbid_line[int'(held_line)]   = 1;
+      forbid_line[int'(behind_line)] = 1;
+      held   = write(3, held_line);
+      behind = read(3, behind_line);
+      cycles(400);
+      if (rq_state[held] != ST_SENT || rq_state[behind] != ST_SENT)
+        fail("request decided while an earlier write's data had not arrived");
+      forbid_line.delete(int'(held_line));
+      forbid_line.delete(int'(behind_line));
+      pause_wdat = 0;
+      wait_idle("write with late data");
+    end
+
+    note("write data ahead of its request");
+    begin
+      logic [29:0] line;
+      line = bank_line(11, 1600, 2);
+      pause_req = 1;
+      void'(write(1, line));
+      cycles(100);
+      pause_req = 0;
+      void'(read(0, line));
+      wait_idle("write data ahead of its request");
+    end
+
+    note("caps changed under traffic");
+    credit_gap_pct = 30;
+    gen_banks = 32;
+    gen_write = 40;
+    gen_rmw   = 10;
+    make_hot(8);
+    fork
+      traffic(1200);
+      begin
+        cycles(300);
+        for (int c = 0; c < 4; c++)
+          void'(configure(REG_CLASS + c, 32'h0000_1003));
+        cycles(600);
+        for (int c = 0; c < 4; c++)
+          void'(configure(REG_CLASS + c, RESET_CLASS));
+      end
+    join
+    wait_idle("caps under traffic");
+    final_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ecc: single and double errors, mismatched valids
+  // ---------------------------------------------------------------------------
+
+  logic [115:0] ecc_vectors [128];
+
+  task automatic test_ecc();
+    int worst;
+    for (int v = 0; v < 128; v++)
+      ecc_vectors[v] = '1;
+    $readmemh("tests/cases/ecc_vectors.hex", ecc_vectors);
+    for (int v = 0; v < 128; v++) begin
+      logic [31:0] data, word;
+      logic [39:0] mask;
+      int          status;
+      if (ecc_vectors[v] == '1) begin
+        fail($sformatf("tests/cases/ecc_vectors.hex: vector %0d missing", v));
+        return;
+      end
+      data = ecc_vectors[v][31:0];
+      mask = ecc_vectors[v][79:40];
+      if (ecc_vectors[v][39:32] != ecc_check(data))
+        fail($sformatf("vector %0d: bench code gives check %h, model %h", v, ecc_check(data), ecc_vectors[v][39:32]));
+      status = ecc_decode(ecc_encode(data) ^ mask, word);
+      if (word != ecc_vectors[v][111:80] || status != int'(ecc_vectors[v][115:112]))
+        fail($sformatf("vector %0d: bench decode gives %h/%0d, model %h/%0d", v, word, status,
+                       ecc_vectors[v][111:80], ecc_vectors[v][115:112]));
+    end
+
+    power_on();
+    u_ddr.read_gap_pct = 30;
+    for (int g = 0; g < 8; g++) begin
+      logic [29:0]  line;
+      logic [511:0] data;
+      logic [639:0] mask;
+      int           w, r;
+      line  = bank_line(4 * g + 1, 700, g);
+      worst = 0;
+      for (int b = 0; b < 16; b++) begin
+        data[32*b +: 32] = ecc_vectors[16*g + b][31:0];
+        mask[40*b +: 40] = ecc_vectors[16*g + b][79:40];
+        if (int'(ecc_vectors[16*g + b][115:112]) > worst)
+          worst = int'(ecc_vectors[16*g + b][115:112]);
+      end
+      w = write_data(g % 4, line, data);
+      wait_answer(w, "write of an error-code vector line");
+      u_ddr.inject_mask[int'(line)] = mask;
+      r = read(g % 4, line);
+      wait_answer(r, "read of an error-code vector line");
+      for (int b = 0; b < 16; b++)
+        if (read_got[r][32*b +: 32] != ecc_vectors[16*g + b][111:80])
+          fail($sformatf("vector %0d: read %h, model %h", 16*g + b, read_got[r][32*b +: 32],
+                         ecc_vectors[16*g + b][111:80]));
+      if (read_status[r] != worst)
+        fail($sformatf("vector line %0d: status %0d, model %0d", g, read_status[r], worst));
+      u_ddr.inject_mask.delete(int'(line));
+    end
+
+    note("valid bits that differ");
+    begin
+      logic [29:0] line;
+      int          r;
+      line = bank_line(5, 701, 3);
+      void'(write(2, line));
+      wait_idle("write before mismatched valids");
+      u_ddr.inject_valid[int'(line)] = 4'b1011;
+      r = read(2, line);
+      wait_answer(r, "read with mismatched valids");
+      if (read_status[r] != ST_UNCORRECTABLE)
+        fail($sformatf("read with mismatched dfi_rddata_valid: status %0d, expected 2", read_status[r]));
+      u_ddr.inject_valid.delete(int'(line));
+    end
+
+    note("single errors under traffic");
+    gen_banks = 16;
+    gen_rows  = 2;
+    make_hot(12);
+    for (int k = 0; k < 6; k++) begin
+      logic [639:0] mask;
+      mask = '0;
+      mask[roll(640)] = 1'b1;
+      u_ddr.inject_mask[int'(hot_lines[k])] = mask;
+    end
+    traffic(3000);
+    wait_idle("single errors under traffic");
+    final_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // order: reads inserted around the row commands of their bank (O3, O5)
+  // ---------------------------------------------------------------------------
+
+  task automatic test_order();
+    power_on();
+
+    note("insertion swept across the PRE and the ACT of its bank");
+    for (int d = 0; d < 40; d++) begin
+      int          bank, acts, refs;
+      logic [29:0] open_line, miss_line, old_row_line, new_line, hit_line;
+      bank         = 8 + d % 16;
+      open_line    = bank_line(bank, 900 + d, 1);
+      miss_line    = bank_line(bank, 1900 + d, 2);
+      old_row_line = bank_line(bank, 900 + d, 3);
+      new_line     = bank_line(bank, 2900 + d, 4);
+      hit_line     = bank_line(bank, 2900 + d, 5);
+      wait_answer(read(d % 4, open_line), "read that opens the row");
+      void'(read(d % 4, miss_line));
+      cycles(d);
+      void'(read((d + 1) % 4, old_row_line));
+      wait_idle("read inserted around a precharge");
+      cycles(4);
+      acts = act_seen[bank % 8 * 4 + bank / 8];
+      refs = ref_seen;
+      void'(read(d % 4, new_line));
+      cycles(d);
+      void'(read((d + 1) % 4, hit_line));
+      wait_idle("read inserted around an activate");
+      cycles(4);
+      if (ref_seen == refs && act_seen[bank % 8 * 4 + bank / 8] - acts != 1)
+        fail($sformatf("read to the row being opened, %0d cycles later: %0d ACTs, a row hit needs 1",
+                       d, act_seen[bank % 8 * 4 + bank / 8] - acts));
+    end
+
+    note("row conflicts on four banks");
+    gen_banks = 4;
+    gen_rows  = 4;
+    gen_write = 35;
+    gen_rmw   = 10;
+    make_hot(6);
+    traffic(2500);
+    wait_idle("row conflicts");
+    final_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // refresh: row hits under a shrunk tREFI (O1)
+  // ---------------------------------------------------------------------------
+
+  task automatic test_refresh();
+    power_on();
+
+    note("row-hit stream with refresh every 300 cycles");
+    set_register(REG_REFRESH, 32'h003C_012C);
+    gen_banks = 8;
+    gen_rows  = 1;
+    gen_write = 30;
+    gen_rmw   = 5;
+    gen_hot   = 0;
+    traffic(4000);
+    gen_rows = 2;
+    traffic(1500);
+    wait_idle("refresh under row hits");
+    set_register(REG_REFRESH, RESET_REFRESH);
+    final_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // busy: levels against the model's trace
+  // ---------------------------------------------------------------------------
+
+  logic [43:0] busy_steps [32];
+
+  task automatic test_busy();
+    int occupancy, sent, answered_before, steps;
+    for (int k = 0; k < 32; k++)
+      busy_steps[k] = '1;
+    $readmemh("tests/cases/busy_trace.hex", busy_steps);
+    steps = 0;
+    while (steps < 32 && busy_steps[steps] != '1)
+      steps++;
+    if (steps == 0) begin
+      fail("tests/cases/busy_trace.hex: no steps");
+      return;
+    end
+
+    power_on();
+    set_register(REG_CLASS + 2, 32'h0000_0840);
+    drain_rdat_credits();
+    sent = rd_seen;
+    for (int k = 0; k < 8; k++)
+      void'(read(2, bank_line(k, 1700, k)));
+    wait_rd(sent + 8);
+    cycles(100);
+    occupancy = 0;
+    sent = 8;
+
+    for (int k = 0; k < steps; k++) begin
+      int          kind, value, level;
+      logic [7:0]  seen;
+      kind  = int'(busy_steps[k][43:40]);
+      value = int'(busy_steps[k][39:8]);
+      level = int'(busy_steps[k][7:0]);
+      // no wait for the completion, which may queue behind read data held by withheld credits
+      if (kind == 1)
+        void'(configure(REG_BUSY, 32'(value)));
+      else if (value > occupancy) begin
+        for (int n = 0; n < value - occupancy; n++) begin
+          void'(read(2, bank_line(sent % 32, 1701 + sent / 32, sent % 128)));
+          sent++;
+        end
+        wait_fifo(0);
+      end else if (value < occupancy) begin
+        answered_before = responses;
+        rdat_budget += 2 * (occupancy - value);
+        while (responses < answered_before + occupancy - value)
+          cycles(1);
+      end
+      occupancy = kind == 2 ? value : occupancy;
+      cycles(300);
+      seen = busy_now;
+      for (int n = 0; n < 40; n++) begin
+        cycles(1);
+        if (busy_now != seen)
+          fail($sformatf("busy step %0d: busy_level moved from %h to %h at rest", k, seen, busy_now));
+      end
+      if (seen != 8'(level << 4))
+        fail($sformatf("busy step %0d (%0s %0d): busy_level %h, model gives class 2 at %0d",
+                       k, kind == 1 ? "thresholds" : "occupancy", value, seen, level));
+      else
+        note($sformatf("busy step %0d: level %0d", k, level));
+    end
+
+    rdat_withhold = 0;
+    wait_idle("busy trace");
+    cycles(50);
+    if (busy_now != 8'h00)
+      fail($sformatf("busy_level %h with empty queues", busy_now));
+    set_register(REG_CLASS + 2, RESET_CLASS);
+    final_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // config: timing and latency registers, unlisted indices, reserved opcode
+  // ---------------------------------------------------------------------------
+
+  task automatic test_config();
+    power_on();
+    gen_banks = 32;
+    gen_rows  = 3;
+    gen_write = 40;
+    gen_rmw   = 10;
+    make_hot(8);
+
+    note("long timings, every unused bit set");
+    set_register(REG_TIMING0, 32'hCAE4_D2D4);
+    set_register(REG_TIMING1, 32'hC8DE_C8C4);
+    set_register(REG_TIMING2, 32'hE0CA_CCC6);
+    set_register(REG_REFRESH, 32'hFE64_F7D0);
+    set_register(REG_LATENCY, 32'hFFFF_F7F9);
+    traffic(1200);
+    wait_idle("long timings");
+
+    note("longest latencies");
+    set_register(REG_LATENCY, 32'h0000_0F0F);
+    traffic(500);
+    wait_idle("latencies of 15");
+
+    note("short timings, shortest latencies");
+    set_register(REG_TIMING0, 32'h0410_0808);
+    set_register(REG_TIMING1, 32'h0308_0302);
+    set_register(REG_TIMING2, 32'h1004_0602);
+    set_register(REG_REFRESH, 32'h0050_0400);
+    set_register(REG_LATENCY, 32'h0000_0103);
+    traffic(800);
+    wait_idle("short timings");
+
+    note("unlisted indices and reserved opcodes change nothing");
+    set_register(8'h15, 32'h0000_0F0F);
+    set_register(8'h34, 32'hFFFF_FFFF);
+    set_register(8'h24, 32'h0101_0101);
+    set_register(8'h06, 32'h0000_0000);
+    set_register(8'h90, 32'h0F0F_0F0F);
+    set_register(8'h80, 32'h0000_0000);
+    set_register(8'hFF, 32'h3F3F_3F3F);
+    for (int k = 0; k < 6; k++)
+      void'(reserved_opcode());
+    traffic(600);
+    wait_idle("after unlisted indices");
+
+    note("watermarks and age limit");
+    set_register(REG_WATERMARK, 32'h0040_0208);
+    gen_write = 70;
+    traffic(600);
+    set_register(REG_WATERMARK, 32'h0100_3038);
+    traffic(600);
+    wait_idle("watermarks");
+    set_register(REG_WATERMARK, RESET_WATERMARK);
+
+    note("caps and thresholds under traffic");
+    gen_write = 40;
+    credit_gap_pct = 20;
+    fork
+      traffic(1000);
+      begin
+        cycles(200);
+        void'(configure(REG_BUSY, 32'h0208_0402));
+        for (int c = 0; c < 4; c++)
+          void'(configure(REG_CLASS + c, 32'h0000_0404));
+        cycles(500);
+        void'(configure(REG_BUSY, RESET_BUSY));
+        for (int c = 0; c < 4; c++)
+          void'(configure(REG_CLASS + c, RESET_CLASS));
+      end
+    join
+    wait_idle("caps under traffic");
+
+    note("reset values restored");
+    set_register(REG_TIMING0, RESET_TIMING0);
+    set_register(REG_TIMING1, RESET_TIMING1);
+    set_register(REG_TIMING2, RESET_TIMING2);
+    set_register(REG_REFRESH, RESET_REFRESH);
+    set_register(REG_LATENCY, RESET_LATENCY);
+    credit_gap_pct = 0;
+    traffic(600);
+    wait_idle("traffic at the reset values");
+    final_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Starvation behind a hit that cannot issue (O4)
+  // ---------------------------------------------------------------------------
+
+  task automatic stream_read(int n);
+    int bank;
+    bank = n % 31;
+    if (bank >= 9)
+      bank++;
+    while (open_count > 48 || req_fifo.size() + arrivals.size() > 6)
+      cycles(1);
+    void'(read(n % 4, bank_line(bank, 40, (n / 31) % 128)));
+  endtask
+
+  // Bank 9 open on row 40 with only a write hit, a read to row 41 behind it,
+  // and read hits to every other bank arriving all the time.
+  task automatic starve_once(int age_limit);
+    int  write_seq, read_seq, n;
+    real bound_ns, read_ns, write_ns;
+    wait_answer(read(0, bank_line(9, 40, 0)), "read that opens row 40");
+    for (n = 0; n < 96; n++)
+      stream_read(n);
+    write_seq = write(1, bank_line(9, 40, 1));
+    read_seq  = read(1, bank_line(9, 41, 2));
+    while ((rq_state[write_seq] <= ST_SENT || rq_state[read_seq] <= ST_SENT) && n < 8000) begin
+      stream_read(n);
+      n++;
+    end
+    wait_idle("row-hit stream past a starved miss");
+    bound_ns = real'(age_limit + 200) * mclk_ns + 150.0;
+    read_ns  = real'(rq_answer[read_seq] - rq_sent[read_seq]) * nclk_ns;
+    write_ns = real'(rq_answer[write_seq] - rq_sent[write_seq]) * nclk_ns;
+    $display("age limit %0d: miss answered after %.0f ns, write after %.0f ns, %0d stream reads, bound %.0f ns",
+             age_limit, read_ns, write_ns, n, bound_ns);
+    if (read_ns > bound_ns)
+      fail($sformatf("row miss waited %.0f ns behind hits, age limit %0d allows %.0f ns", read_ns, age_limit, bound_ns));
+    if (write_ns > bound_ns)
+      fail($sformatf("write below the watermark waited %.0f ns under a read stream, age limit %0d allows %.0f ns",
+                     write_ns, age_limit, bound_ns));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: sustained mixed traffic, starvation and the row-hit figure
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    power_on();
+    u_ddr.read_delay_max = 4;
+    credit_gap_pct = 5;
+    gen_banks = 32;
+    gen_rows  = 3;
+    gen_write = 40;
+    gen_rmw   = 10;
+    make_hot(12);
+    for (int k = 0; k < 4; k++) begin
+      logic [639:0] mask;
+      mask = '0;
+      mask[roll(640)] = 1'b1;
+      u_ddr.inject_mask[int'(hot_lines[k])] = mask;
+    end
+    traffic(9000);
+    wait_idle("mixed traffic");
+
+    note("a row miss behind a write hit under a read stream");
+    starve_once(1024);
+    set_register(REG_WATERMARK, 32'h00C8_1028);
+    starve_once(200);
+    set_register(REG_WATERMARK, RESET_WATERMARK);
+
+    note("steady row-hit reads over all bank groups");
+    credit_gap_pct = 0;
+    u_ddr.read_delay_max = 1;
+    for (int n = 0; n < 2400; n++) begin
+      while (open_count > 56 || req_fifo.size() + arrivals.size() > 8)
+        cycles(1);
+      if (n == 300)
+        u_ddr.measure = 1;
+      void'(read(n % 4, bank_line(n % 32, 2000, (n / 32) % 128)));
+    end
+    u_ddr.measure = 0;
+    wait_idle("row-hit reads");
+    $display("FIGURE peak_mclk_per_line %.2f", u_ddr.best_spacing);
+    if (u_ddr.best_spacing > 2.0 + 1.0e-6)
+      fail($sformatf("row-hit reads leave every %.2f mclk cycles, one line every 2 required",
+                     u_ddr.best_spacing));
+
+    note("mixed again");
+    credit_gap_pct = 5;
+    u_ddr.read_delay_max = 4;
+    traffic(4000);
+    wait_idle("mixed traffic after the figure");
+    final_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Dispatch
+  // ---------------------------------------------------------------------------
+
+  task automatic run_test(string name);
+    case (name)
+      "reset_nclk": test_reset_nclk();
+      "reset_mclk": test_reset_mclk();
+      "chains":     test_chains();
+      "caps":       test_caps();
+      "ecc":        test_ecc();
+      "refresh":    test_refresh();
+      "busy":       test_busy();
+      "config":     test_config();
+      "order":      test_order();
+      "workload":   test_workload();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ===========================================================================
+  // Main sequence and watchdog
+  // ===========================================================================
+
+  task automatic clock_nclk();
+    int  period_ps, high_ps;
+    period_ps = int'(nclk_ns * 1000.0);
+    high_ps   = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0) nclk = 1;
+      #(real'(high_ps) / 1000.0) nclk = 0;
+    end
+  endtask
+
+  task automatic clock_mclk();
+    int  period_ps, high_ps;
+    period_ps = int'(mclk_ns * 1000.0);
+    high_ps   = period_ps / 2;
+    #(0.237);
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0) mclk = 1;
+      #(real'(high_ps) / 1000.0) mclk = 0;
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", nclk_ns));
+    void'($value$plusargs("mclk_ns=%f", mclk_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("verbose=%d", verbose));
+    rng_state = mix64(64'(seed) ^ 64'h2545_F491_4F6C_DD1D);
+    u_ddr.noise   = mix64(64'(seed) + 64'h0123_4567_89AB_CDEF);
+    u_ddr.verbose = verbose;
+    for (int k = 0; k < 1024; k++)
+      next_tag[k] = 16'(k * 37);
+    for (int c = 0; c < 4; c++) begin
+      class_lines[c] = 0;
+      line_cap[c]    = 16;
+    end
+    for (int b = 0; b < 32; b++)
+      act_seen[b] = 0;
+    timeout_us = test_timeout(test_name);
+    $display("dmc_tb: test %s, nclk %.3f ns, mclk %.3f ns, seed %0d", test_name, nclk_ns, mclk_ns, seed);
+
+    fork
+      clock_nclk();
+      clock_mclk();
+    join_none
+
+    run_test(test_name);
+
+    if (u_ddr.errors + errors == 0)
+      $display("dmc_tb: %0d requests, %0d responses, %0d retries, %0d RD, %0d WR, %0d ACT, %0d REF",
+               request_count, responses, retries, u_ddr.column_reads, u_ddr.column_writes,
+               u_ddr.acts, u_ddr.refreshes);
+    finish();
+  end
+
+  task automatic finish();
+    if (errors + u_ddr.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d mesh-side and %0d DFI-side errors", errors, u_ddr.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    #(timeout_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %.1f us", test_name, timeout_us));
+    finish();
+  end
+
+  always @(negedge nclk)
+    if (errors + u_ddr.errors > 40) begin
+      $display("too many errors, stopping");
+      finish();
+    end
+
+endmodule

@@ -1,0 +1,638 @@
+// =============================================================================
+// dmc_tb_ddr.sv : PHY and DDR5 model with DFI checks
+// =============================================================================
+
+module dmc_tb_ddr
+  import dmc_tb_pkg::*;
+(
+  input  logic         mclk,
+  input  logic         mrst_n,
+  input  logic [55:0]  dfi_address,
+  input  logic [3:0]   dfi_cs_n,
+  input  logic [3:0]   dfi_wrdata_en,
+  input  logic [3:0]   dfi_rddata_en,
+  input  logic [319:0] dfi_wrdata,
+  output logic [319:0] dfi_rddata,
+  output logic [3:0]   dfi_rddata_valid,
+  output logic         dfi_init_complete
+);
+
+  localparam longint NEVER        = -64'sd1000000;
+  localparam int     INIT_DELAY   = 300;
+  localparam int     WINDOW       = 128;
+  // A REF may trail the close time by the refresh pick and issue stages.
+  localparam int     REF_PIPELINE = 8;
+
+  // ---------------------------------------------------------------------------
+  // Knobs set by the test
+  // ---------------------------------------------------------------------------
+
+  int  read_delay_max = 3;     // extra cycles before a read returns
+  int  read_gap_pct   = 0;     // chance of an idle cycle between the two halves
+  bit  measure        = 0;     // collect the row-hit read figure
+  int  verbose        = 0;
+
+  logic [639:0] inject_mask  [int unsigned];
+  logic [3:0]   inject_valid [int unsigned];
+
+  // ---------------------------------------------------------------------------
+  // Results read by the test
+  // ---------------------------------------------------------------------------
+
+  int     errors        = 0;
+  longint cycle         = 0;
+  int     rd_count [int unsigned];
+  int     wr_count [int unsigned];
+  int     commands      = 0;
+  int     refreshes     = 0;
+  int     acts          = 0;
+  int     precharges    = 0;
+  int     column_reads  = 0;
+  int     column_writes = 0;
+  real    best_spacing  = 1.0e9;
+
+  event_t log_queue [$];
+
+  // ---------------------------------------------------------------------------
+  // Timing registers, current and before the last write
+  // ---------------------------------------------------------------------------
+
+  int t_rcd, t_rp, t_ras, t_rtp, t_rrd_s, t_rrd_l, t_faw, t_ccd_l;
+  int t_wtr_s, t_wtr_l, t_rtw, t_wr, t_refi, t_rfc, wl, rl;
+  int p_rcd, p_rp, p_ras, p_rtp, p_rrd_s, p_rrd_l, p_faw, p_ccd_l;
+  int p_wtr_s, p_wtr_l, p_rtw, p_wr, p_rfc;
+  bit settling = 0;
+
+  function automatic int lenient(int now_value, int previous);
+    return (settling && previous < now_value) ? previous : now_value;
+  endfunction
+
+  function automatic void load_defaults();
+    t_rcd   = 15;  t_rp    = 15;  t_ras   = 29;  t_rtp   = 7;
+    t_rrd_s = 2;   t_rrd_l = 5;   t_faw   = 10;  t_ccd_l = 5;
+    t_wtr_s = 3;   t_wtr_l = 9;   t_rtw   = 6;   t_wr    = 27;
+    t_refi  = 3510; t_rfc  = 266; wl      = 3;   rl      = 2;
+    settling = 0;
+  endfunction
+
+  function automatic int close_time();
+    int longest;
+    longest = t_ras;
+    if (t_rtp > longest) longest = t_rtp;
+    if (t_wr > longest)  longest = t_wr;
+    return longest + t_rp + REF_PIPELINE;
+  endfunction
+
+  // A timing write arrives while no request is queued, so until the next
+  // ACT or column command the model accepts either the old or the new value.
+  function automatic void configure(int index, logic [31:0] data);
+    p_rcd = t_rcd;  p_rp = t_rp;  p_ras = t_ras;  p_rtp = t_rtp;
+    p_rrd_s = t_rrd_s;  p_rrd_l = t_rrd_l;  p_faw = t_faw;  p_ccd_l = t_ccd_l;
+    p_wtr_s = t_wtr_s;  p_wtr_l = t_wtr_l;  p_rtw = t_rtw;  p_wr = t_wr;  p_rfc = t_rfc;
+    case (index)
+      REG_TIMING0: begin
+        t_rcd = int'(data[5:0]);   t_rp = int'(data[13:8]);
+        t_ras = int'(data[21:16]); t_rtp = int'(data[29:24]);
+      end
+      REG_TIMING1: begin
+        t_rrd_s = int'(data[5:0]);  t_rrd_l = int'(data[13:8]);
+        t_faw   = int'(data[21:16]); t_ccd_l = int'(data[29:24]);
+      end
+      REG_TIMING2: begin
+        t_wtr_s = int'(data[5:0]);  t_wtr_l = int'(data[13:8]);
+        t_rtw   = int'(data[21:16]); t_wr   = int'(data[29:24]);
+      end
+      REG_REFRESH: begin
+        if (int'(data[11:0]) + close_time() > refresh_limit)
+          refresh_limit = int'(data[11:0]) + close_time();
+        t_refi = int'(data[11:0]);
+        t_rfc  = int'(data[24:16]);
+      end
+      REG_LATENCY: begin
+        wl = int'(data[3:0]);
+        rl = int'(data[11:8]);
+      end
+      default: return;
+    endcase
+    settling = 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Error report
+  // ---------------------------------------------------------------------------
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH ERROR %.1f ns mclk %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Bank state and timers
+  // ---------------------------------------------------------------------------
+
+  bit     bank_open [32];
+  int     bank_row  [32];
+  longint bank_act  [32];
+  longint bank_pre  [32];
+  longint bank_rd   [32];
+  longint bank_wr   [32];
+  longint group_act [8];
+  longint group_col [8];
+  longint group_wr  [8];
+  longint last_act, last_col, last_rd, last_wr, last_ref;
+  longint act_history [4];
+
+  longint refresh_start;
+  int     refresh_limit;
+  bit     refresh_late_told;
+  bit     expect_prea;
+
+  function automatic void clear_timers();
+    for (int b = 0; b < 32; b++) begin
+      bank_open[b] = 0;
+      bank_row[b]  = 0;
+      bank_act[b]  = NEVER;
+      bank_pre[b]  = NEVER;
+      bank_rd[b]   = NEVER;
+      bank_wr[b]   = NEVER;
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_act[g] = NEVER;
+      group_col[g] = NEVER;
+      group_wr[g]  = NEVER;
+    end
+    for (int k = 0; k < 4; k++)
+      act_history[k] = NEVER;
+    last_act = NEVER;
+    last_col = NEVER;
+    last_rd  = NEVER;
+    last_wr  = NEVER;
+    last_ref = NEVER;
+  endfunction
+
+  function automatic void spacing(string what, longint from, int need);
+    if (cycle - from < longint'(need))
+      fail($sformatf("%s: %0d cycles, needs %0d", what, cycle - from, need));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Memory and write records
+  // ---------------------------------------------------------------------------
+
+  logic [511:0] memory   [int unsigned];
+  logic [511:0] wr_data  [int];
+  bit           wr_done  [int];
+  int           wr_line  [int];
+  int           pending_write [int unsigned];
+  int           next_write = 0;
+
+  typedef struct packed {
+    logic [63:0]  due;
+    logic [29:0]  line;
+    logic [31:0]  write_id;
+    logic         half;
+  } wdata_t;
+
+  wdata_t wdata_queue [$];
+  longint rden_queue  [$];
+
+  function automatic logic [511:0] read_memory(logic [29:0] line);
+    if (memory.exists(int'(line)))
+      return memory[int'(line)];
+    return line_pattern(line);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Read returns
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [63:0]  due;
+    logic [29:0]  line;
+    logic [31:0]  write_id;
+    logic [511:0] snapshot;
+  } read_t;
+
+  read_t        return_queue [$];
+  bit           return_busy  = 0;
+  bit           return_half  = 0;
+  logic [511:0] return_data;
+  logic [639:0] return_mask;
+  logic [3:0]   return_valid;
+  logic [63:0]  noise = 64'h0123_4567_89AB_CDEF;
+
+  function automatic int roll(int range);
+    noise = mix64(noise + 64'h9E37_79B9_7F4A_7C15);
+    return (range <= 0) ? 0 : int'(noise[31:0] % 32'(range));
+  endfunction
+
+  function automatic logic [319:0] encode_half(logic [511:0] line, int half, logic [639:0] mask);
+    logic [319:0] beats;
+    for (int k = 0; k < 8; k++)
+      beats[40*k +: 40] = ecc_encode(line[256*half + 32*k +: 32]) ^ mask[320*half + 40*k +: 40];
+    return beats;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Throughput window
+  // ---------------------------------------------------------------------------
+
+  longint hit_times [WINDOW];
+  int     hit_count = 0;
+
+  function automatic void note_read_hit();
+    hit_times[hit_count % WINDOW] = cycle;
+    hit_count++;
+    if (measure && hit_count >= WINDOW) begin
+      real mean;
+      mean = real'(cycle - hit_times[hit_count % WINDOW]) / real'(WINDOW - 1);
+      if (mean < best_spacing)
+        best_spacing = mean;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Command decode and checks
+  // ---------------------------------------------------------------------------
+
+  function automatic void log_event(int kind, int bank, logic [29:0] line);
+    event_t entry;
+    entry.at   = cycle;
+    entry.kind = 8'(kind);
+    entry.bank = 5'(bank);
+    entry.line = line;
+    log_queue.push_back(entry);
+  endfunction
+
+  function automatic void command();
+    logic [13:0] ca0, ca1;
+    int          bank, group, kind;
+    logic [29:0] line;
+    ca0   = dfi_address[13:0];
+    ca1   = dfi_address[27:14];
+    group = int'(ca0[10:8]);
+    bank  = int'({ca0[10:8], ca0[7:6]});
+    line  = '0;
+    commands++;
+
+    if (!dfi_init_complete)
+      fail("command while dfi_init_complete is low");
+
+    if (ca0[1:0] == 2'b00)
+      kind = CMD_ACT;
+    else if (ca0[4:0] == CA_RD)
+      kind = CMD_RD;
+    else if (ca0[4:0] == CA_WR)
+      kind = CMD_WR;
+    else if (ca0[4:0] == CA_PRE)
+      kind = CMD_PRE;
+    else if (ca0[4:0] == CA_PREA)
+      kind = CMD_PREA;
+    else if (ca0[4:0] == CA_REF)
+      kind = CMD_REF;
+    else begin
+      fail($sformatf("unknown command CA %h %h", ca0, ca1));
+      return;
+    end
+
+    if (expect_prea && kind != CMD_PREA)
+      fail("first command after reset is not PREA");
+    expect_prea = 0;
+
+    // unused CA bits
+    case (kind)
+      CMD_ACT:
+        if (ca0[13:11] != 0)
+          fail($sformatf("ACT with CA0 bits [13:11] set: %h", ca0));
+      CMD_RD, CMD_WR:
+        if (ca0[13:11] != 0 || ca0[5] != 0 || ca1[0] != 0 || ca1[13:8] != 0)
+          fail($sformatf("column command with stray CA bits: %h %h", ca0, ca1));
+      CMD_PRE:
+        if (ca0[13:11] != 0 || ca0[5] != 0 || ca1 != 0)
+          fail($sformatf("PRE with stray CA bits: %h %h", ca0, ca1));
+      default:
+        if (ca0[13:5] != 0 || ca1 != 0)
+          fail($sformatf("PREA or REF with stray CA bits: %h %h", ca0, ca1));
+    endcase
+
+    case (kind)
+      CMD_ACT: begin
+        int row;
+        row = int'({ca1, ca0[5:2]});
+        acts++;
+        if (bank_open[bank])
+          fail($sformatf("ACT to open bank %0d", bank));
+        spacing($sformatf("tRP bank %0d", bank), bank_pre[bank], lenient(t_rp, p_rp));
+        spacing("tRFC before ACT", last_ref, lenient(t_rfc, p_rfc));
+        spacing("tRRD_S", last_act, lenient(t_rrd_s, p_rrd_s));
+        spacing($sformatf("tRRD_L group %0d", group), group_act[group], lenient(t_rrd_l, p_rrd_l));
+        spacing("tFAW", act_history[0], lenient(t_faw, p_faw));
+        bank_open[bank] = 1;
+        bank_row[bank]  = row;
+        bank_act[bank]  = cycle;
+        group_act[group] = cycle;
+        last_act = cycle;
+        act_history[0] = act_history[1];
+        act_history[1] = act_history[2];
+        act_history[2] = act_history[3];
+        act_history[3] = cycle;
+        settling = 0;
+        line = line_address(row, group, bank % 4, 0);
+      end
+
+      CMD_RD, CMD_WR: begin
+        int column;
+        column = int'(ca1[7:1]);
+        if (!bank_open[bank]) begin
+          fail($sformatf("%s to closed bank %0d", kind == CMD_RD ? "RD" : "WR", bank));
+          line = line_address(0, group, bank % 4, column);
+        end else
+          line = line_address(bank_row[bank], group, bank % 4, column);
+        spacing($sformatf("tRCD bank %0d", bank), bank_act[bank], lenient(t_rcd, p_rcd));
+        spacing("tCCD_S", last_col, 2);
+        spacing($sformatf("tCCD_L group %0d", group), group_col[group], lenient(t_ccd_l, p_ccd_l));
+        settling = 0;
+        if (kind == CMD_RD) begin
+          read_t entry;
+          spacing("tWTR_S", last_wr, lenient(t_wtr_s, p_wtr_s));
+          spacing($sformatf("tWTR_L group %0d", group), group_wr[group], lenient(t_wtr_l, p_wtr_l));
+          column_reads++;
+          if (rd_count.exists(int'(line)))
+            rd_count[int'(line)]++;
+          else
+            rd_count[int'(line)] = 1;
+          bank_rd[bank] = cycle;
+          last_rd = cycle;
+          rden_queue.push_back(cycle + longint'(rl));
+          rden_queue.push_back(cycle + longint'(rl) + 1);
+          entry.due  = cycle + longint'(rl) + 2 + longint'(roll(read_delay_max + 1));
+          if (return_queue.size() > 0 && return_queue[$].due >= entry.due)
+            entry.due = return_queue[$].due + 1;
+          entry.line = line;
+          if (pending_write.exists(int'(line))) begin
+            entry.write_id = 32'(pending_write[int'(line)]);
+            entry.snapshot = '0;
+          end else begin
+            entry.write_id = 32'hFFFF_FFFF;
+            entry.snapshot = read_memory(line);
+          end
+          return_queue.push_back(entry);
+          if (measure)
+            note_read_hit();
+        end else begin
+          wdata_t first, second;
+          spacing("tRTW", last_rd, lenient(t_rtw, p_rtw));
+          column_writes++;
+          if (wr_count.exists(int'(line)))
+            wr_count[int'(line)]++;
+          else
+            wr_count[int'(line)] = 1;
+          bank_wr[bank]   = cycle;
+          group_wr[group] = cycle;
+          last_wr = cycle;
+          wr_line[next_write] = int'(line);
+          wr_done[next_write] = 0;
+          pending_write[int'(line)] = next_write;
+          first.due      = cycle + longint'(wl);
+          first.line     = line;
+          first.write_id = 32'(next_write);
+          first.half     = 0;
+          second         = first;
+          second.due     = cycle + longint'(wl) + 1;
+          second.half    = 1;
+          wdata_queue.push_back(first);
+          wdata_queue.push_back(second);
+          next_write++;
+          hit_count = 0;
+        end
+        group_col[group] = cycle;
+        last_col = cycle;
+      end
+
+      CMD_PRE, CMD_PREA: begin
+        for (int b = 0; b < 32; b++) begin
+          if (kind == CMD_PREA || b == bank) begin
+            if (bank_open[b])
+              spacing($sformatf("tRAS bank %0d", b), bank_act[b], lenient(t_ras, p_ras));
+            spacing($sformatf("tRTP bank %0d", b), bank_rd[b], lenient(t_rtp, p_rtp));
+            spacing($sformatf("tWR bank %0d", b), bank_wr[b], lenient(t_wr, p_wr));
+            if (bank_open[b])
+              bank_pre[b] = cycle;
+            bank_open[b] = 0;
+          end
+        end
+        precharges++;
+      end
+
+      CMD_REF: begin
+        for (int b = 0; b < 32; b++) begin
+          if (bank_open[b])
+            fail($sformatf("REF with bank %0d open", b));
+          spacing($sformatf("tRP before REF bank %0d", b), bank_pre[b], lenient(t_rp, p_rp));
+        end
+        spacing("tRFC before REF", last_ref, lenient(t_rfc, p_rfc));
+        if (cycle - refresh_start > longint'(refresh_limit))
+          fail($sformatf("refresh interval %0d cycles, limit %0d", cycle - refresh_start, refresh_limit));
+        refreshes++;
+        last_ref = cycle;
+        refresh_start = cycle;
+        refresh_limit = t_refi + close_time();
+        refresh_late_told = 0;
+      end
+
+      default: ;
+    endcase
+
+    if (kind != CMD_RD)
+      hit_count = 0;
+    if (verbose > 1)
+      $display("DFI %0d kind %0d bank %0d line %h", cycle, kind, bank, line);
+    log_event(kind, bank, line);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Write data
+  // ---------------------------------------------------------------------------
+
+  function automatic void write_data();
+    bit expected;
+    expected = wdata_queue.size() > 0 && wdata_queue[0].due == cycle;
+    if (wdata_queue.size() > 0 && wdata_queue[0].due < cycle) begin
+      fail($sformatf("write data of line %h missing at %0d", wdata_queue[0].line, wdata_queue[0].due));
+      void'(wdata_queue.pop_front());
+      return;
+    end
+
+    if (!expected) begin
+      if (dfi_wrdata_en != 4'b0000)
+        fail($sformatf("dfi_wrdata_en %b with no write due", dfi_wrdata_en));
+      return;
+    end
+
+    begin
+      wdata_t slot;
+      int     id;
+      slot = wdata_queue.pop_front();
+      id   = int'(slot.write_id);
+      if (dfi_wrdata_en != 4'b1111)
+        fail($sformatf("dfi_wrdata_en %b at WR+wl+%0d of line %h", dfi_wrdata_en, slot.half, slot.line));
+      if (!wr_data.exists(id))
+        wr_data[id] = '0;
+      for (int k = 0; k < 8; k++) begin
+        logic [39:0] beat;
+        beat = dfi_wrdata[40*k +: 40];
+        if (beat[39:32] != ecc_check(beat[31:0]))
+          fail($sformatf("write beat %0d of line %h: check %h, code gives %h",
+                         8*slot.half + k, slot.line, beat[39:32], ecc_check(beat[31:0])));
+        wr_data[id][256*slot.half + 32*k +: 32] = beat[31:0];
+      end
+      if (slot.half == 1) begin
+        wr_done[id] = 1;
+        memory[int'(slot.line)] = wr_data[id];
+        if (pending_write.exists(int'(slot.line)) && pending_write[int'(slot.line)] == id)
+          pending_write.delete(int'(slot.line));
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Read enables and read data
+  // ---------------------------------------------------------------------------
+
+  function automatic void read_enable();
+    bit expected;
+    while (rden_queue.size() > 0 && rden_queue[0] < cycle) begin
+      fail("dfi_rddata_en missing at RD+rl");
+      void'(rden_queue.pop_front());
+    end
+    expected = rden_queue.size() > 0 && rden_queue[0] == cycle;
+    if (expected) begin
+      void'(rden_queue.pop_front());
+      if (dfi_rddata_en != 4'b1111)
+        fail($sformatf("dfi_rddata_en %b at RD+rl", dfi_rddata_en));
+    end else if (dfi_rddata_en != 4'b0000)
+      fail($sformatf("dfi_rddata_en %b with no read due", dfi_rddata_en));
+  endfunction
+
+  function automatic void drive_read();
+    dfi_rddata       = {5{mix64(noise ^ 64'(cycle))}};
+    dfi_rddata_valid = 4'b0000;
+
+    if (!return_busy && return_queue.size() > 0 && return_queue[0].due <= cycle) begin
+      read_t entry;
+      int    id;
+      entry = return_queue[0];
+      id    = int'(entry.write_id);
+      if (entry.write_id == 32'hFFFF_FFFF) begin
+        return_data = entry.snapshot;
+      end else if (wr_done.exists(id) && wr_done[id]) begin
+        return_data = wr_data[id];
+      end else
+        return;
+      void'(return_queue.pop_front());
+      return_mask  = inject_mask.exists(int'(entry.line)) ? inject_mask[int'(entry.line)] : '0;
+      return_valid = inject_valid.exists(int'(entry.line)) ? inject_valid[int'(entry.line)] : 4'b1111;
+      return_busy  = 1;
+      return_half  = 0;
+    end
+
+    if (!return_busy)
+      return;
+    if (return_half == 1 && roll(100) < read_gap_pct)
+      return;
+    dfi_rddata       = encode_half(return_data, int'(return_half), return_mask);
+    dfi_rddata_valid = return_half == 0 ? return_valid : 4'b1111;
+    if (return_half == 1)
+      return_busy = 0;
+    return_half = 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reset and initialization
+  // ---------------------------------------------------------------------------
+
+  int  reset_low   = 0;
+  bit  judge       = 0;
+  int  since_reset = 0;
+
+  // The PHY shares mrst_n with the block: a reset drops dfi_init_complete and
+  // its rise waits long enough for every DRAM timer of the last commands.
+  function automatic void reset_actions();
+    while (wdata_queue.size() > 0) begin
+      wdata_t slot;
+      slot = wdata_queue.pop_front();
+      if (slot.half == 1) begin
+        int id;
+        id = int'(slot.write_id);
+        wr_data[id] = poison_pattern(slot.line);
+        wr_done[id] = 1;
+        memory[int'(slot.line)] = wr_data[id];
+        if (pending_write.exists(int'(slot.line)) && pending_write[int'(slot.line)] == id)
+          pending_write.delete(int'(slot.line));
+      end
+    end
+    rden_queue.delete();
+    return_queue.delete();
+    return_busy = 0;
+    load_defaults();
+    expect_prea = 1;
+  endfunction
+
+  initial begin
+    load_defaults();
+    clear_timers();
+    dfi_init_complete = 0;
+    dfi_rddata        = '0;
+    dfi_rddata_valid  = 4'b0000;
+    refresh_start     = 0;
+    refresh_limit     = 0;
+    refresh_late_told = 0;
+    expect_prea       = 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Per-cycle work, at the falling edge
+  // ---------------------------------------------------------------------------
+
+  always @(negedge mclk) begin
+    cycle++;
+
+    if (!mrst_n) begin
+      reset_low++;
+      if (reset_low == 2) begin
+        judge = 1;
+        reset_actions();
+      end
+      dfi_init_complete = 0;
+      since_reset = 0;
+    end else begin
+      reset_low = 0;
+      since_reset++;
+      if (since_reset == INIT_DELAY && judge) begin
+        dfi_init_complete = 1;
+        refresh_start     = cycle;
+        refresh_limit     = t_refi + close_time();
+        refresh_late_told = 0;
+      end
+    end
+
+    if (judge && reset_low != 1) begin
+      if (dfi_cs_n[3:1] != 3'b111)
+        fail($sformatf("dfi_cs_n %b: phases 1 to 3 must stay high", dfi_cs_n));
+      if (dfi_address[55:28] != 0)
+        fail($sformatf("dfi_address phases 2 and 3 not zero: %h", dfi_address[55:28]));
+      if (!dfi_cs_n[0])
+        command();
+      write_data();
+      read_enable();
+      if (dfi_init_complete && !refresh_late_told && cycle - refresh_start > longint'(refresh_limit)) begin
+        fail($sformatf("no REF within %0d cycles", refresh_limit));
+        refresh_late_told = 1;
+      end
+    end
+
+    drive_read();
+  end
+
+endmodule
