@@ -423,12 +423,6 @@ module dmc_tb;
     deferred = keep;
   endfunction
 
-  function automatic void count_line(ref int counts [int unsigned], logic [29:0] address);
-    if (counts.exists(int'(address)))
-      counts[int'(address)]++;
-    else
-      counts[int'(address)] = 1;
-  endfunction
 
   function automatic void answered(int s, int kind);
     rq_answer[s] = ncycle;
@@ -505,7 +499,7 @@ module dmc_tb;
           fail($sformatf("write completion for opcode %0d tag %h", rq_op[s], rq_tag[s]));
         rq_state[s] = ST_DONE;
         answered(s, kind);
-        count_line(done_writes, rq_addr[s]);
+        done_writes[int'(rq_addr[s])] = done_writes.exists(int'(rq_addr[s])) ? done_writes[int'(rq_addr[s])] + 1 : 1;
         if (!u_ddr.wr_count.exists(int'(rq_addr[s])) ||
             u_ddr.wr_count[int'(rq_addr[s])] < done_writes[int'(rq_addr[s])])
           fail($sformatf("write completion of line %h before its WR command", rq_addr[s]));
@@ -539,7 +533,7 @@ module dmc_tb;
     rq_state[s] = ST_DONE;
     answered(s, RSP_READ);
     read_got[s] = {second_half, first_half};
-    count_line(done_reads, rq_addr[s]);
+    done_reads[int'(rq_addr[s])] = done_reads.exists(int'(rq_addr[s])) ? done_reads[int'(rq_addr[s])] + 1 : 1;
     if (!u_ddr.rd_count.exists(int'(rq_addr[s])) ||
         u_ddr.rd_count[int'(rq_addr[s])] < done_reads[int'(rq_addr[s])])
       fail($sformatf("read response of line %h before its RD command", rq_addr[s]));
@@ -801,9 +795,9 @@ module dmc_tb;
         rq_state[s]  = ST_SENT;
         open_count++;
         if (rq_op[s] == 2'(OP_READ))
-          count_line(sent_reads, rq_addr[s]);
+          sent_reads[int'(rq_addr[s])] = sent_reads.exists(int'(rq_addr[s])) ? sent_reads[int'(rq_addr[s])] + 1 : 1;
         if (rq_op[s] == 2'(OP_WRITE))
-          count_line(sent_writes, rq_addr[s]);
+          sent_writes[int'(rq_addr[s])] = sent_writes.exists(int'(rq_addr[s])) ? sent_writes[int'(rq_addr[s])] + 1 : 1;
       end
       if (rq_op[s] == OP_CONFIG)
         u_ddr.configure(int'(rq_addr[s][7:0]), rq_data[s][31:0]);
