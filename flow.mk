@@ -1,0 +1,94 @@
+# ============================================================================
+# flow.mk : ORFS stages and floorplan checks of dmc
+# ============================================================================
+
+# Each stage runs again from the saved database of the stage before it, and
+# builds that one first only when it is missing. ORFS runs from the
+# project's root, so every path in the flow is relative to it.
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_VARIANT  ?= base
+FLOW_WORK      = build/flow
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/dmc/$(FLOW_VARIANT)
+FLOW_CHECK     = $(FLOW_WORK)/check/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+FLOW_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+                 DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts route final
+
+synth:
+	$(FLOW_MAKE) clean_synth synth
+
+floorplan: | $(FLOW_RESULTS)/1_synth.odb
+	$(FLOW_MAKE) do-floorplan
+
+place: | $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_MAKE) do-place
+
+cts: | $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) do-cts
+
+route: | $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_MAKE) do-route
+
+final: | $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish do-gds
+
+$(FLOW_RESULTS)/1_synth.odb:
+	$(MAKE) -f flow.mk synth
+$(FLOW_RESULTS)/2_floorplan.odb: | $(FLOW_RESULTS)/1_synth.odb
+	$(MAKE) -f flow.mk floorplan
+$(FLOW_RESULTS)/3_place.odb: | $(FLOW_RESULTS)/2_floorplan.odb
+	$(MAKE) -f flow.mk place
+$(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_place.odb
+	$(MAKE) -f flow.mk cts
+$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/4_cts.odb
+	$(MAKE) -f flow.mk route
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+
+FLOW_CHECK_RUN = DMC_CONFIG=flow/config.mk openroad -no_init -threads 4 -exit flow/check_floorplan.tcl
+
+.PHONY: place-check place-check-test
+
+place-check: | $(FLOW_RESULTS)/3_place.odb
+	DMC_LAYOUT=$(FLOW_RESULTS)/3_place.odb $(FLOW_CHECK_RUN)
+
+# The check must also be seen to fail: a copy of the placed DEF with one
+# mesh pin moved to the east edge.
+place-check-test: | $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(FLOW_CHECK)
+	DMC_LAYOUT=$(FLOW_RESULTS)/3_place.odb DMC_CHECK_DIR=$(FLOW_CHECK) \
+	  openroad -no_init -exit flow/move_pin.tcl > $(FLOW_CHECK)/move_pin.log
+	DMC_LAYOUT=$(FLOW_CHECK)/placed.def $(FLOW_CHECK_RUN)
+	if DMC_LAYOUT=$(FLOW_CHECK)/moved_pin.def $(FLOW_CHECK_RUN) > $(FLOW_CHECK)/moved_pin.log 2>&1; then \
+	  echo "floorplan check passed a DEF with mesh_req_valid on the east edge"; exit 1; \
+	fi
+	grep 'FAIL.*mesh_req_valid' $(FLOW_CHECK)/moved_pin.log
+
+# ----------------------------------------------------------------------------
+# Placed timing by mode
+# ----------------------------------------------------------------------------
+
+FLOW_MODES   = func shift capture
+FLOW_CORNERS = SS FF
+
+.PHONY: place-timing
+
+place-timing: | $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(FLOW_CHECK)
+	for mode in $(FLOW_MODES); do for corner in $(FLOW_CORNERS); do \
+	  DMC_LAYOUT=$(FLOW_RESULTS)/3_place.odb DMC_MODE=$$mode DMC_CORNER=$$corner \
+	    openroad -no_init -threads 4 -exit flow/report_modes.tcl > $(FLOW_CHECK)/timing_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	  grep -E '^(wns|tns|worst slack)' $(FLOW_CHECK)/timing_$${mode}_$${corner}.log | sed "s/^/$$mode $$corner  /"; \
+	done; done
