@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# Makefile : tests, models, flow stages and sign-off of dmc
+# ----------------------------------------------------------------------------
+
+SHELL    := /bin/bash
+SIGNOFF  := signoff
+CONFIG   := signoff/dmc.toml
+OUT      := build/signoff
+
+.PHONY: all test ci model own bench early place-own signoff clean
+
+all: test
+
+# ============================================================================
+# Quick tests
+# ============================================================================
+
+own:
+	bash tests/run_own.sh refmodel occ xcheck
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/bench
+
+test: own bench
+
+# ============================================================================
+# Protocol models, outside CI
+# ============================================================================
+
+model:
+	bash model/murphi/run.sh
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+include flow.mk
+
+# ============================================================================
+# CI: quick tests, flow through global placement, early sign-off
+# ============================================================================
+
+early: | $(FLOW_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(OUT)/early
+
+place-own: | $(FLOW_RESULTS)/3_place.odb
+	bash tests/run_own.sh floorplan floorplan-negative
+
+ci: test place place-own early
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(OUT)/full
+
+clean:
+	rm -rf build/*
