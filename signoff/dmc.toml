@@ -32,6 +32,23 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# every input is driven by a BUFx4 of the flops' LVT flavour
+[[timing.port]]
+name   = "*"
+driver = "BUFx4_ASAP7_75t_L"
+
+# shift mode: the project's own budget on every port, 1 to 3 ns of the 10 ns
+# scan_clk period on inputs and up to 3 ns on outputs
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [1.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

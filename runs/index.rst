@@ -1,0 +1,28 @@
+.. ============================================================================
+.. index.rst : table of flow and sign-off runs of dmc
+.. ============================================================================
+
+==========
+dmc runs
+==========
+
+1 Runs
+======
+
+Each run that decided something is listed below with the stage it reached.
+Slack figures are in picoseconds at the slow corner (setup) and the fast
+corner (hold) in ``func``, from the placement parasitics estimate. Cells are
+the synthesized netlist's count, buffers included. A dash marks a figure that
+the stage does not produce.
+
+========= ======== ============ ========== ========= ======== ======== ===== ============ =========
+Run       Commit   Stage        WNS        TNS       Hold     Overflow DRC   Area (um2)   Cells
+========= ======== ============ ========== ========= ======== ======== ===== ============ =========
+trial-1   20ee9cc  placement    -728       -1801489  -9       0.194    -     24149        134856
+========= ======== ============ ========== ========= ======== ======== ===== ============ =========
+
+The trial-1 netlist was synthesized from the RTL of the mclk core shortly
+before its commit, so its count differs slightly from a synthesis of that
+commit. The records below give the detail.
+
+* trial-1.rst : trial synthesis and first placement on the banded floorplan
