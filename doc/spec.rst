@@ -608,15 +608,18 @@ about 200 by 133 um.
 10.4 Measured at trial synthesis
 --------------------------------
 
-The figures below are filled in from the trial synthesis, and the outline
-and ``ENTRIES`` are set from them at RTL freeze.
+The trial synthesis (run trial-1) gave the figures below. The outline was
+enlarged from them, and ``ENTRIES`` stays at 64 until the mclk core is
+restructured, because the queues are a minority of the flops.
 
 ==================================== ==========================================
 Figure                               Value
 ==================================== ==========================================
-cells at first synthesis             not yet measured
-``ENTRIES`` chosen                   not yet measured
-cells after the choice               not yet measured
+cells at first synthesis             134,856 (21,775 flops), trial-1
+``ENTRIES`` chosen                   64, not yet moved
+cells after the choice               not measured
+cell area at synthesis               20,579 um2, trial-1
+outline after the trial              274.32 x 184.41 um die
 ==================================== ==========================================
 
 11 Test
