@@ -11,7 +11,8 @@ dmc runs
 
 Each run that decided something is listed below with the stage it reached.
 Slack figures are in picoseconds at the slow corner (setup) and the fast
-corner (hold) in ``func``, from the placement parasitics estimate. Cells are
+corner (hold) in ``func``, from the placement parasitics estimate. Overflow
+is the global placer's density overflow until a global route has run. Cells are
 the synthesized netlist's count, buffers included. A dash marks a figure that
 the stage does not produce.
 

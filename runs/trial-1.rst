@@ -13,8 +13,12 @@ The whole RTL at ENTRIES = 64 was synthesized by the flow of flow/config.mk
 at the slow corner (WC, LVT first, ``-noabc``, empty adder map), then floor
 planned on the three-band outline, placed globally and legalized with the
 slow and fast corners loaded. Placed timing was read per mode and corner with
-``make -f flow.mk place-timing`` (ideal clocks, placement parasitics). No
-clock tree, routing or sign-off timing was run.
+``make -f flow.mk place-timing`` (ideal clocks, placement parasitics). Scan
+swapped 21,681 flops and stitched 32 chains (7 on nclk_occ of 660 to 661
+flops, 25 on mclk_occ of 682 to 683). The placer's congestion estimate has
+7.2% of tiles over capacity. No clock tree, routing or sign-off timing was
+run. Of 4,013 failing endpoints, 3,854 are in the scheduler and 158 in the
+read data path (worst -203 ps at its descriptor register).
 
 2 Figures
 =========
@@ -29,7 +33,7 @@ flip-flops                                21,775
 cell area after synthesis (um2)           20,579
 die (um)                                  274.32 x 184.41
 utilization after placement               50%
-global placement overflow at the end      0.194
+placement density overflow at the end    0.194
 worst setup slack, func, SS, nclk (ps)    -5
 worst setup slack, func, SS, mclk (ps)    -728
 total negative slack, func, SS (ps)       -1,801,489
@@ -70,8 +74,9 @@ the other queue's hold state). ENTRIES was not moved from 64: 48 is the
 nearest allowed value to 50,000 cells but cuts only the queues, which are a
 minority of the flops (the ingress buffers, the read-data store and the age
 matrices dominate), and the interface and testbench state 64 entries. The
-cell count stays open against the plan's estimate; it is well inside the
-locked ceiling of 150,000 synthesized cells.
+cell count stays open against the plan's estimate; the locked figure of 100,000
+cells is a ceiling, and the size check allows 1.5 times it (150,000 cells,
+buffers aside), which this netlist meets.
 
 .. image:: img/trial_place.png
    :width: 600

@@ -24,7 +24,7 @@ Each measured figure names the run that produced it (runs/index.rst).
 | nclk setup at placement, SS, func | within 5% of 909 ps (-45 ps) | -5 ps | trial-1 |
 | mclk setup at placement, SS, func | within 5% of 1111 ps (-55 ps) | -728 ps | trial-1 |
 | Hold at placement, FF, func | 0 ps | -9 ps | trial-1 |
-| Cells | about 50,000 (ceiling 150,000 synthesized) | 134,856 | trial-1 |
+| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 134,856 | trial-1 |
 | Utilization | 52% after routing | 50% after placement | trial-1 |
 | Outline | about 1.5:1, long side west-east | 274.3 x 184.4 um (1.49:1) | trial-1 |
 | Peak throughput | 2.0 mclk per line | not measured (bench stalls) | - |
