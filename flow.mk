@@ -92,3 +92,15 @@ place-timing: | $(FLOW_RESULTS)/3_place.odb
 	    openroad -no_init -threads 4 -exit flow/report_modes.tcl > $(FLOW_CHECK)/timing_$${mode}_$${corner}.log 2>&1 || exit 1; \
 	  grep -E '^(wns|tns|worst slack)' $(FLOW_CHECK)/timing_$${mode}_$${corner}.log | sed "s/^/$$mode $$corner  /"; \
 	done; done
+
+# ----------------------------------------------------------------------------
+# Placement picture
+# ----------------------------------------------------------------------------
+
+.PHONY: place-image
+
+place-image: | $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(FLOW_CHECK)
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_CHECK)/image.def' > $(FLOW_CHECK)/image.tcl
+	openroad -no_init -exit $(FLOW_CHECK)/image.tcl > $(FLOW_CHECK)/image.log
+	klayout -b -rd source=$(FLOW_CHECK)/image.def -rd png=$(FLOW_CHECK)/place.png -r flow/layout_image.py

@@ -17,8 +17,10 @@ export VERILOG_FILES          ?= $(sort $(wildcard $(ROOT_DIR)/rtl/*.v))
 export SDC_FILE                = $(ROOT_DIR)/constraints/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS  = 909
 
-# Synthesis and every later stage read the slow corner first. LVT comes
-# first, so flops and clock buffers are LVT.
+# The platform's default corner is the fast one, so synthesis maps at the
+# slow one. LVT comes first, so flops and clock buffers are LVT. With
+# -noabc and the speed script the first synthesis had 19% SLVT cells,
+# inside the 25% limit, so ABC_AREA stays off.
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
