@@ -252,10 +252,10 @@ Index        Side    Bits        Field                             Reset
 0x11         mclk    [13:8]      tRRD_L                            5
 0x11         mclk    [21:16]     tFAW                              10
 0x11         mclk    [29:24]     tCCD_L                            5
-0x12         mclk    [5:0]       tWTR_S                            19
-0x12         mclk    [13:8]      tWTR_L                            25
+0x12         mclk    [5:0]       tWTR_S                            3
+0x12         mclk    [13:8]      tWTR_L                            9
 0x12         mclk    [21:16]     tRTW                              6
-0x12         mclk    [29:24]     tWR                               43
+0x12         mclk    [29:24]     tWR                               27
 0x13         mclk    [11:0]      tREFI                             3510
 0x13         mclk    [24:16]     tRFC                              266
 0x14         mclk    [3:0]       write latency ``wl``, 3 to 15     3

@@ -12,16 +12,17 @@ module dmc_bank (
   input  wire [7:0]  mcfg_index,
   input  wire [31:0] mcfg_data,
 
-  input  wire        cmd_fire,
-  input  wire [2:0]  cmd_kind,
-  input  wire [4:0]  cmd_bank,
-  input  wire [17:0] cmd_row,
+  input  wire        row_fire,
+  input  wire [2:0]  row_kind,
+  input  wire [4:0]  row_bank,
+  input  wire [17:0] row_row,
+
+  input  wire        col_fire,
+  input  wire        col_write,
+  input  wire [4:0]  col_bank,
 
   input  wire        look_col,
-  input  wire        look_col_write,
-  input  wire [2:0]  look_col_group,
   input  wire        look_act,
-  input  wire [2:0]  look_act_group,
 
   input  wire [4:0]  ins_bank,
   input  wire [17:0] ins_row,
@@ -32,10 +33,10 @@ module dmc_bank (
   output wire [31:0] write_soon,
   output wire [31:0] act_soon,
   output wire [31:0] pre_soon,
-  output wire [31:0] row_now,
+  output reg  [31:0] row_now,
   output wire        any_open,
-  output wire        all_pre_now,
-  output wire        ref_now,
+  output reg         all_pre_now,
+  output reg         ref_now,
   output wire        ref_due
 );
 
@@ -49,8 +50,6 @@ module dmc_bank (
   localparam [2:0] CMD_PRE  = 3'd2;
   localparam [2:0] CMD_PREA = 3'd3;
   localparam [2:0] CMD_REF  = 3'd4;
-  localparam [2:0] CMD_RD   = 3'd5;
-  localparam [2:0] CMD_WR   = 3'd6;
 
   genvar b;
   genvar g;
@@ -125,18 +124,19 @@ module dmc_bank (
   // ==========================================================================
 
   // A counter holds the cycles left before the next command it gates may be
-  // at the pins. It is loaded with the parameter as the command reaches the
-  // pins, so a command may follow when the counter reads 0 in its own pins
-  // cycle: at most 1 in the issue stage, at most 2 after the next edge.
-  wire fire_act  = cmd_fire & (cmd_kind == CMD_ACT);
-  wire fire_pre  = cmd_fire & (cmd_kind == CMD_PRE);
-  wire fire_prea = cmd_fire & (cmd_kind == CMD_PREA);
-  wire fire_ref  = cmd_fire & (cmd_kind == CMD_REF);
-  wire fire_rd   = cmd_fire & (cmd_kind == CMD_RD);
-  wire fire_wr   = cmd_fire & (cmd_kind == CMD_WR);
-  wire fire_col  = fire_rd | fire_wr;
+  // at the pins, and is loaded with the parameter as its command reaches the
+  // pins. A command may therefore issue when the counter reads at most 1, and
+  // may be picked when its next value is at most 2.
+  wire fire_act  = row_fire & (row_kind == CMD_ACT);
+  wire fire_pre  = row_fire & (row_kind == CMD_PRE);
+  wire fire_prea = row_fire & (row_kind == CMD_PREA);
+  wire fire_ref  = row_fire & (row_kind == CMD_REF);
+  wire fire_rd   = col_fire & ~col_write;
+  wire fire_wr   = col_fire & col_write;
 
-  wire [2:0] cmd_group = cmd_bank[4:2];
+  wire [2:0] row_group      = row_bank[4:2];
+  wire [2:0] col_group      = col_bank[4:2];
+  wire [2:0] look_col_group = col_bank[4:2];
 
   wire rrd_s_fast = t_rrd_s <= 6'd2;
   wire rrd_l_fast = t_rrd_l <= 6'd2;
@@ -152,7 +152,7 @@ module dmc_bank (
   reg  [5:0]  rrd_s;
   reg  [5:0]  wtr_s;
   reg  [5:0]  rtw;
-  reg  [8:0]  rfc;
+  reg  [8:0]  rfc_elapsed;
   reg  [11:0] refi;
   reg  [1:0]  faw_slot;
   wire [23:0] faw;
@@ -161,19 +161,21 @@ module dmc_bank (
   wire [1:0] faw_after  = faw_slot + 2'd1;
   wire [5:0] faw_second = faw[6*faw_after +: 6];
 
+  // tRFC counts up from the REF and is compared with the register, because
+  // a refresh register write can land inside the interval of the last REF.
   always @(posedge clk) begin
     if (!rst_n) begin
-      rrd_s    <= 6'd0;
-      wtr_s    <= 6'd0;
-      rtw      <= 6'd0;
-      rfc      <= 9'd0;
-      faw_slot <= 2'd0;
+      rrd_s       <= 6'd0;
+      wtr_s       <= 6'd0;
+      rtw         <= 6'd0;
+      rfc_elapsed <= 9'h1FF;
+      faw_slot    <= 2'd0;
     end else begin
-      rrd_s    <= fire_act ? t_rrd_s : rrd_s - (rrd_s != 6'd0);
-      wtr_s    <= fire_wr ? t_wtr_s : wtr_s - (wtr_s != 6'd0);
-      rtw      <= fire_rd ? t_rtw : rtw - (rtw != 6'd0);
-      rfc      <= fire_ref ? t_rfc : rfc - (rfc != 9'd0);
-      faw_slot <= faw_slot + fire_act;
+      rrd_s       <= fire_act ? t_rrd_s : rrd_s - (rrd_s != 6'd0);
+      wtr_s       <= fire_wr ? t_wtr_s : wtr_s - (wtr_s != 6'd0);
+      rtw         <= fire_rd ? t_rtw : rtw - (rtw != 6'd0);
+      rfc_elapsed <= fire_ref ? 9'd0 : rfc_elapsed + (rfc_elapsed != 9'h1FF);
+      faw_slot    <= faw_slot + fire_act;
     end
   end
 
@@ -193,8 +195,8 @@ module dmc_bank (
     end
   endgenerate
 
-  // refresh interval, counted only while the PHY is initialized; a shorter
-  // tREFI written in mid-interval applies at once
+  // The refresh interval counts only while the PHY is initialized. A shorter
+  // tREFI written in mid-interval applies at once.
   always @(posedge clk) begin
     if (!rst_n) begin
       refi <= 12'd3510;
@@ -207,20 +209,20 @@ module dmc_bank (
 
   assign ref_due = refi <= REF_LEAD;
 
-  wire rrd_s_now  = rrd_s <= 6'd1;
-  wire faw_now    = faw_oldest <= 6'd1;
-  wire rfc_now    = rfc <= 9'd1;
+  wire rrd_s_next = rrd_s <= 6'd2;
+  wire faw_next   = faw_oldest <= 6'd2;
+  wire rfc_next   = {1'b0, rfc_elapsed} + 10'd2 >= {1'b0, t_rfc};
   wire rrd_s_soon = look_act ? rrd_s_fast : rrd_s <= 6'd3;
   wire faw_soon   = look_act ? faw_second <= 6'd3 : faw_oldest <= 6'd3;
-  wire rfc_soon   = rfc <= 9'd3;
-  wire wtr_s_soon = look_col & look_col_write ? wtr_s_fast : wtr_s <= 6'd3;
-  wire rtw_soon   = look_col & ~look_col_write ? rtw_fast : rtw <= 6'd3;
+  wire rfc_soon   = {1'b0, rfc_elapsed} + 10'd3 >= {1'b0, t_rfc};
+  wire wtr_s_soon = look_col & col_write ? wtr_s_fast : wtr_s <= 6'd3;
+  wire rtw_soon   = look_col & ~col_write ? rtw_fast : rtw <= 6'd3;
 
   // ==========================================================================
   // Bank group timers
   // ==========================================================================
 
-  wire [GROUPS-1:0] rrd_l_now;
+  wire [GROUPS-1:0] rrd_l_next;
   wire [GROUPS-1:0] ccd_l_soon;
   wire [GROUPS-1:0] wtr_l_soon;
   wire [GROUPS-1:0] rrd_l_soon;
@@ -230,7 +232,8 @@ module dmc_bank (
       reg  [5:0] ccd_l;
       reg  [5:0] wtr_l;
       reg  [5:0] rrd_l;
-      wire       here      = cmd_group == g;
+      wire       col_here  = col_group == g;
+      wire       row_here  = row_group == g;
       wire       look_here = look_col & (look_col_group == g);
 
       always @(posedge clk) begin
@@ -239,16 +242,16 @@ module dmc_bank (
           wtr_l <= 6'd0;
           rrd_l <= 6'd0;
         end else begin
-          ccd_l <= fire_col & here ? t_ccd_l : ccd_l - (ccd_l != 6'd0);
-          wtr_l <= fire_wr & here ? t_wtr_l : wtr_l - (wtr_l != 6'd0);
-          rrd_l <= fire_act & here ? t_rrd_l : rrd_l - (rrd_l != 6'd0);
+          ccd_l <= col_fire & col_here ? t_ccd_l : ccd_l - (ccd_l != 6'd0);
+          wtr_l <= fire_wr & col_here ? t_wtr_l : wtr_l - (wtr_l != 6'd0);
+          rrd_l <= fire_act & row_here ? t_rrd_l : rrd_l - (rrd_l != 6'd0);
         end
       end
 
-      assign rrd_l_now[g]  = rrd_l <= 6'd1;
+      assign rrd_l_next[g] = rrd_l <= 6'd2;
       assign ccd_l_soon[g] = look_here ? ccd_l_fast : ccd_l <= 6'd3;
-      assign wtr_l_soon[g] = look_here & look_col_write ? wtr_l_fast : wtr_l <= 6'd3;
-      assign rrd_l_soon[g] = look_act & (look_act_group == g) ? rrd_l_fast : rrd_l <= 6'd3;
+      assign wtr_l_soon[g] = look_here & col_write ? wtr_l_fast : wtr_l <= 6'd3;
+      assign rrd_l_soon[g] = look_act & row_here ? rrd_l_fast : rrd_l <= 6'd3;
     end
   endgenerate
 
@@ -260,8 +263,9 @@ module dmc_bank (
   // pre_wait counts the latest of tRAS, tRTP and tWR.
   wire [18*BANKS-1:0] open_rows;
   wire [BANKS-1:0]    open_next;
-  wire [BANKS-1:0]    row_le1;
-  wire [BANKS-1:0]    pre_le1;
+  wire [BANKS-1:0]    row_le2;
+  wire [BANKS-1:0]    pre_next;
+  wire [BANKS-1:0]    row_next;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -275,10 +279,12 @@ module dmc_bank (
     for (b = 0; b < BANKS; b = b + 1) begin : g_bank
       reg  [5:0] row_wait;
       reg  [5:0] pre_wait;
-      wire       here      = cmd_bank == b;
+      wire       row_here  = row_bank == b;
+      wire       col_here  = col_bank == b;
       wire [5:0] row_down  = row_wait - (row_wait != 6'd0);
       wire [5:0] pre_down  = pre_wait - (pre_wait != 6'd0);
-      wire [5:0] col_floor = fire_wr ? t_wr : t_rtp;
+      wire [5:0] col_floor = col_write ? t_wr : t_rtp;
+      wire       col_later = col_floor > pre_down;
       wire       row_soon  = row_wait <= 6'd3;
       wire       is_open   = bank_open[b];
       wire       row_clk;
@@ -287,13 +293,13 @@ module dmc_bank (
       // the open row loads only on an activate
       dmc_icg u_icg (
         .clk         (clk),
-        .enable      (fire_act & here),
+        .enable      (fire_act & row_here),
         .test_enable (scan_en),
         .gclk        (row_clk)
       );
 
       always @(posedge row_clk) begin
-        open_row <= cmd_row;
+        open_row <= row_row;
       end
 
       assign open_rows[18*b +: 18] = open_row;
@@ -303,17 +309,17 @@ module dmc_bank (
           row_wait <= 6'd0;
           pre_wait <= 6'd0;
         end else begin
-          if (fire_act & here) begin
+          if (fire_act & row_here) begin
             row_wait <= t_rcd;
-          end else if (fire_pre & here | fire_prea) begin
+          end else if (fire_pre & row_here | fire_prea) begin
             row_wait <= t_rp;
           end else begin
             row_wait <= row_down;
           end
 
-          if (fire_act & here) begin
+          if (fire_act & row_here) begin
             pre_wait <= t_ras;
-          end else if (fire_col & here & (col_floor > pre_down)) begin
+          end else if (col_fire & col_here & col_later) begin
             pre_wait <= col_floor;
           end else begin
             pre_wait <= pre_down;
@@ -321,11 +327,10 @@ module dmc_bank (
         end
       end
 
-      assign open_next[b]  = fire_act & here | is_open & ~(fire_pre & here | fire_prea);
-      assign row_le1[b]    = row_wait <= 6'd1;
-      assign pre_le1[b]    = pre_wait <= 6'd1;
-
-      assign row_now[b]    = is_open ? pre_le1[b] : row_le1[b] & rrd_l_now[b/4] & rrd_s_now & faw_now & rfc_now;
+      assign open_next[b]  = fire_act & row_here | is_open & ~(fire_pre & row_here | fire_prea);
+      assign row_le2[b]    = row_wait <= 6'd2;
+      assign pre_next[b]   = col_fire & col_here & col_later ? col_floor <= 6'd1 : pre_wait <= 6'd2;
+      assign row_next[b]   = is_open ? pre_next[b] : row_le2[b] & rrd_l_next[b/4] & rrd_s_next & faw_next & rfc_next;
 
       assign read_soon[b]  = is_open & row_soon & ccd_l_soon[b/4] & wtr_l_soon[b/4] & wtr_s_soon;
       assign write_soon[b] = is_open & row_soon & ccd_l_soon[b/4] & rtw_soon;
@@ -334,9 +339,21 @@ module dmc_bank (
     end
   endgenerate
 
+  // Row commands are checked against flags registered in the row pick
+  // cycle, in which only a column command can change them.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      row_now     <= {BANKS{1'b0}};
+      all_pre_now <= 1'b0;
+      ref_now     <= 1'b0;
+    end else begin
+      row_now     <= row_next;
+      all_pre_now <= &(~bank_open | pre_next);
+      ref_now     <= ~any_open & (&row_le2) & rfc_next;
+    end
+  end
+
   assign any_open    = |bank_open;
-  assign all_pre_now = &(~bank_open | pre_le1);
-  assign ref_now     = ~any_open & (&row_le1) & rfc_now;
   assign ins_hit     = bank_open[ins_bank] & (open_rows[18*ins_bank +: 18] == ins_row);
 
 endmodule

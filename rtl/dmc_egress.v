@@ -61,16 +61,31 @@ module dmc_egress (
   wire rsp_open = (rsp_credits != 4'd0) & !read_second;
   wire free_write = free_rdata[34];
 
-  wire send_admission = adm_rsp_valid & rsp_open;
-  wire send_completion = n_run & !free_rempty & free_write & !adm_rsp_valid & rsp_open;
+  // A completion that waited behind an admission response takes the next
+  // slot. A steady stream of retries would otherwise hold the head of the
+  // free FIFO, and with it every queue entry, for good.
+  reg  completion_turn;
+  wire completion_waiting = n_run & !free_rempty & free_write;
+  wire completion_first = completion_turn & completion_waiting;
+
+  wire send_admission = adm_rsp_valid & rsp_open & !completion_first;
+  wire send_completion = completion_waiting & (!adm_rsp_valid | completion_first) & rsp_open;
   wire slot_taken = send_admission | send_completion;
 
   wire rsp_spare = slot_taken ? (rsp_credits >= 4'd2) : (rsp_credits != 4'd0);
   wire read_start = n_run & !rdesc_rempty & !read_first & rsp_spare & (rdat_credits >= 4'd2) & !line_pending & !rline_wfull;
 
-  assign adm_rsp_ready = rsp_open;
+  assign adm_rsp_ready = rsp_open & !completion_first;
   assign free_rpop = n_run & !free_rempty & (!free_write | send_completion);
   assign egress_idle = !read_first & !read_second & !read_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      completion_turn <= 1'b0;
+    end else begin
+      completion_turn <= completion_waiting & (send_admission | completion_turn & !send_completion);
+    end
+  end
 
   // ==========================================================================
   // Credits
@@ -175,7 +190,7 @@ module dmc_egress (
   always @(posedge clk) begin
     if (read_second) begin
       mesh_rsp_flit <= {read_desc[35:34], read_desc[31:22], read_desc[21:6], read_desc[33:32], RSP_READ};
-    end else if (adm_rsp_valid) begin
+    end else if (!send_completion) begin
       mesh_rsp_flit <= {2'd0, adm_rsp_source, adm_rsp_tag, adm_rsp_class, adm_rsp_type};
     end else begin
       mesh_rsp_flit <= {2'd0, free_rdata[31:22], free_rdata[21:6], free_rdata[33:32], RSP_WRITE};

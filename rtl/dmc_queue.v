@@ -37,7 +37,7 @@ module dmc_queue #(
   input  wire        col_fire,
   input  wire        col_fire_any,
   input  wire [4:0]  col_fire_bank,
-  input  wire        succ_inc,
+  input  wire        succ_release,
   input  wire [5:0]  succ_index,
 
   output wire        pick_valid,
@@ -79,11 +79,12 @@ module dmc_queue #(
   reg  [ENTRIES-1:0] hit;
   reg  [ENTRIES-1:0] ready;
   reg  [ENTRIES-1:0] grant;
-  reg  [ENTRIES-1:0] fresh;
   reg  [ENTRIES-1:0] oldest;
 
+  // The index comes from a register without reset, so the decoded vector is
+  // masked by the insert itself to keep it known while no entry is written.
   wire               insert = ins_fire & (ins_write == IS_WRITE);
-  wire [ENTRIES-1:0] insert_onehot = {{(ENTRIES-1){1'b0}}, insert} << ins_index;
+  wire [ENTRIES-1:0] insert_onehot = {ENTRIES{insert}} & ({{(ENTRIES-1){1'b0}}, 1'b1} << ins_index);
 
   wire [ENTRIES-1:0] valid_next;
   wire [ENTRIES-1:0] blocked_next;
@@ -91,7 +92,8 @@ module dmc_queue #(
   wire [ENTRIES-1:0] succ_next;
   wire [ENTRIES-1:0] hit_next;
   wire [ENTRIES-1:0] ready_next;
-  wire [ENTRIES-1:0] fresh_next;
+  wire [ENTRIES-1:0] fresh;
+  wire [ENTRIES-1:0] survivor;
   wire [ENTRIES-1:0] link;
   wire [ENTRIES-1:0] class_fit;
   wire [ENTRIES-1:0] blocked_now;
@@ -103,14 +105,13 @@ module dmc_queue #(
   wire [6*ENTRIES-1:0]  wline_columns;
   wire [6*ENTRIES-1:0]  succ_columns;
 
-  // A new entry is written as blocked. Whether it really is blocked is kept
-  // with the insertion and applied in the next cycle, a row issue cycle
-  // with no column issue, so every reader sees the resolved bit.
+  // A new entry is written as blocked. ins_blocked tells in the next cycle,
+  // a row issue cycle with no column issue, whether it really is, and every
+  // reader sees the resolved bit.
   reg                resolve_pending;
   reg  [5:0]         resolve_index;
-  reg                resolve_blocked;
-  wire [ENTRIES-1:0] resolve_clear = {{(ENTRIES-1){1'b0}}, resolve_pending & ~resolve_blocked} << resolve_index;
-  wire [ENTRIES-1:0] unblock       = {{(ENTRIES-1){1'b0}}, succ_inc} << succ_index;
+  wire [ENTRIES-1:0] resolve_clear = {{(ENTRIES-1){1'b0}}, resolve_pending & ~ins_blocked} << resolve_index;
+  wire [ENTRIES-1:0] unblock       = {{(ENTRIES-1){1'b0}}, succ_release} << succ_index;
 
   assign blocked_now = blocked & ~resolve_clear;
 
@@ -123,8 +124,7 @@ module dmc_queue #(
   end
 
   always @(posedge clk) begin
-    resolve_index   <= ins_index;
-    resolve_blocked <= ins_blocked;
+    resolve_index <= ins_index;
   end
 
   // Only valid qualifies these, so they need no reset.
@@ -133,7 +133,6 @@ module dmc_queue #(
     tail       <= tail_next;
     succ_write <= succ_next;
     hit        <= hit_next;
-    fresh      <= fresh_next;
   end
 
   // A search slot loads the valid entries instead of the ready ones, so the
@@ -228,7 +227,8 @@ module dmc_queue #(
       assign tail_next[i]    = here | tail[i] & ~linked;
       assign succ_next[i]    = linked ? ins_write : succ_write[i];
       assign hit_next[i]     = here ? ins_hit : rewrite ? row_act & bank_match & row_match : hit[i];
-      assign fresh_next[i]   = row_fire & row_act & bank_match & row_match & live;
+      assign fresh[i]        = live & bank_match & row_match;
+      assign survivor[i]     = live & hit[i] & ~grant[i] & (bank == col_fire_bank);
       assign ready_next[i]   = ready_en & live & ~grant[i] & (load_row ? row_ready : col_ready);
       assign pick[i]         = ready[i] & (&(~ready | older[ENTRIES*i +: ENTRIES]));
 
@@ -327,79 +327,48 @@ module dmc_queue #(
   // Issuable hits per bank
   // ==========================================================================
 
-  // A bank's count holds the unblocked hits of this queue. An activate loads
-  // it one cycle late from the fresh vector, which is safe because the bank
-  // just activated takes no column command and no row pick in that cycle.
-  // An insertion counts one cycle late, in a row issue cycle, where a
-  // precharge of its bank clears the count together with the entry's hit.
-  reg        act_pending;
-  reg  [4:0] act_bank;
+  // hold[b] is set while this queue has an unblocked hit in bank b. An
+  // activate loads it from the entries that became hits, a column command
+  // from those that remain. An insertion sets it one cycle late, in a row
+  // issue cycle, where a precharge of its bank clears it with the hit.
   reg        ins_pending;
   reg  [4:0] ins_bank;
-  wire [6:0] fresh_count;
+  wire       fresh_any    = |fresh;
+  wire       survivor_any = |survivor;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      act_pending <= 1'b0;
       ins_pending <= 1'b0;
     end else begin
-      act_pending <= row_fire & row_act;
-      ins_pending <= insert & ins_hit & ~ins_blocked;
+      ins_pending <= insert & ins_hit;
     end
   end
 
   always @(posedge clk) begin
-    act_bank <= cmp_addr[11:7];
     ins_bank <= cmp_addr[11:7];
   end
 
-  // popcount tree
-  wire [2*32-1:0] sum1;
-  wire [3*16-1:0] sum2;
-  wire [4*8-1:0]  sum3;
-  wire [5*4-1:0]  sum4;
-  wire [6*2-1:0]  sum5;
-
-  generate
-    for (k = 0; k < 32; k = k + 1) begin : g_sum1
-      assign sum1[2*k +: 2] = fresh[2*k] + fresh[2*k+1];
-    end
-    for (k = 0; k < 16; k = k + 1) begin : g_sum2
-      assign sum2[3*k +: 3] = sum1[2*(2*k) +: 2] + sum1[2*(2*k+1) +: 2];
-    end
-    for (k = 0; k < 8; k = k + 1) begin : g_sum3
-      assign sum3[4*k +: 4] = sum2[3*(2*k) +: 3] + sum2[3*(2*k+1) +: 3];
-    end
-    for (k = 0; k < 4; k = k + 1) begin : g_sum4
-      assign sum4[5*k +: 5] = sum3[4*(2*k) +: 4] + sum3[4*(2*k+1) +: 4];
-    end
-    for (k = 0; k < 2; k = k + 1) begin : g_sum5
-      assign sum5[6*k +: 6] = sum4[5*(2*k) +: 5] + sum4[5*(2*k+1) +: 5];
-    end
-  endgenerate
-
-  assign fresh_count = sum5[5:0] + sum5[11:6];
-
   generate
     for (k = 0; k < BANKS; k = k + 1) begin : g_hold
-      reg  [6:0] count;
-      wire       at_insert = ins_pending & (ins_bank == k);
-      wire       at_issue  = col_fire_any & (col_fire_bank == k);
-      wire       at_close  = row_fire & (row_all | ~row_act & (cmp_addr[11:7] == k));
-      wire       at_load   = act_pending & (act_bank == k);
-      wire [6:0] base      = at_load ? fresh_count : count;
-      wire [6:0] gain      = {6'd0, at_insert} + {6'd0, at_issue & succ_inc};
-      wire [6:0] loss      = {6'd0, at_issue & col_fire};
+      reg  flag;
+      wire at_row    = row_fire & (row_all | (cmp_addr[11:7] == k));
+      wire at_issue  = col_fire_any & (col_fire_bank == k);
+      wire at_insert = ins_pending & ~ins_blocked & (ins_bank == k);
+      wire kept      = col_fire ? survivor_any : flag;
 
       always @(posedge clk) begin
-        if (!rst_n | clear | at_close) begin
-          count <= 7'd0;
+        if (!rst_n | clear) begin
+          flag <= 1'b0;
+        end else if (at_row) begin
+          flag <= row_act & fresh_any;
+        end else if (at_issue) begin
+          flag <= kept | succ_release;
         end else begin
-          count <= base + gain - loss;
+          flag <= flag | at_insert;
         end
       end
 
-      assign hold[k] = |count;
+      assign hold[k] = flag;
     end
   endgenerate
 

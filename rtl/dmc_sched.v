@@ -164,14 +164,16 @@ module dmc_sched (
   reg [6:0]  wm_low;
   reg [11:0] age_limit;
   reg [3:0]  read_latency;
+  reg [3:0]  write_latency;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      line_cap     <= {4{7'd16}};
-      wm_high      <= 7'd40;
-      wm_low       <= 7'd16;
-      age_limit    <= 12'd1024;
-      read_latency <= 4'd2;
+      line_cap      <= {4{7'd16}};
+      wm_high       <= 7'd40;
+      wm_low        <= 7'd16;
+      age_limit     <= 12'd1024;
+      read_latency  <= 4'd2;
+      write_latency <= 4'd3;
     end else if (mcfg_we) begin
       case (mcfg_index)
         8'h00: line_cap[6:0]   <= mcfg_data[14:8];
@@ -183,7 +185,10 @@ module dmc_sched (
           wm_low    <= mcfg_data[14:8];
           age_limit <= mcfg_data[27:16];
         end
-        8'h14: read_latency <= mcfg_data[11:8];
+        8'h14: begin
+          write_latency <= mcfg_data[3:0];
+          read_latency  <= mcfg_data[11:8];
+        end
         default: begin
         end
       endcase
@@ -292,7 +297,7 @@ module dmc_sched (
   reg         mode_write;
   reg         mode_next;
   reg         prea_needed;
-  reg  [1:0]  skid_count;
+  reg  [3:0]  skid_count;
   reg  [6:0]  write_count;
 
   // --------------------------------------------------------------------------
@@ -302,10 +307,11 @@ module dmc_sched (
   // The compare operand of the queues is a register: the row grant to issue
   // in the row issue cycle and the staged insertion in the column issue
   // cycle. Of two row grants, the one of the queue in mode goes first, unless
-  // the other queue's grant is its aged entry.
+  // the other queue's grant is its aged entry. With both aged the read goes
+  // first, as in the mode choice, so the two never undo each other's rows.
   reg  [29:0] cmp_addr;
   reg  [11:0] col_select;
-  wire        row_pick_write = wq_pick_valid & (~rq_pick_valid | wq_pick_aged | mode_next & ~rq_pick_aged);
+  wire        row_pick_write = wq_pick_valid & (~rq_pick_valid | ~rq_pick_aged & (wq_pick_aged | mode_write));
 
   always @(posedge clk) begin
     if (pick_row) begin
@@ -395,7 +401,7 @@ module dmc_sched (
   end
 
   // A column command issues only with room for its free record.
-  wire record_room = ~(skid_count[1] | skid_count[0] & (s1_valid | s2_valid) | s1_valid & s2_valid);
+  wire record_room = skid_count + {3'd0, s1_valid} + {3'd0, s2_valid} < 4'd8;
 
   assign col_fire = col_grant & col_timer_ok & record_room & m_run & init_ok & (col_write | line_next_valid);
 
@@ -406,25 +412,32 @@ module dmc_sched (
   // Insertion (pick_row high)
   // --------------------------------------------------------------------------
 
-  // A tail whose column command issues in this cycle does not block.
-  wire        link_issuing = rq_link_granted & read_fire | wq_link_granted & write_fire;
-  wire        ins_blocked  = (rq_link_any | wq_link_any) & ~link_issuing;
+  // A tail whose column command issues in this cycle does not block. The
+  // terms are registered, and the queues apply the result in the next cycle.
+  reg         link_found;
+  reg         link_issued;
+  wire        ins_blocked = link_found & ~link_issued;
+
+  always @(posedge clk) begin
+    link_found  <= rq_link_any | wq_link_any;
+    link_issued <= rq_link_granted & read_fire | wq_link_granted & write_fire;
+  end
 
   // --------------------------------------------------------------------------
   // Ready inputs
   // --------------------------------------------------------------------------
 
   wire        pick_enable    = m_run & init_ok & ~prea_needed & ~ref_due;
-  wire        col_enable     = pick_enable & (skid_count == 2'd0);
-  wire        rq_ready_en    = pick_row ? col_enable & ~mode_next : pick_enable;
-  wire        wq_ready_en    = pick_row ? col_enable & mode_next : pick_enable;
+  wire        col_enable     = pick_enable & (skid_count <= 4'd4);
+  wire        rq_ready_en    = pick_row ? col_enable & ~mode_write : pick_enable;
+  wire        wq_ready_en    = pick_row ? col_enable & mode_write : pick_enable;
 
   wire [31:0] rq_aged_onehot = {31'd0, rq_aged} << rq_aged_bank;
   wire [31:0] wq_aged_onehot = {31'd0, wq_aged} << wq_aged_bank;
   wire [31:0] col_block      = rq_aged_onehot | wq_aged_onehot;
-  wire [31:0] force_close    = rq_aged_onehot & {32{~rq_aged_hit}} | wq_aged_onehot & {32{~wq_aged_hit}};
+  wire [31:0] force_close    = rq_aged_onehot & {32{~rq_aged_hit}} | wq_aged_onehot & {32{~wq_aged_hit & ~rq_aged}};
   wire [31:0] row_exclude    = {31'd0, row_grant} << row_bank;
-  wire [31:0] hold_mode      = mode_next ? wq_hold : rq_hold;
+  wire [31:0] hold_mode      = mode_write ? wq_hold : rq_hold;
   wire [31:0] row_ok         = ~row_exclude & (act_soon | pre_soon & (~hold_mode | force_close));
   wire [31:0] rq_bank_ok     = pick_row ? read_soon & ~col_block : row_ok;
   wire [31:0] wq_bank_ok     = pick_row ? write_soon & ~col_block : row_ok;
@@ -476,7 +489,7 @@ module dmc_sched (
     .col_fire         (read_fire),
     .col_fire_any     (col_fire),
     .col_fire_bank    (col_bank),
-    .succ_inc         (col_fire & ~col_tail & ~col_succ_write),
+    .succ_release     (col_fire & ~col_tail & ~col_succ_write),
     .succ_index       (col_succ_index),
     .pick_valid       (rq_pick_valid),
     .pick_aged        (rq_pick_aged),
@@ -527,7 +540,7 @@ module dmc_sched (
     .col_fire         (write_fire),
     .col_fire_any     (col_fire),
     .col_fire_bank    (col_bank),
-    .succ_inc         (col_fire & ~col_tail & col_succ_write),
+    .succ_release     (col_fire & ~col_tail & col_succ_write),
     .succ_index       (col_succ_index),
     .pick_valid       (wq_pick_valid),
     .pick_aged        (wq_pick_aged),
@@ -548,10 +561,8 @@ module dmc_sched (
     .hold             (wq_hold)
   );
 
-  // row and column commands take alternate cycles, so they share one port
-  wire        cmd_fire = col_fire | row_fire;
-  wire [2:0]  cmd_kind = col_grant ? (col_write ? CMD_WR : CMD_RD) : row_kind;
-  wire [4:0]  cmd_bank = col_grant ? col_bank : row_bank;
+  // Any row grant is presumed to be an activate for the look-ahead, which
+  // keeps the bank's open state out of the ready path.
 
   dmc_bank u_bank (
     .clk            (clk),
@@ -561,15 +572,15 @@ module dmc_sched (
     .mcfg_we        (mcfg_we),
     .mcfg_index     (mcfg_index),
     .mcfg_data      (mcfg_data),
-    .cmd_fire       (cmd_fire),
-    .cmd_kind       (cmd_kind),
-    .cmd_bank       (cmd_bank),
-    .cmd_row        (cmp_addr[29:12]),
+    .row_fire       (row_fire),
+    .row_kind       (row_kind),
+    .row_bank       (row_bank),
+    .row_row        (cmp_addr[29:12]),
+    .col_fire       (col_fire),
+    .col_write      (col_write),
+    .col_bank       (col_bank),
     .look_col       (col_grant),
-    .look_col_write (col_write),
-    .look_col_group (col_bank[4:2]),
-    .look_act       (row_grant & ~row_bank_open),
-    .look_act_group (row_bank[4:2]),
+    .look_act       (row_grant),
     .ins_bank       (stage[11:7]),
     .ins_row        (stage[29:12]),
     .ins_hit        (ins_hit),
@@ -590,7 +601,7 @@ module dmc_sched (
   // ==========================================================================
 
   // Chain heads pull their own mode ahead of the watermarks, so a chain
-  // never waits on a watermark.
+  // never waits on a watermark. The picks follow the registered mode.
   always @* begin
     if (rq_aged) begin
       mode_next = 1'b0;
@@ -635,7 +646,7 @@ module dmc_sched (
   reg  [5:0]       return_line;
   wire [1:0]       return_class = line_class[return_line];
   wire [LINES-1:0] line_take    = {{(LINES-1){1'b0}}, read_fire} << line_next;
-  wire [LINES-1:0] line_give    = {{(LINES-1){1'b0}}, return_valid} << return_line;
+  wire [LINES-1:0] line_give    = {LINES{return_valid}} & ({{(LINES-1){1'b0}}, 1'b1} << return_line);
 
   wire [27:0] line_inflight_next;
 
@@ -769,33 +780,49 @@ module dmc_sched (
     end
   end
 
-  // two-entry skid in front of the free FIFO
-  reg  [34:0] skid_data0;
-  reg  [34:0] skid_data1;
-  reg         skid_wptr;
-  reg         skid_rptr;
+  // Eight-entry skid in front of the free FIFO. Write records wait in it for
+  // their data, so it is deeper than the record pipeline alone needs.
+  reg  [34:0] skid_data [0:7];
+  reg  [2:0]  skid_wptr;
+  reg  [2:0]  skid_rptr;
 
-  assign free_wpush = (skid_count != 2'd0) & ~free_wfull;
-  assign free_wdata = skid_rptr ? skid_data1 : skid_data0;
+  // A write's record waits until its second data cycle has left the pins,
+  // because a reset of mclk before then would lose a completed write.
+  reg  [17:0] wr_shift;
+  reg  [3:0]  writes_landed;
+  wire [4:0]  landed_tap = {1'b0, write_latency} + 5'd1;
+  wire        landed     = wr_shift[landed_tap];
+  wire        head_write = free_wdata[34];
+  wire        head_ready = ~head_write | (writes_landed != 4'd0);
 
   always @(posedge clk) begin
     if (!rst_n | m_clear) begin
-      skid_count <= 2'd0;
-      skid_wptr  <= 1'b0;
-      skid_rptr  <= 1'b0;
+      wr_shift      <= 18'd0;
+      writes_landed <= 4'd0;
     end else begin
-      skid_count <= skid_count + s2_valid - free_wpush;
-      skid_wptr  <= skid_wptr ^ s2_valid;
-      skid_rptr  <= skid_rptr ^ free_wpush;
+      wr_shift      <= {wr_shift[16:0], write_fire};
+      writes_landed <= writes_landed + {3'd0, landed} - {3'd0, free_wpush & head_write};
+    end
+  end
+
+  assign free_wpush = (skid_count != 4'd0) & ~free_wfull & head_ready & ~m_clear;
+  assign free_wdata = skid_data[skid_rptr];
+
+  always @(posedge clk) begin
+    if (!rst_n | m_clear) begin
+      skid_count <= 4'd0;
+      skid_wptr  <= 3'd0;
+      skid_rptr  <= 3'd0;
+    end else begin
+      skid_count <= skid_count + {3'd0, s2_valid} - {3'd0, free_wpush};
+      skid_wptr  <= skid_wptr + {2'd0, s2_valid};
+      skid_rptr  <= skid_rptr + {2'd0, free_wpush};
     end
   end
 
   always @(posedge clk) begin
-    if (s2_valid & ~skid_wptr) begin
-      skid_data0 <= record;
-    end
-    if (s2_valid & skid_wptr) begin
-      skid_data1 <= record;
+    if (s2_valid) begin
+      skid_data[skid_wptr] <= record;
     end
   end
 
@@ -826,6 +853,9 @@ module dmc_sched (
   // DFI command
   // ==========================================================================
 
+  wire        cmd_fire   = col_fire | row_fire;
+  wire [2:0]  cmd_kind   = col_grant ? (col_write ? CMD_WR : CMD_RD) : row_kind;
+  wire [4:0]  cmd_bank   = col_grant ? col_bank : row_bank;
   wire [17:0] cmd_row    = cmp_addr[29:12];
   wire [6:0]  cmd_column = col_select[6:0];
   reg  [13:0] phase0;
