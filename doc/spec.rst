@@ -195,6 +195,15 @@ consecutive cycles, encodes each 32-bit beat into 40 bits and registers the
 320 bits at the pins. The line is returned to the ``nclk`` free list after
 its second read.
 
+A write's free record, which carries its completion, is pushed only after the
+write's second data cycle has left the pins (cycle t + ``wl`` + 1), so a reset
+of the ``mclk`` domain can never lose a write that the source has seen
+completed. The records wait in an 8-entry skid, and a column command issues
+only while its record is sure to fit. On the ``nclk`` side a write completion
+that has waited behind an admission response takes the next response slot, so
+a steady stream of retries cannot hold completions back and stop the
+scheduler.
+
 The write latency is derived below for the shortest programmed write latency
 (``wl`` = 3), with the write command at the pins in cycle t.
 
