@@ -20,6 +20,7 @@ the stage does not produce.
 Run       Commit   Stage        WNS        TNS       Hold     Overflow DRC   Area (um2)   Cells
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 trial-1   20ee9cc  placement    -728       -1801489  -9       0.194    -     24149        134856
+ci-1      c4c1a18  placement    -51        -629      -7       0.195    -     19192        101886
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
@@ -27,3 +28,5 @@ before its commit, so its count differs slightly from a synthesis of that
 commit. The records below give the detail.
 
 * trial-1.rst : trial synthesis and first placement on the banded floorplan
+* bench-1.rst : the bench stalls, their fixes and the first mutant run
+* ci-1.rst : first clean CI run, placed timing within 5% of each period
