@@ -1324,8 +1324,59 @@ module dmc_tb;
     cycles(1500);
     stop_background();
     wait_idle("after nrst_n");
+    full_queue_reset();
     read_back("read-back after nrst_n");
     final_checks(0);
+  endtask
+
+  // Long timings keep both queues well filled when nrst_n falls. After the
+  // handshake no column command may appear for a line that only lost
+  // requests used, so every queued entry must have been cleared.
+  task automatic full_queue_reset();
+    int first, after;
+    note("nrst_n with both queues holding many entries");
+    cycles(100);
+    set_register(REG_TIMING0, 32'h3F3F_3F3F);
+    set_register(REG_TIMING1, 32'h053F_3F3F);
+    set_register(REG_REFRESH, RESET_REFRESH);
+    first        = request_count;
+    gen_hot      = 0;
+    gen_banks    = 8;
+    gen_rows     = 4;
+    gen_row_base = 400;
+    gen_rmw      = 0;
+    start_background();
+    cycles(1500);
+    stop_background();
+    if (open_count < 64)
+      fail($sformatf("only %0d requests open before nrst_n with long timings", open_count));
+    else
+      note($sformatf("%0d requests open before nrst_n", open_count));
+
+    // a first short pulse, then nrst_n again before its handshake can end
+    after = request_count;
+    #(0.41);
+    nrst_n = 0;
+    cycles(4);
+    nrst_n = 1;
+    cycles(4);
+    if (!handshake_wait)
+      fail("restart handshake ended within 4 cycles of nrst_n rising");
+    nclk_reset(10, 0.33);
+    for (int s = first; s < after; s++)
+      if (rq_state[s] == ST_LOST)
+        forbid_line[int'(rq_addr[s])] = 1;
+    for (int s = after; s < request_count; s++)
+      forbid_line.delete(int'(rq_addr[s]));
+
+    gen_banks    = 32;
+    gen_rows     = 1;
+    gen_row_base = 500;
+    traffic(150);
+    wait_idle("after nrst_n with full queues");
+    forbid_line.delete();
+    set_register(REG_TIMING0, RESET_TIMING0);
+    set_register(REG_TIMING1, RESET_TIMING1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1458,6 +1509,42 @@ module dmc_tb;
     auto_reissue  = 1;
     rdat_withhold = 0;
     wait_idle("queue cap");
+
+    // Written from class 3 down, so a write that reaches another class's
+    // register is overwritten by a later one and shows as a wrong cap.
+    note("distinct queue caps on every class");
+    begin
+      int own_cap [4] = '{9, 3, 7, 5};
+      int per_class [4][12];
+      for (int c = 3; c >= 0; c--) begin
+        set_register(REG_CLASS + c, 32'h0000_0100 | 32'(own_cap[c]));
+        line_cap[c] = 1;
+      end
+      drain_rdat_credits();
+      mark = rd_seen;
+      for (int c = 0; c < 4; c++)
+        void'(tracked_read(c, bank_line(4 + c, 1250, c)));
+      wait_rd(mark + 4);
+      cycles(100);
+      auto_reissue = 0;
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 12; k++) begin
+          wait_fifo(8);
+          per_class[c][k] = tracked_read(c, bank_line(8 + k, 1251 + c, k));
+        end
+      cycles(600);
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 12; k++) begin
+          if (k < own_cap[c] && rq_state[per_class[c][k]] != ST_SENT)
+            fail($sformatf("class %0d read %0d refused below its cap of %0d", c, k, own_cap[c]));
+          if (k >= own_cap[c] && rq_state[per_class[c][k]] != ST_RETRIED)
+            fail($sformatf("class %0d read %0d not refused at its cap of %0d (state %0d)", c, k, own_cap[c],
+                           rq_state[per_class[c][k]]));
+        end
+      auto_reissue  = 1;
+      rdat_withhold = 0;
+      wait_idle("distinct queue caps");
+    end
 
     note("read-line caps summing to 80 against 64 lines");
     for (int c = 0; c < 4; c++) begin
@@ -1820,13 +1907,103 @@ module dmc_tb;
         note($sformatf("busy step %0d: level %0d", k, level));
     end
 
+    busy_hysteresis();
+
     rdat_withhold = 0;
     wait_idle("busy trace");
     cycles(50);
     if (busy_now != 8'h00)
       fail($sformatf("busy_level %h with empty queues", busy_now));
     set_register(REG_CLASS + 2, RESET_CLASS);
+    set_register(REG_CLASS + 1, RESET_CLASS);
     final_checks(1);
+  endtask
+
+  // Hysteresis of 8 to 15 on class 1, against levels worked out from the rule
+  // of section 6. The class holds one read line whose data waits for a
+  // read-data credit, so its later reads stay queued until a credit is given.
+  function automatic int thresholds_reached(logic [31:0] busy, int count);
+    return int'(count >= int'(busy[6:0])) + int'(count >= int'(busy[14:8])) +
+           int'(count >= int'(busy[22:16]));
+  endfunction
+
+  task automatic busy_hysteresis();
+    logic [31:0] plan [] = '{32'h0C16_0E06, 32'd24, 32'd16, 32'd11, 32'd9, 32'd3, 32'd0,
+                             32'h090F_0A05, 32'd12, 32'd4, 32'd0,
+                             32'h0F30_2010, 32'd40, 32'd17, 32'd16, 32'd0};
+    logic [31:0] busy;
+    int          held [$];
+    int          occupancy, level, sent, done_before;
+
+    // release the class 2 lines of the trace
+    rdat_budget += 16;
+    wait_idle("class 2 reads of the trace");
+
+    set_register(REG_CLASS + 1, 32'h0000_0140);
+    sent = rd_seen;
+    held.push_back(read(1, bank_line(0, 1800, 0)));
+    wait_rd(sent + 1);
+    cycles(100);
+    busy      = RESET_BUSY;
+    occupancy = 0;
+    level     = 0;
+    sent      = 0;
+
+    foreach (plan[k]) begin
+      logic [7:0] seen;
+      int         up, down;
+      if (k == 0 || k == 7 || k == 11) begin
+        busy = {4'd0, plan[k][27:0]};
+        void'(configure(REG_BUSY, busy));
+      end else if (int'(plan[k]) > occupancy) begin
+        for (int n = occupancy; n < int'(plan[k]); n++) begin
+          held.push_back(read(1, bank_line(sent % 32, 1801 + sent / 32, sent % 128)));
+          sent++;
+        end
+        occupancy = int'(plan[k]);
+        wait_fifo(0);
+      end else begin
+        done_before = 0;
+        foreach (held[n])
+          done_before += int'(rq_state[held[n]] == ST_DONE);
+        rdat_budget += 2 * (occupancy - int'(plan[k]));
+        for (int waited = 0, done = 0; done < done_before + occupancy - int'(plan[k]); waited++) begin
+          if (waited == 20000) begin
+            fail($sformatf("hysteresis step %0d: %0d of %0d released reads answered", k, done - done_before,
+                           occupancy - int'(plan[k])));
+            break;
+          end
+          cycles(1);
+          done = 0;
+          foreach (held[n])
+            done += int'(rq_state[held[n]] == ST_DONE);
+        end
+        occupancy = int'(plan[k]);
+      end
+
+      up   = thresholds_reached(busy, occupancy);
+      down = thresholds_reached(busy, occupancy + int'(busy[27:24]));
+      if (up > level)
+        level = up;
+      else if (down < level)
+        level = down;
+
+      cycles(300);
+      seen = busy_now;
+      for (int n = 0; n < 40; n++) begin
+        cycles(1);
+        if (busy_now != seen)
+          fail($sformatf("hysteresis step %0d: busy_level moved from %h to %h at rest", k, seen, busy_now));
+      end
+      if (seen != 8'(level << 2))
+        fail($sformatf("hysteresis step %0d (hysteresis %0d, thresholds %0d %0d %0d, class 1 occupancy %0d): busy_level %h, expected %h",
+                       k, busy[27:24], busy[6:0], busy[14:8], busy[22:16], occupancy, seen, 8'(level << 2)));
+      else
+        note($sformatf("hysteresis step %0d: level %0d", k, level));
+    end
+
+    void'(configure(REG_BUSY, RESET_BUSY));
+    rdat_budget += 2;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1843,12 +2020,18 @@ module dmc_tb;
 
     note("long timings, every unused bit set");
     set_register(REG_TIMING0, 32'hCAE4_D2D4);
-    set_register(REG_TIMING1, 32'hC8DE_C8C4);
+    set_register(REG_TIMING1, 32'hD4DE_C8C4);
     set_register(REG_TIMING2, 32'hE0CA_CCC6);
     set_register(REG_REFRESH, 32'hFE64_F7D0);
     set_register(REG_LATENCY, 32'hFFFF_F7F9);
     traffic(1200);
     wait_idle("long timings");
+
+    // row hits in every bank group against a tCCD_L of 20
+    for (int k = 0; k < 6; k++)
+      for (int g = 0; g < 8; g++)
+        void'(enqueue(k < 4 ? OP_READ : OP_WRITE, g % 4, line_address(2000 + g, g, 1, 8 * k), g % 4, -1));
+    wait_idle("column commands within a bank group");
 
     note("longest latencies");
     set_register(REG_LATENCY, 32'h0000_0F0F);
