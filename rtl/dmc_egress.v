@@ -68,14 +68,16 @@ module dmc_egress (
   wire completion_waiting = n_run & !free_rempty & free_write;
   wire completion_first = completion_turn & completion_waiting;
 
-  wire send_admission = adm_rsp_valid & rsp_open & !completion_first;
+  // Admission sees only the registered turn, so no path runs from the free
+  // FIFO's mclk-written head into admission and the ingress clock gates.
+  wire send_admission = adm_rsp_valid & rsp_open & !completion_turn;
   wire send_completion = completion_waiting & (!adm_rsp_valid | completion_first) & rsp_open;
   wire slot_taken = send_admission | send_completion;
 
   wire rsp_spare = slot_taken ? (rsp_credits >= 4'd2) : (rsp_credits != 4'd0);
   wire read_start = n_run & !rdesc_rempty & !read_first & rsp_spare & (rdat_credits >= 4'd2) & !line_pending & !rline_wfull;
 
-  assign adm_rsp_ready = rsp_open & !completion_first;
+  assign adm_rsp_ready = rsp_open & !completion_turn;
   assign free_rpop = n_run & !free_rempty & (!free_write | send_completion);
   assign egress_idle = !read_first & !read_second & !read_last;
 
