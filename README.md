@@ -11,44 +11,53 @@ and is timed in three modes: `func`, `shift` and `capture`.
 
 <img src="runs/img/trial_place.png" width="480" alt="dmc after global placement (run trial-1)">
 
-The design is **not signed off**. It has been synthesized and placed on its
-floorplan (run trial-1); the bench does not pass yet, and clock tree, routing
-and GDS have not been run.
+The design is **not signed off**. It is synthesized, scan-stitched and placed
+on its floorplan, every bench run passes with the mutant bars met, and CI
+runs all of that from a clean checkout. Clock tree, routing, GDS and the full
+sign-off have not been run.
 
 ## Targets and results
 
-Each measured figure names the run that produced it (runs/index.rst).
+Each measured figure names the run and commit that produced it
+(runs/index.rst). Placed timing uses ideal clocks and placement parasitics.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| nclk setup at placement, SS, func | within 5% of 909 ps (-45 ps) | -5 ps | trial-1 |
-| mclk setup at placement, SS, func | within 5% of 1111 ps (-55 ps) | -728 ps | trial-1 |
-| Hold at placement, FF, func | 0 ps | -9 ps | trial-1 |
-| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 134,856 | trial-1 |
-| Utilization | 52% after routing | 50% after placement | trial-1 |
-| Outline | about 1.5:1, long side west-east | 274.3 x 184.4 um (1.49:1) | trial-1 |
-| Peak throughput | 2.0 mclk per line | not measured (bench stalls) | - |
+| nclk setup at placement, SS, func | within 5% of 909 ps (-45 ps) | +22 ps; -393 ps after the bench fixes | ci-1 c4c1a18; ci-2 a9bc98f |
+| mclk setup at placement, SS, func | within 5% of 1111 ps (-55 ps) | -51 ps; +50 ps | ci-1; ci-2 |
+| Hold at placement, FF, func (before repair) | 0 ps | -8 ps | ci-2 |
+| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 99,424 | ci-2 |
+| Utilization | 52% after routing | 39% after placement | ci-2 |
+| Outline | about 1.5:1, long side west-east | 274.3 x 184.4 um (1.49:1) | ci-2 |
+| Peak throughput | 2.0 mclk per line | 2.0 | bench-1, ee4b6bf |
+| Bench runs | all pass | 10 of 10 | bench-1 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cc6b579 |
 | Skew, insertion, IR drop, SLVT share | 80 ps, 350 ps, 3%, 25% | not run (needs the clock tree and routing) | - |
 | Sign-off in func, shift, capture | SIGNOFF PASS | not run past placement | - |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst, doc/interface.rst), the design
-review table (doc/design_review.rst), the two Murphi models (`make model`,
-no error in either), the full RTL, the testbench and reference model, the
-constraints of the three modes, and the flow through global placement with
-scan insertion and the placement check.
+review table (doc/design_review.rst), the two Murphi models (`make model`, no
+error in either), the full RTL, the testbench and reference model (all runs
+pass), the four-state and clock-controller simulations, the constraints of
+the three modes, and the flow through global placement with scan insertion,
+the placement check and the early sign-off.
 
-Open, each listed with its figure in signoff/pending or tests/pending:
+Open:
 
-- Eight of ten bench runs stall once same-line chains mix with other traffic
-  in the mclk core, so mutants cannot be judged.
-- The four-state simulation sees unknown DFI control outputs after
-  `dfi_init_complete` rises.
-- Placed mclk timing misses by 728 ps in the scheduler's grant-to-hold path.
-- The models' findings on the restart handshake, the completion point of a
-  write and a precharge-all after a read are not yet in the RTL
+- The nclk miss of ci-2 runs from the free-record FIFO into the ingress
+  clock gates. Egress was changed to cut it (runs/ci-2.rst); its placement is
+  run ci-3.
+- Cells are about twice the plan's estimate, and `ENTRIES` stays at 64
+  (runs/trial-1.rst, section 4).
+- Three mutants survive (runs/bench-1.rst, section 4, less the three since
+  answered), and coverage is not yet run.
+- The models' findings on the restart handshake's level synchronizers and on
+  a precharge-all one cycle after a read are not yet in the RTL
   (doc/models.rst, section 5).
+- CI takes about 35 minutes, over the 20-minute aim; synthesis and global
+  placement take most of it.
 - Clock tree, routing, GDS, hand-off views and the full sign-off run.
 
 ## Tools
