@@ -22,6 +22,7 @@ Run       Commit   Stage        WNS        TNS       Hold     Overflow DRC   Are
 trial-1   20ee9cc  placement    -728       -1801489  -9       0.194    -     24149        134856
 ci-1      c4c1a18  placement    -51        -629      -7       0.195    -     19192        101886
 ci-2      a9bc98f  placement    -393       -3159     -8       0.195    -     18827        99424
+ci-3      31bed8a  placement    +13        0         -8       0.193    -     18849        99652
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
@@ -32,3 +33,4 @@ commit. The records below give the detail.
 * bench-1.rst : the bench stalls, their fixes and the first mutant run
 * ci-1.rst : first clean CI run, placed timing within 5% of each period
 * ci-2.rst : clean CI run with every bench run passing, and an nclk miss into a clock-gate enable
+* ci-3.rst : placement of the egress fix, setup met at SS in every mode

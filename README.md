@@ -9,7 +9,7 @@ encoded per beat; read data is corrected, buffered and returned as 256-bit
 flits. The block is hardened flat in ASAP7 with ten two-clock register files
 and is timed in three modes: `func`, `shift` and `capture`.
 
-<img src="runs/img/trial_place.png" width="480" alt="dmc after global placement (run trial-1)">
+<img src="runs/img/ci3_place.png" width="480" alt="dmc after global placement (run ci-3)">
 
 The design is **not signed off**. It is synthesized, scan-stitched and placed
 on its floorplan, every bench run passes with the mutant bars met, and CI
@@ -23,12 +23,12 @@ Each measured figure names the run and commit that produced it
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| nclk setup at placement, SS, func | within 5% of 909 ps (-45 ps) | +22 ps; -393 ps after the bench fixes | ci-1 c4c1a18; ci-2 a9bc98f |
-| mclk setup at placement, SS, func | within 5% of 1111 ps (-55 ps) | -51 ps; +50 ps | ci-1; ci-2 |
-| Hold at placement, FF, func (before repair) | 0 ps | -8 ps | ci-2 |
-| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 99,424 | ci-2 |
-| Utilization | 52% after routing | 39% after placement | ci-2 |
-| Outline | about 1.5:1, long side west-east | 274.3 x 184.4 um (1.49:1) | ci-2 |
+| nclk setup at placement, SS, func | within 5% of 909 ps (-45 ps) | +68 ps | ci-3 31bed8a |
+| mclk setup at placement, SS, func and capture | within 5% of 1111 ps (-55 ps) | +13 ps | ci-3 |
+| Hold at placement, FF (before repair) | 0 ps | -8 ps | ci-3 |
+| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 99,652 | ci-3 |
+| Utilization | 52% after routing | 39% after placement | ci-3 |
+| Outline | about 1.5:1, long side west-east | 274.3 x 184.4 um (1.49:1) | ci-3 |
 | Peak throughput | 2.0 mclk per line | 2.0 | bench-1, ee4b6bf |
 | Bench runs | all pass | 10 of 10 | bench-1 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cc6b579 |
@@ -46,9 +46,6 @@ the placement check and the early sign-off.
 
 Open:
 
-- The nclk miss of ci-2 runs from the free-record FIFO into the ingress
-  clock gates. Egress was changed to cut it (runs/ci-2.rst); its placement is
-  run ci-3.
 - Cells are about twice the plan's estimate, and `ENTRIES` stays at 64
   (runs/trial-1.rst, section 4).
 - Three mutants survive (runs/bench-1.rst, section 4, less the three since
