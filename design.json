@@ -77,7 +77,9 @@
       "+test=refresh",
       "+test=busy",
       "+test=config",
-      "+test=workload"
+      "+test=workload",
+      "+test=age",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,6 +1,7 @@
 // =============================================================================
 // dmc_tb.sv : self-checking top-level testbench of dmc
-// Usage: +test=reset_nclk|reset_mclk|chains|caps|ecc|order|refresh|busy|config|workload [+seed=N] [+mclk_ns=1.111] [+verbose=1]
+// Usage: +test=reset_nclk|reset_mclk|chains|caps|ecc|order|refresh|busy|config|workload|age|restart
+//        [+part=close|pair|write|recovery|registers] [+seed=N] [+mclk_ns=1.111] [+verbose=1]
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -291,6 +292,15 @@ module dmc_tb;
   bit     auto_reissue    = 1;
   int     reissue_base    = 16;
 
+  // One flit held back on each channel until a given cycle
+  int     hold_req        = -1;
+  longint hold_req_until  = 0;
+  int     hold_wdat       = -1;
+  longint hold_wdat_until = 0;
+
+  // Timing writes reach the DDR5 model behind the requests sent before them
+  bit     defer_config    = 0;
+
   bit     second_due      = 0;
   int     second_seq      = 0;
   logic [255:0] first_half;
@@ -324,6 +334,12 @@ module dmc_tb;
   int     forbid_line [int unsigned];
   int     act_seen [32];
   longint column_at [int unsigned];
+
+  // Column commands around the first precharge of one watched bank
+  int     watch_bank      = -1;
+  longint watch_col       = -1;
+  int     watch_gap       = -1;
+  int     watch_after     = 0;
   int     ref_seen        = 0;
   int     rd_seen         = 0;
 
@@ -630,6 +646,17 @@ module dmc_tb;
         act_seen[entry.bank]++;
       if (entry.kind == 8'(CMD_REF) || entry.kind == 8'(CMD_PREA))
         ref_seen++;
+      if (watch_bank >= 0) begin
+        bit to_bank;
+        to_bank = int'(entry.bank) == watch_bank;
+        if ((entry.kind == 8'(CMD_RD) || entry.kind == 8'(CMD_WR)) && to_bank) begin
+          if (watch_gap >= 0)
+            watch_after++;
+          watch_col = longint'(entry.at);
+        end
+        if (watch_gap < 0 && watch_col >= 0 && ((entry.kind == 8'(CMD_PRE) && to_bank) || entry.kind == 8'(CMD_PREA)))
+          watch_gap = int'(longint'(entry.at) - watch_col);
+      end
       if (entry.kind == 8'(CMD_RD) || entry.kind == 8'(CMD_WR)) begin
         int commands, requests;
         column_at[line] = longint'(entry.at);
@@ -781,7 +808,8 @@ module dmc_tb;
 
     // request channel
     mesh_req_valid = 0;
-    if (req_fifo.size() > 0 && !pause_req && req_credits > req_reserve) begin
+    if (req_fifo.size() > 0 && !pause_req && req_credits > req_reserve &&
+        !(req_fifo[0] == hold_req && ncycle < hold_req_until)) begin
       int s;
       s = req_fifo.pop_front();
       mesh_req_flit  = request_flit(s);
@@ -805,14 +833,25 @@ module dmc_tb;
         if (rq_op[s] == 2'(OP_WRITE))
           sent_writes[int'(rq_addr[s])] = sent_writes.exists(int'(rq_addr[s])) ? sent_writes[int'(rq_addr[s])] + 1 : 1;
       end
-      if (rq_op[s] == OP_CONFIG)
+      if (rq_op[s] == OP_CONFIG && defer_config) begin
+        int reads_ahead, writes_ahead;
+        reads_ahead  = 0;
+        writes_ahead = 0;
+        for (int e = 0; e < s; e++)
+          if (rq_state[e] == ST_SENT && rq_maybe[e] == 0) begin
+            reads_ahead  += int'(rq_op[e] == 2'(OP_READ));
+            writes_ahead += int'(rq_op[e] == 2'(OP_WRITE));
+          end
+        u_ddr.configure_after(int'(rq_addr[s][7:0]), rq_data[s][31:0], reads_ahead, writes_ahead);
+      end else if (rq_op[s] == OP_CONFIG)
         u_ddr.configure(int'(rq_addr[s][7:0]), rq_data[s][31:0]);
     end else
       mesh_req_flit = {roll64()[15:0], roll64()};
 
     // write-data channel
     mesh_wdat_valid = 0;
-    if (wdat_fifo.size() > 0 && !pause_wdat && wdat_credits > wdat_reserve) begin
+    if (wdat_fifo.size() > 0 && !pause_wdat && wdat_credits > wdat_reserve &&
+        !(wdat_fifo[0] == hold_wdat && ncycle < hold_wdat_until)) begin
       int entry;
       entry = wdat_fifo.pop_front();
       mesh_wdat_flit  = rq_data[entry / 2][256 * (entry % 2) +: 256];
@@ -1921,6 +1960,8 @@ module dmc_tb;
                        d, act_seen[bank % 8 * 4 + bank / 8] - acts));
     end
 
+    late_write_data();
+
     note("row conflicts on four banks");
     gen_banks = 4;
     gen_rows  = 4;
@@ -1930,6 +1971,59 @@ module dmc_tb;
     traffic(2500);
     wait_idle("row conflicts");
     final_checks(1);
+  endtask
+
+  // Holds back one flit of write s, or the request itself, by delay cycles
+  // after the cycle it would have been sent in.
+  task automatic hold_write(int s, int late, int delay);
+    case (late)
+      0: begin hold_wdat = 2 * s + 1; hold_wdat_until = ncycle + 2 + longint'(delay); end
+      1: begin hold_wdat = 2 * s;     hold_wdat_until = ncycle + 1 + longint'(delay); end
+      default: begin hold_req = s;    hold_req_until  = ncycle + 1 + longint'(delay); end
+    endcase
+  endtask
+
+  function automatic void release_holds();
+    hold_wdat = -1;
+    hold_req  = -1;
+  endfunction
+
+  // A write and a read of one line sent back to back, the write's second
+  // data flit, both flits or the request held back by 1 to 30 cycles.
+  task automatic late_write_data();
+    string arrangement [3] = '{"second data flit late", "both data flits late", "request late, data ahead"};
+    note("same-line read behind a write with late data");
+    for (int late = 0; late < 3; late++) begin
+      longint first_wait, last_wait;
+      for (int delay = 1; delay <= 30; delay++) begin
+        int          bank, old_write, new_write, probe;
+        logic [29:0] line;
+        logic [511:0] expect_data;
+        int          status;
+        bank = (5 * delay + 11 * late) % 32;
+        line = bank_line(bank, 3000 + late, delay);
+        if (delay == 1 || delay % 10 == 0)
+          wait_answer(read(late, bank_line(bank, 3000 + late, 127)), "read that opens the row");
+        old_write = write(late, line);
+        wait_answer(old_write, "write of the old data");
+        new_write = write((late + 1) % 4, line);
+        hold_write(new_write, late, delay);
+        probe = read((late + 2) % 4, line);
+        wait_answer(probe, "read behind a write with late data");
+        cycles(4);
+        release_holds();
+        wait_idle("write with late data and its read");
+        expect_data = expected_read(rq_data[new_write], line, status);
+        if (rq_state[probe] == ST_DONE && read_got[probe] != expect_data)
+          fail($sformatf("%0s by %0d cycles: read of line %h returned %0s data", arrangement[late], delay, line,
+                         read_got[probe] == expected_read(rq_data[old_write], line, status) ? "the old" : "other"));
+        if (delay == 1)
+          first_wait = rq_answer[new_write] - rq_sent[new_write];
+        last_wait = rq_answer[new_write] - rq_sent[new_write];
+      end
+      $display("same-line read behind a write, %0s by 1 to 30 cycles: write answered %0d to %0d nclk cycles after its request",
+               arrangement[late], first_wait, last_wait);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1971,11 +2065,11 @@ module dmc_tb;
   // has its grant in flight when the row pick turns to the precharge-all.
   // It runs at an odd and an even tREFI, so it does not rest on the parity
   // of the register.
-  task automatic refresh_sweep(int op, int bank, int row);
+  task automatic refresh_sweep(int op, int bank, int row, int first = 160, int last = 161);
     localparam int TRIALS = 22;
     string what;
     what = op == OP_READ ? "reads" : "writes";
-    for (int period = 160; period <= 161; period++) begin
+    for (int period = first; period <= last; period++) begin
       int latency, placed, deferred, previous, widest, probes;
       int missing [$];
       bit at [int];
@@ -2320,6 +2414,8 @@ module dmc_tb;
     wait_idle("watermarks");
     set_register(REG_WATERMARK, RESET_WATERMARK);
 
+    config_behind_late_write();
+
     note("caps and thresholds under traffic");
     gen_write = 40;
     credit_gap_pct = 20;
@@ -2349,6 +2445,62 @@ module dmc_tb;
     wait_idle("traffic at the reset values");
     final_checks(1);
   endtask
+
+  // A timing write sent right behind a write whose data flits are late acts
+  // only after that write, and the DDR5 model holds the write to the values
+  // in force before it. The write waits for an ACT on its bank, so the new
+  // value reaches mclk while it is still queued. For tWR a read to another
+  // row follows the WR, so the bank is closed as early as the block allows.
+  task automatic config_behind_late_write();
+    note("timing registers behind a write with late data");
+    set_register(REG_TIMING2, RESET_TIMING2);
+    set_register(REG_LATENCY, RESET_LATENCY);
+    defer_config = 1;
+    foreach (late_delays[k]) begin
+      int          bank, held;
+      logic [29:0] line;
+      longint      written;
+      bank = (7 * k + 3) % 32;
+      line = bank_line(bank, 3200 + k, 3);
+      held = write(2, line);
+      hold_write(held, k % 2, late_delays[k]);
+      void'(configure(REG_TIMING2, 32'h0406_0903));
+      while (!column_at.exists(int'(line)))
+        cycles(1);
+      void'(read(3, bank_line(bank, 3300 + k, 4)));
+      wait_idle("tWR lowered behind a write with late data");
+      release_holds();
+      written = column_at.exists(int'(line)) ? column_at[int'(line)] : 0;
+      $display("tWR 27 lowered to 4 behind a write with data %0d cycles late: WR at mclk %0d, PRE %0d cycles later",
+               late_delays[k], written, u_ddr.bank_pre[bank % 8 * 4 + bank / 8] - written);
+      set_register(REG_TIMING2, RESET_TIMING2);
+    end
+
+    foreach (late_delays[k]) begin
+      int          bank, held;
+      logic [29:0] line;
+      bank = (7 * k + 5) % 32;
+      line = bank_line(bank, 3100 + k, 0);
+      held = write(1, line);
+      hold_write(held, k % 2, late_delays[k]);
+      void'(configure(REG_LATENCY, 32'h0000_0209));
+      void'(read(2, line));
+      wait_idle("write latency raised behind a write with late data");
+      release_holds();
+      void'(write(3, bank_line(bank, 3100 + k, 1)));
+      wait_idle("write at the raised write latency");
+
+      held = write(0, bank_line(bank, 3100 + k, 2));
+      hold_write(held, k % 2, late_delays[k]);
+      void'(configure(REG_LATENCY, RESET_LATENCY));
+      void'(read(1, bank_line(bank, 3100 + k, 2)));
+      wait_idle("write latency lowered behind a write with late data");
+      release_holds();
+    end
+    defer_config = 0;
+  endtask
+
+  int late_delays [5] = '{1, 5, 12, 20, 30};
 
   // ---------------------------------------------------------------------------
   // Starvation behind a hit that cannot issue (O4)
@@ -2445,6 +2597,353 @@ module dmc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // age: precharges forced in every cycle around a column command, aged pairs
+  // ---------------------------------------------------------------------------
+
+  string part = "";
+
+  function automatic bit wanted(string name);
+    return part == "" || part == name;
+  endfunction
+
+  function automatic int dram_bank(int bank_index);
+    return bank_index % 8 * 4 + bank_index / 8;
+  endfunction
+
+  int case_mark = 0;
+
+  function automatic void case_begin();
+    case_mark = errors + u_ddr.errors;
+  endfunction
+
+  function automatic void case_end(string name);
+    $display("case %0s: %0d errors", name, errors + u_ddr.errors - case_mark);
+  endfunction
+
+  // A stream of row hits to one bank with an entry to another row of that
+  // bank inside it, and something that makes the row pick want the bank
+  // closed while hits still wait:
+  //   0  the entry is a write, aged under read hits
+  //   1  the entry is a read, aged under write hits
+  //   2  a write hit elsewhere, offset cycles later, reaches the high
+  //      watermark of 2 under read hits
+  //   3  a read hit elsewhere, offset cycles later, under write hits below
+  //      the low watermark
+  // The age limit steps by one cycle per trial, so the aging moment walks
+  // across the column slots. Gives the cycles from the last column command
+  // of the bank to its first precharge, and whether stream hits were still
+  // waiting then.
+  task automatic forced_close(int kind, int offset, int bank, int row, output int gap, output bit forced);
+    int          stream_op, other_op, other_bank, conflict;
+    longint      sent_at;
+    stream_op  = (kind == 0 || kind == 2) ? OP_READ : OP_WRITE;
+    other_op   = stream_op == OP_READ ? OP_WRITE : OP_READ;
+    other_bank = (bank + 16) % 32;
+    if (kind < 2)
+      set_register(REG_WATERMARK, {4'd0, 12'(12 + offset), 16'h1028});
+    wait_answer(enqueue(stream_op, 0, bank_line(bank, row, 127), 0, -1), "request that opens the stream row");
+    if (kind >= 2)
+      wait_answer(read(1, bank_line(other_bank, row, 127)), "read that opens the other bank");
+    cycles(8);
+    watch_bank  = dram_bank(bank);
+    watch_col   = -1;
+    watch_gap   = -1;
+    watch_after = 0;
+    for (int n = 0; n < 8; n++)
+      void'(enqueue(stream_op, n % 4, bank_line(bank, row, n), n % 4, -1));
+    conflict = enqueue(other_op, 2, bank_line(bank, row + 1, 0), 2, -1);
+    sent_at  = ncycle;
+    if (kind >= 2) begin
+      for (int n = 8; n < 8 + offset; n++)
+        void'(enqueue(stream_op, n % 4, bank_line(bank, row, n), n % 4, -1));
+      void'(enqueue(other_op, 3, bank_line(other_bank, row, 126), 3, -1));
+    end
+    for (int n = 8 + (kind >= 2 ? offset : 0); n < 24; n++)
+      void'(enqueue(stream_op, n % 4, bank_line(bank, row, n), n % 4, -1));
+    wait_idle("row-hit stream and the entry that closes its bank");
+    cycles(8);
+    gap    = watch_gap;
+    forced = watch_after >= 2;
+    watch_bank = -1;
+  endtask
+
+  task automatic forced_close_sweep(string timing);
+    string what [4] = '{"aged write under read hits", "aged read under write hits",
+                        "high watermark under read hits", "write hits below the low watermark"};
+    for (int kind = 0; kind < 4; kind++) begin
+      int gaps [int];
+      int forced_count, trials;
+      string shown;
+      forced_count = 0;
+      trials       = 0;
+      if (kind == 2)
+        set_register(REG_WATERMARK, 32'h0400_0002);
+      else if (kind == 3)
+        set_register(REG_WATERMARK, RESET_WATERMARK);
+      for (int offset = 0; offset < 10; offset++) begin
+        int gap;
+        bit forced;
+        forced_close(kind, offset, (5 * offset + 3 * kind) % 16, 3400 + 20 * kind + offset, gap, forced);
+        trials++;
+        forced_count += int'(forced);
+        if (gaps.exists(gap))
+          gaps[gap]++;
+        else
+          gaps[gap] = 1;
+      end
+      shown = "";
+      foreach (gaps[gap])
+        shown = {shown, $sformatf(" %0d:%0d", gap, gaps[gap])};
+      $display("forced close, %0s, %0s: %0d of %0d trials closed the bank under waiting hits; column-to-precharge cycles (gap:trials)%0s",
+               what[kind], timing, forced_count, trials, shown);
+      if (2 * forced_count < trials)
+        fail($sformatf("forced close, %0s, %0s: only %0d of %0d trials closed the bank under waiting hits",
+                       what[kind], timing, forced_count, trials));
+    end
+    set_register(REG_WATERMARK, RESET_WATERMARK);
+  endtask
+
+  // Two entries past the age limit at once. The bound allows each entry
+  // ahead of it in its queue and the entry aged beside it one full service
+  // (age limit, bank close, tRP, tRCD and pick stages), one refresh, and the
+  // crossings both ways.
+  task automatic aged_pair(int kind, int offset, int index);
+    string       what [4] = '{"read then write, one bank", "write then read, one bank",
+                              "read and write, two banks", "two reads, one bank"};
+    int          first, second, bank_a, bank_b, op_a, op_b;
+    int          service, bound_mclk;
+    real         bound_ns, wait_a, wait_b;
+    op_a   = kind == 1 ? OP_WRITE : OP_READ;
+    op_b   = kind == 1 ? OP_READ : kind == 3 ? OP_READ : OP_WRITE;
+    bank_a = index % 32;
+    bank_b = kind == 2 ? (index + 16) % 32 : bank_a;
+    if (index % 2 == 1) begin
+      wait_answer(read(0, bank_line(bank_a, 3700 + index, 120)), "read that opens a third row");
+      if (bank_b != bank_a)
+        wait_answer(read(0, bank_line(bank_b, 3700 + index, 120)), "read that opens a third row");
+    end
+    first  = enqueue(op_a, 1, bank_line(bank_a, 3800 + index, 1), 1, -1);
+    cycles(offset);
+    second = enqueue(op_b, 2, bank_line(bank_b, 3900 + index, 2), 2, -1);
+    wait_answer(first, "older aged entry", 20000);
+    wait_answer(second, "younger aged entry", 20000);
+    cycles(4);
+    service    = aged_limit + u_ddr.t_ras + u_ddr.t_wr + u_ddr.t_rp + u_ddr.t_rcd + 16;
+    bound_mclk = 2 * service + u_ddr.t_rfc + u_ddr.t_rp + u_ddr.t_wr + 16 + 40;
+    bound_ns   = real'(bound_mclk) * mclk_ns + 30.0 * nclk_ns;
+    wait_a = real'(rq_answer[first] - rq_sent[first]) * nclk_ns;
+    wait_b = real'(rq_answer[second] - rq_sent[second]) * nclk_ns;
+    if (rq_state[first] != ST_DONE || rq_state[second] != ST_DONE)
+      fail($sformatf("aged pair, %0s, offset %0d: no response within 20000 cycles (livelock)", what[kind], offset));
+    else if (wait_a > bound_ns || wait_b > bound_ns)
+      fail($sformatf("aged pair, %0s, offset %0d: answered after %.0f and %.0f ns, bound %.0f ns",
+                     what[kind], offset, wait_a, wait_b, bound_ns));
+    else
+      note($sformatf("aged pair, %0s, offset %0d: %.0f and %.0f ns, bound %.0f ns", what[kind], offset,
+                     wait_a, wait_b, bound_ns));
+    if (wait_a > worst_aged)
+      worst_aged = wait_a;
+    if (wait_b > worst_aged)
+      worst_aged = wait_b;
+  endtask
+
+  int  aged_limit = 8;
+  real worst_aged = 0.0;
+
+  task automatic test_age();
+    power_on();
+    u_ddr.livelock_limit = 4;
+
+    if (wanted("close")) begin
+      case_begin();
+      note("precharges forced around row-hit column commands");
+      set_register(REG_TIMING1, 32'h020A_0502);
+      forced_close_sweep("tRTP 7, tWR 27");
+      set_register(REG_TIMING0, 32'h011D_0F0F);
+      set_register(REG_TIMING2, 32'h0106_0903);
+      forced_close_sweep("tRTP 1, tWR 1");
+      note("refresh falling due around column commands at tRTP 1, tWR 1");
+      refresh_sweep(OP_READ, 13, 3000, 160, 160);
+      refresh_sweep(OP_WRITE, 22, 3001, 161, 161);
+      set_register(REG_REFRESH, RESET_REFRESH);
+      set_register(REG_TIMING0, RESET_TIMING0);
+      set_register(REG_TIMING1, RESET_TIMING1);
+      set_register(REG_TIMING2, RESET_TIMING2);
+      case_end("forced close");
+    end
+
+    if (wanted("pair")) begin
+      case_begin();
+      note("two entries past the age limit at once");
+      set_register(REG_TIMING0, 32'h0728_2828);
+      set_register(REG_WATERMARK, 32'h0008_1028);
+      worst_aged = 0.0;
+      for (int kind = 0; kind < 4; kind++)
+        for (int trial = 0; trial < 8; trial++)
+          aged_pair(kind, trial / 2, 8 * kind + trial);
+      $display("aged pairs at age limit %0d, tRCD, tRP and tRAS 40: longest wait %.0f ns", aged_limit, worst_aged);
+      set_register(REG_WATERMARK, RESET_WATERMARK);
+      set_register(REG_TIMING0, RESET_TIMING0);
+      case_end("aged pair");
+    end
+    final_checks(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // restart: mrst_n alone around a completed write, and the registers after it
+  // ---------------------------------------------------------------------------
+
+  // Pulses mrst_n alone for length mclk cycles and waits for its handshake.
+  task automatic mclk_pulse(int length);
+    @(negedge mclk);
+    #(0.31);
+    mrst_n = 0;
+    mclk_resets++;
+    mclk_cycles(length);
+    #(0.29);
+    mrst_n = 1;
+    for (int waited = 0; mclk_wait && waited < 4000; waited++)
+      cycles(1);
+    if (mclk_wait)
+      fail("restart handshake after mrst_n did not end");
+  endtask
+
+  // A write at write latency 14, with mrst_n asserted offset mclk cycles
+  // after its WR command. A completion that reached the source means the
+  // line holds the new data.
+  task automatic reset_after_write(int offset, inout int completed);
+    int          old_write, new_write, probe, status;
+    logic [29:0] line;
+    int          writes;
+    line = bank_line(offset % 32, 3600 + offset, offset);
+    set_register(REG_LATENCY, 32'h0000_020E);
+    old_write = write(0, line);
+    wait_answer(old_write, "write of the old data");
+    writes    = u_ddr.wr_count[int'(line)];
+    new_write = write(1, line);
+    while (u_ddr.wr_count[int'(line)] == writes)
+      @(negedge mclk);
+    mclk_cycles(offset);
+    mclk_pulse(3);
+    completed += int'(rq_state[new_write] == ST_DONE);
+    probe = read(2, line);
+    wait_answer(probe, "read after mrst_n");
+    wait_idle("read after mrst_n");
+    if (rq_state[new_write] == ST_DONE && read_got[probe] != expected_read(rq_data[new_write], line, status))
+      fail($sformatf("mrst_n %0d cycles after a WR at write latency 14: write completed, read of line %h gave %0s data",
+                     offset, line, read_got[probe] == expected_read(rq_data[old_write], line, status) ? "the old" : "other"));
+  endtask
+
+  // With dfi_init_complete held high through mrst_n, the DRAM still counts
+  // tWR from a WR and tRFC from a REF issued before the reset.
+  task automatic reset_inside_recovery(int kind, int offset);
+    logic [29:0] line;
+    int          refs, writes;
+    line = bank_line(20 + offset % 8, 3650 + offset, 9);
+    if (kind == 0) begin
+      wait_answer(read(0, bank_line(20 + offset % 8, 3640, 1)), "read that opens the bank");
+      writes = u_ddr.wr_count.exists(int'(line)) ? u_ddr.wr_count[int'(line)] : 0;
+      void'(write(1, line));
+      while (!u_ddr.wr_count.exists(int'(line)) || u_ddr.wr_count[int'(line)] == writes)
+        @(negedge mclk);
+    end else begin
+      set_register(REG_REFRESH, 32'h010A_00C8);
+      refs = u_ddr.refreshes;
+      while (u_ddr.refreshes == refs)
+        @(negedge mclk);
+    end
+    mclk_cycles(offset);
+    mclk_pulse(3);
+    void'(read(2, bank_line(20 + offset % 8, 3660 + offset, 3)));
+    wait_idle("read after mrst_n inside a recovery time");
+  endtask
+
+  // Every register a source can write, away from its reset value
+  task automatic program_all();
+    set_register(REG_TIMING0,   32'h0925_1315);
+    set_register(REG_TIMING1,   32'h060E_0603);
+    set_register(REG_TIMING2,   32'h2108_0A04);
+    set_register(REG_REFRESH,   32'h012C_0960);
+    set_register(REG_LATENCY,   32'h0000_0509);
+    set_register(REG_WATERMARK, 32'h0258_0818);
+    for (int c = 0; c < 4; c++) begin
+      set_register(REG_CLASS + c, 32'h0000_0620);
+      line_cap[c] = 6;
+    end
+  endtask
+
+  // Read-data credits withheld, ten reads per class on four banks: exactly
+  // the read-line cap of each class may issue.
+  task automatic line_cap_probe(string when);
+    int mark;
+    drain_rdat_credits();
+    cycles(200);
+    mark = rd_seen;
+    for (int k = 0; k < 40; k++) begin
+      wait_fifo(8);
+      void'(tracked_read(k % 4, bank_line(k % 4, 3750, k)));
+    end
+    cycles(1500);
+    if (rd_seen - mark != 4 * line_cap[0])
+      fail($sformatf("%0s: %0d reads issued with read-data credits withheld, read-line caps allow %0d",
+                     when, rd_seen - mark, 4 * line_cap[0]));
+    rdat_withhold = 0;
+    wait_idle("read-line cap probe");
+  endtask
+
+  task automatic test_restart();
+    power_on();
+    track_lines = 1;
+
+    if (wanted("write")) begin
+      int completed;
+      case_begin();
+      note("mrst_n alone in each cycle after a WR at write latency 14");
+      completed = 0;
+      for (int offset = 0; offset <= 40; offset++)
+        reset_after_write(offset, completed);
+      $display("mrst_n 0 to 40 cycles after a WR at write latency 14: %0d of 41 writes completed before the reset",
+               completed);
+      case_end("completed write across mrst_n");
+    end
+
+    if (wanted("recovery")) begin
+      case_begin();
+      note("mrst_n inside tWR and tRFC, dfi_init_complete held high");
+      u_ddr.keep_init = 1;
+      for (int offset = 1; offset <= 25; offset += 8)
+        reset_inside_recovery(0, offset);
+      for (int offset = 1; offset <= 100; offset += 33)
+        reset_inside_recovery(1, offset);
+      u_ddr.keep_init = 0;
+      mclk_pulse(3);
+      case_end("DRAM recovery across mrst_n");
+    end
+
+    if (wanted("registers")) begin
+      case_begin();
+      note("registers programmed once, then mrst_n alone");
+      program_all();
+      u_ddr.keep_timing = 1;
+      gen_banks = 16;
+      gen_rows  = 3;
+      gen_write = 40;
+      gen_rmw   = 10;
+      make_hot(8);
+      traffic(600);
+      wait_idle("traffic at the programmed registers");
+      line_cap_probe("before mrst_n");
+      mclk_pulse(20);
+      line_cap_probe("after mrst_n, nothing reprogrammed");
+      traffic(600);
+      wait_idle("traffic after mrst_n, nothing reprogrammed");
+      case_end("registers kept across mrst_n");
+    end
+    read_back("read-back after mrst_n");
+    final_checks(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
 
@@ -2460,6 +2959,8 @@ module dmc_tb;
       "config":     test_config();
       "order":      test_order();
       "workload":   test_workload();
+      "age":        test_age();
+      "restart":    test_restart();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2495,6 +2996,7 @@ module dmc_tb;
     void'($value$plusargs("mclk_ns=%f", mclk_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("part=%s", part));
     rng_state = mix64(64'(seed) ^ 64'h2545_F491_4F6C_DD1D);
     u_ddr.noise   = mix64(64'(seed) + 64'h0123_4567_89AB_CDEF);
     u_ddr.verbose = verbose;

@@ -32,6 +32,9 @@ module dmc_tb_ddr
   int  read_gap_pct   = 0;     // chance of an idle cycle between the two halves
   bit  measure        = 0;     // collect the row-hit read figure
   int  verbose        = 0;
+  bit  keep_init      = 0;     // the PHY holds dfi_init_complete high through mrst_n
+  bit  keep_timing    = 0;     // the expected timing survives mrst_n
+  int  livelock_limit = 0;     // empty ACT-to-PRE rounds of one bank that fail the run, 0 for none
 
   logic [639:0] inject_mask  [int unsigned];
   logic [3:0]   inject_valid [int unsigned];
@@ -146,6 +149,15 @@ module dmc_tb_ddr
   longint last_act, last_col, last_rd, last_wr, last_ref;
   longint act_history [4];
 
+  // Each recovery is checked against the value in force at the command that
+  // starts it, so a register changed later or reset by mrst_n cannot shorten it.
+  int     bank_rd_need  [32];
+  int     bank_wr_need  [32];
+  int     bank_pre_need [32];
+  int     ref_need;
+  bit     bank_used     [32];
+  int     bank_empty    [32];
+
   longint refresh_start;
   int     refresh_limit;
   bit     refresh_late_told;
@@ -159,7 +171,13 @@ module dmc_tb_ddr
       bank_pre[b]  = NEVER;
       bank_rd[b]   = NEVER;
       bank_wr[b]   = NEVER;
+      bank_rd_need[b]  = 0;
+      bank_wr_need[b]  = 0;
+      bank_pre_need[b] = 0;
+      bank_used[b]     = 0;
+      bank_empty[b]    = 0;
     end
+    ref_need = 0;
     for (int g = 0; g < 8; g++) begin
       group_act[g] = NEVER;
       group_col[g] = NEVER;
@@ -177,6 +195,34 @@ module dmc_tb_ddr
   function automatic void spacing(string what, longint from, int need);
     if (cycle - from < longint'(need))
       fail($sformatf("%s: %0d cycles, needs %0d", what, cycle - from, need));
+  endfunction
+
+  function automatic int larger(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Timing writes that wait for the requests ahead of them
+  // ---------------------------------------------------------------------------
+
+  int          later_index  [$];
+  logic [31:0] later_data   [$];
+  int          later_reads  [$];
+  int          later_writes [$];
+
+  function automatic void configure_after(int index, logic [31:0] data, int reads_ahead, int writes_ahead);
+    later_index.push_back(index);
+    later_data.push_back(data);
+    later_reads.push_back(column_reads + reads_ahead);
+    later_writes.push_back(column_writes + writes_ahead);
+  endfunction
+
+  function automatic void apply_later();
+    while (later_index.size() > 0 && column_reads >= later_reads[0] && column_writes >= later_writes[0]) begin
+      configure(later_index.pop_front(), later_data.pop_front());
+      void'(later_reads.pop_front());
+      void'(later_writes.pop_front());
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -281,6 +327,7 @@ module dmc_tb_ddr
 
     if (!dfi_init_complete)
       fail("command while dfi_init_complete is low");
+    apply_later();
 
     if (ca0[1:0] == 2'b00)
       kind = CMD_ACT;
@@ -326,14 +373,15 @@ module dmc_tb_ddr
         acts++;
         if (bank_open[bank])
           fail($sformatf("ACT to open bank %0d", bank));
-        spacing($sformatf("tRP bank %0d", bank), bank_pre[bank], lenient(t_rp, p_rp));
-        spacing("tRFC before ACT", last_ref, lenient(t_rfc, p_rfc));
+        spacing($sformatf("tRP bank %0d", bank), bank_pre[bank], larger(lenient(t_rp, p_rp), bank_pre_need[bank]));
+        spacing("tRFC before ACT", last_ref, larger(lenient(t_rfc, p_rfc), ref_need));
         spacing("tRRD_S", last_act, lenient(t_rrd_s, p_rrd_s));
         spacing($sformatf("tRRD_L group %0d", group), group_act[group], lenient(t_rrd_l, p_rrd_l));
         spacing("tFAW", act_history[0], lenient(t_faw, p_faw));
         bank_open[bank] = 1;
         bank_row[bank]  = row;
         bank_act[bank]  = cycle;
+        bank_used[bank] = 0;
         group_act[group] = cycle;
         last_act = cycle;
         act_history[0] = act_history[1];
@@ -366,6 +414,7 @@ module dmc_tb_ddr
           else
             rd_count[int'(line)] = 1;
           bank_rd[bank] = cycle;
+          bank_rd_need[bank] = lenient(t_rtp, p_rtp);
           last_rd = cycle;
           rden_queue.push_back(cycle + longint'(rl));
           rden_queue.push_back(cycle + longint'(rl) + 1);
@@ -392,6 +441,7 @@ module dmc_tb_ddr
           else
             wr_count[int'(line)] = 1;
           bank_wr[bank]   = cycle;
+          bank_wr_need[bank] = lenient(t_wr, p_wr);
           group_wr[group] = cycle;
           last_wr = cycle;
           wr_line[next_write] = int'(line);
@@ -411,6 +461,8 @@ module dmc_tb_ddr
         end
         group_col[group] = cycle;
         last_col = cycle;
+        bank_used[bank]  = 1;
+        bank_empty[bank] = 0;
       end
 
       CMD_PRE, CMD_PREA: begin
@@ -418,10 +470,19 @@ module dmc_tb_ddr
           if (kind == CMD_PREA || b == bank) begin
             if (bank_open[b])
               spacing($sformatf("tRAS bank %0d", b), bank_act[b], lenient(t_ras, p_ras));
-            spacing($sformatf("tRTP bank %0d", b), bank_rd[b], lenient(t_rtp, p_rtp));
-            spacing($sformatf("tWR bank %0d", b), bank_wr[b], lenient(t_wr, p_wr));
-            if (bank_open[b])
+            // never in the cycle after a column command, whatever tRTP and tWR hold
+            spacing($sformatf("tRTP bank %0d", b), bank_rd[b], larger(2, larger(lenient(t_rtp, p_rtp), bank_rd_need[b])));
+            spacing($sformatf("tWR bank %0d", b), bank_wr[b], larger(2, larger(lenient(t_wr, p_wr), bank_wr_need[b])));
+            if (bank_open[b]) begin
               bank_pre[b] = cycle;
+              bank_pre_need[b] = lenient(t_rp, p_rp);
+              if (!bank_used[b]) begin
+                bank_empty[b]++;
+                if (livelock_limit > 0 && bank_empty[b] == livelock_limit)
+                  fail($sformatf("livelock: bank %0d opened and closed %0d times in a row without a column command",
+                                 b, bank_empty[b]));
+              end
+            end
             bank_open[b] = 0;
           end
         end
@@ -432,13 +493,14 @@ module dmc_tb_ddr
         for (int b = 0; b < 32; b++) begin
           if (bank_open[b])
             fail($sformatf("REF with bank %0d open", b));
-          spacing($sformatf("tRP before REF bank %0d", b), bank_pre[b], lenient(t_rp, p_rp));
+          spacing($sformatf("tRP before REF bank %0d", b), bank_pre[b], larger(lenient(t_rp, p_rp), bank_pre_need[b]));
         end
-        spacing("tRFC before REF", last_ref, lenient(t_rfc, p_rfc));
+        spacing("tRFC before REF", last_ref, larger(lenient(t_rfc, p_rfc), ref_need));
         if (cycle - refresh_start > longint'(refresh_limit))
           fail($sformatf("refresh interval %0d cycles, limit %0d", cycle - refresh_start, refresh_limit));
         refreshes++;
         last_ref = cycle;
+        ref_need = lenient(t_rfc, p_rfc);
         refresh_start = cycle;
         refresh_limit = t_refi + close_time();
         refresh_late_told = 0;
@@ -578,7 +640,12 @@ module dmc_tb_ddr
     rden_queue.delete();
     return_queue.delete();
     return_busy = 0;
-    load_defaults();
+    later_index.delete();
+    later_data.delete();
+    later_reads.delete();
+    later_writes.delete();
+    if (!keep_timing)
+      load_defaults();
     expect_prea = 1;
   endfunction
 
@@ -609,12 +676,18 @@ module dmc_tb_ddr
         judge = 1;
         reset_actions();
       end
-      dfi_init_complete = 0;
+      if (!keep_init)
+        dfi_init_complete = 0;
       since_reset = 0;
     end else begin
       reset_low = 0;
       since_reset++;
-      if (since_reset == INIT_DELAY && judge) begin
+      if (since_reset == 1 && judge && dfi_init_complete) begin
+        refresh_start     = cycle;
+        refresh_limit     = t_refi + close_time();
+        refresh_late_told = 0;
+      end
+      if (since_reset == INIT_DELAY && judge && !dfi_init_complete) begin
         dfi_init_complete = 1;
         refresh_start     = cycle;
         refresh_limit     = t_refi + close_time();
