@@ -219,7 +219,9 @@ configuration and requests           a timing register takes effect on mclk
 Every accepted read or write that is not lost to a reset (section 7) gets its
 response within a bounded time while response credits are granted, because
 an entry that stays the oldest of its queue for the age limit forces its own
-row command or mode switch.
+row command or mode switch. The aged entries of the two queues are served one
+at a time in the order they aged, the read first when both age in the same
+cycle.
 
 5 Configuration registers
 =========================

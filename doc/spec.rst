@@ -153,7 +153,8 @@ read         write        the write count reaches the high watermark and a
                           write is ready, or no read is ready and a write is
 write        read         the write count falls to the low watermark, or no
                           write is ready
-either       other        an aged entry of the other mode (section 3.5)
+either       other        the served aged entry is of the other mode
+                          (section 3.5)
 ============ ============ =====================================================
 
 A blocked entry raises the priority of the mode of its chain's head, which is
@@ -166,12 +167,22 @@ on a watermark or on itself.
 Each queue counts the ``mclk`` cycles for which its current oldest valid
 entry has been the oldest, and the count restarts when the oldest entry
 changes. When the count reaches the age limit (register 0x05, bits [27:16],
-1024 after reset), that entry is aged. While it is aged, other entries get
-no column pick to its bank, the row pick serves it first (precharge if its
-bank is open on another row, activate if the bank is closed), and a switch
-to its mode is forced if the scheduler is in the other mode. The wait of
-any entry is bounded, because each entry in turn becomes the oldest of its
-queue.
+1024 after reset), that entry is aged.
+
+One aged entry is served at a time. The queue whose entry aged first is
+served until that entry's column command issues, and the read queue is
+served first when both entries age in the same cycle. While an entry is
+served, other entries get no column pick to its bank, the row pick serves it
+first (precharge if its bank is open on another row, activate if the bank is
+closed), and a switch to its mode is forced if the scheduler is in the other
+mode. An aged entry that is not served waits like any other entry and is
+served next. Two served entries would force the mode both ways and, on one
+bank, close each other's rows, and a read queue whose entries age one after
+another under a short age limit could hold an aged write off for good.
+
+The wait of any entry is bounded, because each entry in turn becomes the
+oldest of its queue and an aged entry waits for at most one aged entry of
+the other queue.
 
 3.6 Refresh
 -----------

@@ -99,6 +99,29 @@ def peak_mclk_per_line(tccd_l=5, groups=8, nclk_ns=0.909, mclk_ns=1.111):
 
 
 # -----------------------------------------------------------------------------
+# Aged entries of the two queues
+# -----------------------------------------------------------------------------
+
+READ, WRITE = "read", "write"
+
+
+def aged_served(trace):
+    """Queue served in each cycle of a trace of (read aged, write aged) flags."""
+    served = []
+    turn = READ
+    for read_aged, write_aged in trace:
+        if read_aged and write_aged:
+            served.append(turn)
+        elif read_aged or write_aged:
+            turn = READ if read_aged else WRITE
+            served.append(turn)
+        else:
+            turn = READ
+            served.append(None)
+    return served
+
+
+# -----------------------------------------------------------------------------
 # Directed cases
 # -----------------------------------------------------------------------------
 
@@ -225,6 +248,11 @@ def selftest(folder):
            "busy threshold 3 reached at equality")
     expect(busy_trace([("occupancy", 50), ("thresholds", 0x0040_3020)]) == [3, 2],
            "busy with zero hysteresis")
+
+    # one aged entry at a time, first aged first, the read on a tie
+    expect(aged_served([(0, 1), (1, 1), (1, 1), (1, 0), (1, 1), (0, 1)]) ==
+           [WRITE, WRITE, WRITE, READ, READ, WRITE], "aged write keeps its turn")
+    expect(aged_served([(0, 0), (1, 1), (0, 1)]) == [None, READ, WRITE], "aged in one cycle")
 
     # throughput bound
     expect(peak_mclk_per_line() == 2.0, "peak mclk per line")

@@ -296,6 +296,9 @@ module dmc_sched (
 
   reg         mode_write;
   reg         mode_next;
+  reg         aged_turn_write;
+  wire        rq_served;
+  wire        wq_served;
   reg         prea_needed;
   reg  [3:0]  skid_count;
   reg  [6:0]  write_count;
@@ -307,11 +310,12 @@ module dmc_sched (
   // The compare operand of the queues is a register: the row grant to issue
   // in the row issue cycle and the staged insertion in the column issue
   // cycle. Of two row grants, the one of the queue in mode goes first, unless
-  // the other queue's grant is its aged entry. With both aged the read goes
-  // first, as in the mode choice, so the two never undo each other's rows.
+  // the other queue's grant is its served aged entry.
   reg  [29:0] cmp_addr;
   reg  [11:0] col_select;
-  wire        row_pick_write = wq_pick_valid & (~rq_pick_valid | ~rq_pick_aged & (wq_pick_aged | mode_write));
+  wire        rq_pick_served = rq_pick_aged & rq_served;
+  wire        wq_pick_served = wq_pick_aged & wq_served;
+  wire        row_pick_write = wq_pick_valid & (~rq_pick_valid | ~rq_pick_served & (wq_pick_served | mode_write));
 
   always @(posedge clk) begin
     if (pick_row) begin
@@ -432,10 +436,10 @@ module dmc_sched (
   wire        rq_ready_en    = pick_row ? col_enable & ~mode_write : pick_enable;
   wire        wq_ready_en    = pick_row ? col_enable & mode_write : pick_enable;
 
-  wire [31:0] rq_aged_onehot = {31'd0, rq_aged} << rq_aged_bank;
-  wire [31:0] wq_aged_onehot = {31'd0, wq_aged} << wq_aged_bank;
+  wire [31:0] rq_aged_onehot = {31'd0, rq_served} << rq_aged_bank;
+  wire [31:0] wq_aged_onehot = {31'd0, wq_served} << wq_aged_bank;
   wire [31:0] col_block      = rq_aged_onehot | wq_aged_onehot;
-  wire [31:0] force_close    = rq_aged_onehot & {32{~rq_aged_hit}} | wq_aged_onehot & {32{~wq_aged_hit & ~rq_aged}};
+  wire [31:0] force_close    = rq_aged_onehot & {32{~rq_aged_hit}} | wq_aged_onehot & {32{~wq_aged_hit}};
   wire [31:0] row_exclude    = {31'd0, row_grant} << row_bank;
   wire [31:0] hold_mode      = mode_write ? wq_hold : rq_hold;
   wire [31:0] row_ok         = ~row_exclude & (act_soon | pre_soon & (~hold_mode | force_close));
@@ -597,15 +601,35 @@ module dmc_sched (
   );
 
   // ==========================================================================
+  // Aged entry served
+  // ==========================================================================
+
+  // One aged entry is served at a time. The queue whose entry aged first
+  // keeps the turn until that entry's column command issues, and the read
+  // goes first when both age in the same cycle. Otherwise reads that age
+  // one after another under a short age limit can hold an aged write off
+  // for good.
+  assign rq_served = rq_aged & (~wq_aged | ~aged_turn_write);
+  assign wq_served = wq_aged & (~rq_aged | aged_turn_write);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aged_turn_write <= 1'b0;
+    end else begin
+      aged_turn_write <= wq_aged & (~rq_aged | aged_turn_write);
+    end
+  end
+
+  // ==========================================================================
   // Read and write mode
   // ==========================================================================
 
   // Chain heads pull their own mode ahead of the watermarks, so a chain
   // never waits on a watermark. The picks follow the registered mode.
   always @* begin
-    if (rq_aged) begin
+    if (rq_served) begin
       mode_next = 1'b0;
-    end else if (wq_aged) begin
+    end else if (wq_served) begin
       mode_next = 1'b1;
     end else if (rq_pending ^ wq_pending) begin
       mode_next = wq_pending;
