@@ -268,9 +268,9 @@ A timing parameter counts from the cycle in which the first command appears at
 the DFI to the earliest cycle in which the second may appear. tCCD_S is two
 cycles and is not programmable. tRTW is the read-to-write column command
 spacing. tWR and tWTR count from the write's column command, so they include
-the write latency and the burst. The timing registers
-must be written while no request is queued, and cap and threshold registers at
-any time.
+the write latency and the burst. A write latency below 3 acts as 3. The
+timing registers must be written while no request is queued, and cap and
+threshold registers at any time.
 
 6 Busy level
 ============
@@ -303,15 +303,22 @@ same handshake runs after a reset of both domains.
 
 A reset loses every request that the block has accepted and not yet
 answered, without a response; its source recovers by its own time-out. A
-write is completed only when its column command has issued, so a completed
-write is never lost. Flits in the request and write-data buffers that were
-not yet examined survive a reset of the ``mclk`` domain alone. A response
-whose flits have started is finished before the handshake.
+write is completed only when its column command has issued and its data has
+left the DFI, so a completed write is never lost. The line of a lost write
+holds undefined data until it is written again, because its command may have
+reached the DRAM without its data. Flits in the request and write-data
+buffers that were not yet examined survive a reset of the ``mclk`` domain
+alone. A response whose flits have started is finished before the
+handshake.
 
 The ``mclk`` side keeps its bank state and refresh across a reset of the
-``nclk`` domain alone. After its own reset it waits for ``dfi_init_complete``,
-issues a precharge-all and then schedules normally. Refresh runs whenever
-``dfi_init_complete`` is high.
+``nclk`` domain alone. After its own reset it waits for ``dfi_init_complete``
+and for 511 cycles from the end of the reset, issues a precharge-all and then
+schedules normally. The wait covers tRFC, tWR, tRTP and tRAS of commands
+issued before the reset at their largest programmable values, because the
+DRAM is not reset with the block. Refresh runs whenever ``dfi_init_complete``
+is high, and the interval between the last REF before a reset of ``mclk``
+and the first after it also includes the reset and that wait.
 
 8 DFI
 =====

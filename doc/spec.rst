@@ -211,10 +211,12 @@ its second read.
 A write's free record, which carries its completion, is pushed only after the
 write's second data cycle has left the pins (cycle t + ``wl`` + 1), so a reset
 of the ``mclk`` domain can never lose a write that the source has seen
-completed. The records wait in an 8-entry skid, and a column command issues
-only while its record is sure to fit. On the ``nclk`` side a write completion
-that has waited behind an admission response takes the next response slot, so
-a steady stream of retries cannot hold completions back and stop the
+completed. This holds for every write latency from 3 to 15, and a programmed
+latency below 3 acts as 3 for the data and the record alike. The records
+wait in an 8-entry skid, and a column command issues only while its record
+is sure to fit. On the ``nclk`` side a write completion that has waited
+behind an admission response takes the next response slot, so a steady
+stream of retries cannot hold completions back and stop the
 scheduler.
 
 The write latency is derived below for the shortest programmed write latency
@@ -450,6 +452,7 @@ mclk-side registers            kept                    reset values
 bank state, open rows, refresh kept                    reset, then a
                                                        precharge-all after
                                                        ``dfi_init_complete``
+                                                       and 511 cycles
 crossings, queues, free lists  cleared by the          cleared by the
                                handshake               handshake
 ============================== ======================= =======================
@@ -459,6 +462,13 @@ write is never lost. A source recovers a lost request by its own
 time-out. No port accepts a transfer while the logic behind it is in reset
 or in the handshake, because no ingress credit is returned and no command is
 issued then.
+
+The bank timers restart at a reset of ``mclk`` while the DRAM can still be
+inside the tRFC, tWR, tRTP or tRAS of a command issued before it. The
+precharge-all that follows the reset therefore waits until 511 cycles have
+passed since the reset ended, which is the longest interval any timing
+register can hold (tRFC, 9 bits), and until ``dfi_init_complete`` is high.
+No other command can issue before that precharge-all.
 
 9 Floorplan and clocking
 ========================

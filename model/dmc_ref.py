@@ -122,6 +122,29 @@ def aged_served(trace):
 
 
 # -----------------------------------------------------------------------------
+# Resets of the mclk domain
+# -----------------------------------------------------------------------------
+
+# widths of the timing fields that hold an interval before a later command
+INTERVAL_WIDTHS = {"tRCD": 6, "tRP": 6, "tRAS": 6, "tRTP": 6, "tRRD_S": 6, "tRRD_L": 6,
+                   "tFAW": 6, "tCCD_L": 6, "tWTR_S": 6, "tWTR_L": 6, "tRTW": 6, "tWR": 6,
+                   "tRFC": 9}
+
+RESTART_WAIT = 511
+
+
+def restart_wait():
+    """Cycles from the end of mrst_n to the earliest precharge-all."""
+    return max((1 << width) - 1 for width in INTERVAL_WIDTHS.values())
+
+
+def write_cycles(wl):
+    """Cycles after a WR at the pins: last data cycle and the earliest completion push."""
+    latency = max(wl, 3)
+    return latency + 1, latency + 2
+
+
+# -----------------------------------------------------------------------------
 # Directed cases
 # -----------------------------------------------------------------------------
 
@@ -253,6 +276,12 @@ def selftest(folder):
     expect(aged_served([(0, 1), (1, 1), (1, 1), (1, 0), (1, 1), (0, 1)]) ==
            [WRITE, WRITE, WRITE, READ, READ, WRITE], "aged write keeps its turn")
     expect(aged_served([(0, 0), (1, 1), (0, 1)]) == [None, READ, WRITE], "aged in one cycle")
+
+    # resets of mclk
+    expect(restart_wait() == RESTART_WAIT, "restart wait covers tRFC")
+    for wl in range(16):
+        last, push = write_cycles(wl)
+        expect(last == max(wl, 3) + 1 and push > last, "completion after data at wl %d" % wl)
 
     # throughput bound
     expect(peak_mclk_per_line() == 2.0, "peak mclk per line")

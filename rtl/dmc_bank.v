@@ -37,7 +37,8 @@ module dmc_bank (
   output wire        any_open,
   output reg         all_pre_now,
   output reg         ref_now,
-  output wire        ref_due
+  output wire        ref_due,
+  output wire        restart_done
 );
 
   localparam BANKS  = 32;
@@ -163,12 +164,18 @@ module dmc_bank (
 
   // tRFC counts up from the REF and is compared with the register, because
   // a refresh register write can land inside the interval of the last REF.
+  //
+  // A reset starts the count at zero as if a REF had just issued. The DRAM
+  // is not reset with mclk and can still be inside tRFC, tWR, tRTP or tRAS
+  // of a command issued before mrst_n, so the precharge-all that follows a
+  // reset waits until the count saturates. That is 511 cycles, the longest
+  // interval any timing register can hold.
   always @(posedge clk) begin
     if (!rst_n) begin
       rrd_s       <= 6'd0;
       wtr_s       <= 6'd0;
       rtw         <= 6'd0;
-      rfc_elapsed <= 9'h1FF;
+      rfc_elapsed <= 9'd0;
       faw_slot    <= 2'd0;
     end else begin
       rrd_s       <= fire_act ? t_rrd_s : rrd_s - (rrd_s != 6'd0);
@@ -208,6 +215,7 @@ module dmc_bank (
   end
 
   assign ref_due = refi <= REF_LEAD;
+  assign restart_done = &rfc_elapsed;
 
   wire rrd_s_next = rrd_s <= 6'd2;
   wire faw_next   = faw_oldest <= 6'd2;

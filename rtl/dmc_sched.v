@@ -292,6 +292,7 @@ module dmc_sched (
   wire        all_pre_now;
   wire        ref_now;
   wire        ref_due;
+  wire        restart_done;
   wire        ins_hit;
 
   reg         mode_write;
@@ -338,7 +339,7 @@ module dmc_sched (
     row_kind = CMD_PREA;
     if (row_turn & init_ok) begin
       if (prea_needed) begin
-        row_fire = 1'b1;
+        row_fire = restart_done;
       end else if (ref_due) begin
         if (any_open) begin
           row_fire = all_pre_now;
@@ -597,7 +598,8 @@ module dmc_sched (
     .any_open       (any_open),
     .all_pre_now    (all_pre_now),
     .ref_now        (ref_now),
-    .ref_due        (ref_due)
+    .ref_due        (ref_due),
+    .restart_done   (restart_done)
   );
 
   // ==========================================================================
@@ -811,10 +813,11 @@ module dmc_sched (
   reg  [2:0]  skid_rptr;
 
   // A write's record waits until its second data cycle has left the pins,
-  // because a reset of mclk before then would lose a completed write.
+  // because a reset of mclk before then would lose a completed write. A
+  // write latency below 3 acts as 3 here as in the data path.
   reg  [17:0] wr_shift;
   reg  [3:0]  writes_landed;
-  wire [4:0]  landed_tap = {1'b0, write_latency} + 5'd1;
+  wire [4:0]  landed_tap = (write_latency < 4'd3) ? 5'd4 : {1'b0, write_latency} + 5'd1;
   wire        landed     = wr_shift[landed_tap];
   wire        head_write = free_wdata[34];
   wire        head_ready = ~head_write | (writes_landed != 4'd0);
