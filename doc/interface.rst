@@ -231,8 +231,10 @@ named by ``index``. Unused bits are ignored and an unlisted index writes
 nothing. The caps, thresholds and watermarks act on the ``nclk`` side at
 once. The DDR5 timing registers and the mclk-side registers travel to the
 mclk side in order with requests and take effect there. All times are in
-``mclk`` cycles. The reset values below apply after ``nrst_n`` for nclk-side
-registers and after ``mrst_n`` for mclk-side ones.
+``mclk`` cycles. The nclk-side registers take the reset values below after
+``nrst_n``. The mclk-side registers take them only when ``nrst_n`` and
+``mrst_n`` are asserted together, and keep their values through a reset of
+either domain alone.
 
 ============ ======= =========== ================================= ==========
 Index        Side    Bits        Field                             Reset

@@ -448,7 +448,7 @@ response in progress           cut, the mesh stop is   finished before the
 mesh credits                   restart from zero on    kept
                                both sides
 nclk-side registers            reset values            kept
-mclk-side registers            kept                    reset values
+mclk-side registers            kept                    kept
 bank state, open rows, refresh kept                    reset, then a
                                                        precharge-all after
                                                        ``dfi_init_complete``
@@ -462,6 +462,15 @@ write is never lost. A source recovers a lost request by its own
 time-out. No port accepts a transfer while the logic behind it is in reset
 or in the handshake, because no ingress credit is returned and no command is
 issued then.
+
+The DRAM and the PHY are not reset with ``mclk``. The ``mclk``-side
+configuration registers therefore keep their values through a reset of
+either domain alone and take their reset values only while ``nrst_n`` and
+``mrst_n`` are asserted together. Their reset condition is the OR of the
+two synchronized resets on ``mclk``, so any overlap of the two resets at the
+pins resets them while ``mclk`` runs. Keeping them matters most for the
+write and read latencies, which must match the DRAM's mode registers, and no
+port tells the source that a reset of ``mclk`` alone has happened.
 
 The bank timers restart at a reset of ``mclk`` while the DRAM can still be
 inside the tRFC, tWR, tRTP or tRAS of a command issued before it. The

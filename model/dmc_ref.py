@@ -138,6 +138,11 @@ def restart_wait():
     return max((1 << width) - 1 for width in INTERVAL_WIDTHS.values())
 
 
+def mclk_registers_kept(nclk_reset, mclk_reset):
+    """True when the mclk-side configuration registers keep programmed values."""
+    return not (nclk_reset and mclk_reset)
+
+
 def write_cycles(wl):
     """Cycles after a WR at the pins: last data cycle and the earliest completion push."""
     latency = max(wl, 3)
@@ -279,6 +284,8 @@ def selftest(folder):
 
     # resets of mclk
     expect(restart_wait() == RESTART_WAIT, "restart wait covers tRFC")
+    expect(mclk_registers_kept(False, True) and mclk_registers_kept(True, False), "kept by one reset")
+    expect(not mclk_registers_kept(True, True), "reset by both")
     for wl in range(16):
         last, push = write_cycles(wl)
         expect(last == max(wl, 3) + 1 and push > last, "completion after data at wl %d" % wl)

@@ -124,6 +124,9 @@ module dmc (
   wire n_fifo_clear = ~n_rst_n | n_clear;
   wire m_fifo_clear = ~m_rst_n | m_clear;
 
+  // mclk configuration resets only while both domains are in reset
+  wire m_cfg_rst_n = m_rst_n | nrst_seen_n;
+
   // ==========================================================================
   // Crossing FIFOs
   // ==========================================================================
@@ -577,6 +580,7 @@ module dmc (
   dmc_sched u_sched (
     .clk               (mclk_g),
     .rst_n             (m_rst_n),
+    .cfg_rst_n         (m_cfg_rst_n),
     .scan_en           (scan_en),
     .n_req_sync        (n_req_sync),
     .nrst_seen_n       (nrst_seen_n),
@@ -621,6 +625,7 @@ module dmc (
   dmc_wdp u_wdp (
     .clk           (mclk_g),
     .rst_n         (m_rst_n),
+    .cfg_rst_n     (m_cfg_rst_n),
     .m_clear       (m_clear),
     .mcfg_we       (mcfg_we),
     .mcfg_index    (mcfg_index),

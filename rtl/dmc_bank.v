@@ -5,6 +5,7 @@
 module dmc_bank (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        cfg_rst_n,
   input  wire        scan_en,
   input  wire        init_ok,
 
@@ -74,8 +75,9 @@ module dmc_bank (
   reg [11:0] t_refi;
   reg [8:0]  t_rfc;
 
+  // kept through mrst_n alone, as the DRAM keeps its settings
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!cfg_rst_n) begin
       t_rcd   <= 6'd15;
       t_rp    <= 6'd15;
       t_ras   <= 6'd29;

@@ -5,6 +5,7 @@
 module dmc_sched (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        cfg_rst_n,
   input  wire        scan_en,
 
   input  wire        n_req_sync,
@@ -166,8 +167,10 @@ module dmc_sched (
   reg [3:0]  read_latency;
   reg [3:0]  write_latency;
 
+  // The DRAM keeps its mode registers through a reset of mclk alone, so
+  // these registers take their reset values only when both domains reset.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!cfg_rst_n) begin
       line_cap      <= {4{7'd16}};
       wm_high       <= 7'd40;
       wm_low        <= 7'd16;
@@ -572,6 +575,7 @@ module dmc_sched (
   dmc_bank u_bank (
     .clk            (clk),
     .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
     .scan_en        (scan_en),
     .init_ok        (init_ok),
     .mcfg_we        (mcfg_we),

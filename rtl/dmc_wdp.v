@@ -5,6 +5,7 @@
 module dmc_wdp (
   input          clk,
   input          rst_n,
+  input          cfg_rst_n,
   input          m_clear,
   input          mcfg_we,
   input  [7:0]   mcfg_index,
@@ -52,7 +53,7 @@ module dmc_wdp (
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!cfg_rst_n) begin
       write_latency <= 4'd3;
     end else if (mcfg_we && mcfg_index == WL_INDEX) begin
       write_latency <= mcfg_data[3:0];
