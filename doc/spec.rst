@@ -176,9 +176,10 @@ served, other entries get no column pick to its bank, the row pick serves it
 first (precharge if its bank is open on another row, activate if the bank is
 closed), and a switch to its mode is forced if the scheduler is in the other
 mode. An aged entry that is not served waits like any other entry and is
-served next. Two served entries would force the mode both ways and, on one
-bank, close each other's rows, and a read queue whose entries age one after
-another under a short age limit could hold an aged write off for good.
+served next. Two entries served at once would force the mode both ways and,
+on one bank, close each other's rows. With the read always first instead, a
+read queue whose entries age one after another under a short age limit could
+hold an aged write off for good.
 
 The wait of any entry is bounded, because each entry in turn becomes the
 oldest of its queue and an aged entry waits for at most one aged entry of
@@ -463,14 +464,14 @@ time-out. No port accepts a transfer while the logic behind it is in reset
 or in the handshake, because no ingress credit is returned and no command is
 issued then.
 
-The DRAM and the PHY are not reset with ``mclk``. The ``mclk``-side
-configuration registers therefore keep their values through a reset of
-either domain alone and take their reset values only while ``nrst_n`` and
-``mrst_n`` are asserted together. Their reset condition is the OR of the
-two synchronized resets on ``mclk``, so any overlap of the two resets at the
-pins resets them while ``mclk`` runs. Keeping them matters most for the
-write and read latencies, which must match the DRAM's mode registers, and no
-port tells the source that a reset of ``mclk`` alone has happened.
+The DRAM is not reset with ``mclk``. The ``mclk``-side configuration
+registers therefore keep their values through a reset of either domain alone
+and take their reset values only while ``nrst_n`` and ``mrst_n`` are
+asserted together. They are reset while both synchronized resets are low on
+``mclk``, so any overlap of the two resets at the pins resets them while
+``mclk`` runs. Keeping them matters most for the write and read latencies,
+which must match the DRAM's mode registers, and no port tells the source
+that a reset of ``mclk`` alone has happened.
 
 The bank timers restart at a reset of ``mclk`` while the DRAM can still be
 inside the tRFC, tWR, tRTP or tRAS of a command issued before it. The
