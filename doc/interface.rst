@@ -234,7 +234,10 @@ mclk side in order with requests and take effect there. All times are in
 ``mclk`` cycles. The nclk-side registers take the reset values below after
 ``nrst_n``. The mclk-side registers take them only when ``nrst_n`` and
 ``mrst_n`` are asserted together, and keep their values through a reset of
-either domain alone.
+either domain alone. A write to an mclk-side register is answered when it is
+admitted and takes effect on the mclk side up to about 25 ns later. A reset
+of ``mclk`` alone in that interval can lose the write, and the register then
+keeps its previous value.
 
 ============ ======= =========== ================================= ==========
 Index        Side    Bits        Field                             Reset

@@ -471,7 +471,11 @@ asserted together. They are reset while both synchronized resets are low on
 ``mclk``, so any overlap of the two resets at the pins resets them while
 ``mclk`` runs. Keeping them matters most for the write and read latencies,
 which must match the DRAM's mode registers, and no port tells the source
-that a reset of ``mclk`` alone has happened.
+that a reset of ``mclk`` alone has happened. A configuration request is
+answered when it is admitted, before its record reaches ``mclk``. A reset of
+``mclk`` alone in that interval, at most about 25 ns with insert records
+queued ahead of the record, loses the write, and the register keeps its
+previous value.
 
 The bank timers restart at a reset of ``mclk`` while the DRAM can still be
 inside the tRFC, tWR, tRTP or tRAS of a command issued before it. The
