@@ -153,7 +153,8 @@ read         write        the write count reaches the high watermark and a
                           write is ready, or no read is ready and a write is
 write        read         the write count falls to the low watermark, or no
                           write is ready
-either       other        an aged entry of the other mode (section 3.5)
+either       other        the served aged entry is of the other mode
+                          (section 3.5)
 ============ ============ =====================================================
 
 A blocked entry raises the priority of the mode of its chain's head, which is
@@ -166,12 +167,23 @@ on a watermark or on itself.
 Each queue counts the ``mclk`` cycles for which its current oldest valid
 entry has been the oldest, and the count restarts when the oldest entry
 changes. When the count reaches the age limit (register 0x05, bits [27:16],
-1024 after reset), that entry is aged. While it is aged, other entries get
-no column pick to its bank, the row pick serves it first (precharge if its
-bank is open on another row, activate if the bank is closed), and a switch
-to its mode is forced if the scheduler is in the other mode. The wait of
-any entry is bounded, because each entry in turn becomes the oldest of its
-queue.
+1024 after reset), that entry is aged.
+
+One aged entry is served at a time. The queue whose entry aged first is
+served until that entry's column command issues, and the read queue is
+served first when both entries age in the same cycle. While an entry is
+served, other entries get no column pick to its bank, the row pick serves it
+first (precharge if its bank is open on another row, activate if the bank is
+closed), and a switch to its mode is forced if the scheduler is in the other
+mode. An aged entry that is not served waits like any other entry and is
+served next. Two entries served at once would force the mode both ways and,
+on one bank, close each other's rows. With the read always first instead, a
+read queue whose entries age one after another under a short age limit could
+hold an aged write off for good.
+
+The wait of any entry is bounded, because each entry in turn becomes the
+oldest of its queue and an aged entry waits for at most one aged entry of
+the other queue.
 
 3.6 Refresh
 -----------
@@ -200,10 +212,12 @@ its second read.
 A write's free record, which carries its completion, is pushed only after the
 write's second data cycle has left the pins (cycle t + ``wl`` + 1), so a reset
 of the ``mclk`` domain can never lose a write that the source has seen
-completed. The records wait in an 8-entry skid, and a column command issues
-only while its record is sure to fit. On the ``nclk`` side a write completion
-that has waited behind an admission response takes the next response slot, so
-a steady stream of retries cannot hold completions back and stop the
+completed. This holds for every write latency from 3 to 15, and a programmed
+latency below 3 acts as 3 for the data and the record alike. The records
+wait in an 8-entry skid, and a column command issues only while its record
+is sure to fit. On the ``nclk`` side a write completion that has waited
+behind an admission response takes the next response slot, so a steady
+stream of retries cannot hold completions back and stop the
 scheduler.
 
 The write latency is derived below for the shortest programmed write latency
@@ -435,10 +449,11 @@ response in progress           cut, the mesh stop is   finished before the
 mesh credits                   restart from zero on    kept
                                both sides
 nclk-side registers            reset values            kept
-mclk-side registers            kept                    reset values
+mclk-side registers            kept                    kept
 bank state, open rows, refresh kept                    reset, then a
                                                        precharge-all after
                                                        ``dfi_init_complete``
+                                                       and 511 cycles
 crossings, queues, free lists  cleared by the          cleared by the
                                handshake               handshake
 ============================== ======================= =======================
@@ -448,6 +463,26 @@ write is never lost. A source recovers a lost request by its own
 time-out. No port accepts a transfer while the logic behind it is in reset
 or in the handshake, because no ingress credit is returned and no command is
 issued then.
+
+The DRAM is not reset with ``mclk``. The ``mclk``-side configuration
+registers therefore keep their values through a reset of either domain alone
+and take their reset values only while ``nrst_n`` and ``mrst_n`` are
+asserted together. They are reset while both synchronized resets are low on
+``mclk``, so any overlap of the two resets at the pins resets them while
+``mclk`` runs. Keeping them matters most for the write and read latencies,
+which must match the DRAM's mode registers, and no port tells the source
+that a reset of ``mclk`` alone has happened. A configuration request is
+answered when it is admitted, before its record reaches ``mclk``. A reset of
+``mclk`` alone in that interval, at most about 25 ns with insert records
+queued ahead of the record, loses the write, and the register keeps its
+previous value.
+
+The bank timers restart at a reset of ``mclk`` while the DRAM can still be
+inside the tRFC, tWR, tRTP or tRAS of a command issued before it. The
+precharge-all that follows the reset therefore waits until 511 cycles have
+passed since the reset ended, which is the longest interval any timing
+register can hold (tRFC, 9 bits), and until ``dfi_init_complete`` is high.
+No other command can issue before that precharge-all.
 
 9 Floorplan and clocking
 ========================

@@ -99,6 +99,57 @@ def peak_mclk_per_line(tccd_l=5, groups=8, nclk_ns=0.909, mclk_ns=1.111):
 
 
 # -----------------------------------------------------------------------------
+# Aged entries of the two queues
+# -----------------------------------------------------------------------------
+
+READ, WRITE = "read", "write"
+
+
+def aged_served(trace):
+    """Queue served in each cycle of a trace of (read aged, write aged) flags."""
+    served = []
+    turn = READ
+    for read_aged, write_aged in trace:
+        if read_aged and write_aged:
+            served.append(turn)
+        elif read_aged or write_aged:
+            turn = READ if read_aged else WRITE
+            served.append(turn)
+        else:
+            turn = READ
+            served.append(None)
+    return served
+
+
+# -----------------------------------------------------------------------------
+# Resets of the mclk domain
+# -----------------------------------------------------------------------------
+
+# widths of the timing fields that hold an interval before a later command
+INTERVAL_WIDTHS = {"tRCD": 6, "tRP": 6, "tRAS": 6, "tRTP": 6, "tRRD_S": 6, "tRRD_L": 6,
+                   "tFAW": 6, "tCCD_L": 6, "tWTR_S": 6, "tWTR_L": 6, "tRTW": 6, "tWR": 6,
+                   "tRFC": 9}
+
+RESTART_WAIT = 511
+
+
+def restart_wait():
+    """Cycles from the end of mrst_n to the earliest precharge-all."""
+    return max((1 << width) - 1 for width in INTERVAL_WIDTHS.values())
+
+
+def mclk_registers_kept(nclk_reset, mclk_reset):
+    """True when the mclk-side configuration registers keep programmed values."""
+    return not (nclk_reset and mclk_reset)
+
+
+def write_cycles(wl):
+    """Cycles after a WR at the pins: last data cycle and the earliest completion push."""
+    latency = max(wl, 3)
+    return latency + 1, latency + 2
+
+
+# -----------------------------------------------------------------------------
 # Directed cases
 # -----------------------------------------------------------------------------
 
@@ -225,6 +276,19 @@ def selftest(folder):
            "busy threshold 3 reached at equality")
     expect(busy_trace([("occupancy", 50), ("thresholds", 0x0040_3020)]) == [3, 2],
            "busy with zero hysteresis")
+
+    # one aged entry at a time, first aged first, the read on a tie
+    expect(aged_served([(0, 1), (1, 1), (1, 1), (1, 0), (1, 1), (0, 1)]) ==
+           [WRITE, WRITE, WRITE, READ, READ, WRITE], "aged write keeps its turn")
+    expect(aged_served([(0, 0), (1, 1), (0, 1)]) == [None, READ, WRITE], "aged in one cycle")
+
+    # resets of mclk
+    expect(restart_wait() == RESTART_WAIT, "restart wait covers tRFC")
+    expect(mclk_registers_kept(False, True) and mclk_registers_kept(True, False), "kept by one reset")
+    expect(not mclk_registers_kept(True, True), "reset by both")
+    for wl in range(16):
+        last, push = write_cycles(wl)
+        expect(last == max(wl, 3) + 1 and push > last, "completion after data at wl %d" % wl)
 
     # throughput bound
     expect(peak_mclk_per_line() == 2.0, "peak mclk per line")

@@ -5,6 +5,7 @@
 module dmc_sched (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        cfg_rst_n,
   input  wire        scan_en,
 
   input  wire        n_req_sync,
@@ -166,8 +167,10 @@ module dmc_sched (
   reg [3:0]  read_latency;
   reg [3:0]  write_latency;
 
+  // The DRAM keeps its mode registers through a reset of mclk alone, so
+  // these registers take their reset values only when both domains reset.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!cfg_rst_n) begin
       line_cap      <= {4{7'd16}};
       wm_high       <= 7'd40;
       wm_low        <= 7'd16;
@@ -292,10 +295,14 @@ module dmc_sched (
   wire        all_pre_now;
   wire        ref_now;
   wire        ref_due;
+  wire        restart_done;
   wire        ins_hit;
 
   reg         mode_write;
   reg         mode_next;
+  reg         aged_turn_write;
+  wire        rq_served;
+  wire        wq_served;
   reg         prea_needed;
   reg  [3:0]  skid_count;
   reg  [6:0]  write_count;
@@ -307,11 +314,12 @@ module dmc_sched (
   // The compare operand of the queues is a register: the row grant to issue
   // in the row issue cycle and the staged insertion in the column issue
   // cycle. Of two row grants, the one of the queue in mode goes first, unless
-  // the other queue's grant is its aged entry. With both aged the read goes
-  // first, as in the mode choice, so the two never undo each other's rows.
+  // the other queue's grant is its served aged entry.
   reg  [29:0] cmp_addr;
   reg  [11:0] col_select;
-  wire        row_pick_write = wq_pick_valid & (~rq_pick_valid | ~rq_pick_aged & (wq_pick_aged | mode_write));
+  wire        rq_pick_served = rq_pick_aged & rq_served;
+  wire        wq_pick_served = wq_pick_aged & wq_served;
+  wire        row_pick_write = wq_pick_valid & (~rq_pick_valid | ~rq_pick_served & (wq_pick_served | mode_write));
 
   always @(posedge clk) begin
     if (pick_row) begin
@@ -334,7 +342,7 @@ module dmc_sched (
     row_kind = CMD_PREA;
     if (row_turn & init_ok) begin
       if (prea_needed) begin
-        row_fire = 1'b1;
+        row_fire = restart_done;
       end else if (ref_due) begin
         if (any_open) begin
           row_fire = all_pre_now;
@@ -432,10 +440,10 @@ module dmc_sched (
   wire        rq_ready_en    = pick_row ? col_enable & ~mode_write : pick_enable;
   wire        wq_ready_en    = pick_row ? col_enable & mode_write : pick_enable;
 
-  wire [31:0] rq_aged_onehot = {31'd0, rq_aged} << rq_aged_bank;
-  wire [31:0] wq_aged_onehot = {31'd0, wq_aged} << wq_aged_bank;
+  wire [31:0] rq_aged_onehot = {31'd0, rq_served} << rq_aged_bank;
+  wire [31:0] wq_aged_onehot = {31'd0, wq_served} << wq_aged_bank;
   wire [31:0] col_block      = rq_aged_onehot | wq_aged_onehot;
-  wire [31:0] force_close    = rq_aged_onehot & {32{~rq_aged_hit}} | wq_aged_onehot & {32{~wq_aged_hit & ~rq_aged}};
+  wire [31:0] force_close    = rq_aged_onehot & {32{~rq_aged_hit}} | wq_aged_onehot & {32{~wq_aged_hit}};
   wire [31:0] row_exclude    = {31'd0, row_grant} << row_bank;
   wire [31:0] hold_mode      = mode_write ? wq_hold : rq_hold;
   wire [31:0] row_ok         = ~row_exclude & (act_soon | pre_soon & (~hold_mode | force_close));
@@ -567,6 +575,7 @@ module dmc_sched (
   dmc_bank u_bank (
     .clk            (clk),
     .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
     .scan_en        (scan_en),
     .init_ok        (init_ok),
     .mcfg_we        (mcfg_we),
@@ -593,8 +602,29 @@ module dmc_sched (
     .any_open       (any_open),
     .all_pre_now    (all_pre_now),
     .ref_now        (ref_now),
-    .ref_due        (ref_due)
+    .ref_due        (ref_due),
+    .restart_done   (restart_done)
   );
+
+  // ==========================================================================
+  // Aged entry served
+  // ==========================================================================
+
+  // One aged entry is served at a time. The queue whose entry aged first
+  // keeps the turn until that entry's column command issues, and the read
+  // goes first when both age in the same cycle. Otherwise reads that age
+  // one after another under a short age limit can hold an aged write off
+  // for good.
+  assign rq_served = rq_aged & (~wq_aged | ~aged_turn_write);
+  assign wq_served = wq_aged & (~rq_aged | aged_turn_write);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aged_turn_write <= 1'b0;
+    end else begin
+      aged_turn_write <= wq_aged & (~rq_aged | aged_turn_write);
+    end
+  end
 
   // ==========================================================================
   // Read and write mode
@@ -603,9 +633,9 @@ module dmc_sched (
   // Chain heads pull their own mode ahead of the watermarks, so a chain
   // never waits on a watermark. The picks follow the registered mode.
   always @* begin
-    if (rq_aged) begin
+    if (rq_served) begin
       mode_next = 1'b0;
-    end else if (wq_aged) begin
+    end else if (wq_served) begin
       mode_next = 1'b1;
     end else if (rq_pending ^ wq_pending) begin
       mode_next = wq_pending;
@@ -787,10 +817,11 @@ module dmc_sched (
   reg  [2:0]  skid_rptr;
 
   // A write's record waits until its second data cycle has left the pins,
-  // because a reset of mclk before then would lose a completed write.
+  // because a reset of mclk before then would lose a completed write. A
+  // write latency below 3 acts as 3 here as in the data path.
   reg  [17:0] wr_shift;
   reg  [3:0]  writes_landed;
-  wire [4:0]  landed_tap = {1'b0, write_latency} + 5'd1;
+  wire [4:0]  landed_tap = (write_latency < 4'd3) ? 5'd4 : {1'b0, write_latency} + 5'd1;
   wire        landed     = wr_shift[landed_tap];
   wire        head_write = free_wdata[34];
   wire        head_ready = ~head_write | (writes_landed != 4'd0);
