@@ -100,6 +100,7 @@ module dmc_tb;
   dmc_tb_ddr u_ddr (
     .mclk              (mclk),
     .mrst_n            (mrst_n),
+    .nrst_n            (nrst_n),
     .dfi_address       (dfi_address),
     .dfi_cs_n          (dfi_cs_n),
     .dfi_wrdata_en     (dfi_wrdata_en),
@@ -1377,8 +1378,6 @@ module dmc_tb;
     gen_hold = 1;
     cycles(1);
     send_first_access(old_line, bank_line(roll(32), 80 + mclk_resets, roll(128)));
-    for (int c = 0; c < 4; c++)
-      line_cap[c] = 16;
     #(offset / 3.0);
     mrst_n = 1;
     rise = ncycle;
@@ -2847,7 +2846,8 @@ module dmc_tb;
       while (!u_ddr.wr_count.exists(int'(line)) || u_ddr.wr_count[int'(line)] == writes)
         @(negedge mclk);
     end else begin
-      set_register(REG_REFRESH, 32'h010A_00C8);
+      // tREFI 400, above tRFC, so that the kept value stays legal after the reset
+      set_register(REG_REFRESH, 32'h010A_0190);
       refs = u_ddr.refreshes;
       while (u_ddr.refreshes == refs)
         @(negedge mclk);
@@ -2915,6 +2915,7 @@ module dmc_tb;
         reset_inside_recovery(0, offset);
       for (int offset = 1; offset <= 100; offset += 33)
         reset_inside_recovery(1, offset);
+      set_register(REG_REFRESH, 32'h010A_0DB6);
       u_ddr.keep_init = 0;
       mclk_pulse(3);
       case_end("DRAM recovery across mrst_n");

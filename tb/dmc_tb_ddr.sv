@@ -7,6 +7,7 @@ module dmc_tb_ddr
 (
   input  logic         mclk,
   input  logic         mrst_n,
+  input  logic         nrst_n,
   input  logic [55:0]  dfi_address,
   input  logic [3:0]   dfi_cs_n,
   input  logic [3:0]   dfi_wrdata_en,
@@ -19,6 +20,7 @@ module dmc_tb_ddr
 
   localparam longint NEVER        = -64'sd1000000;
   localparam int     INIT_DELAY   = 300;
+  localparam int     RESET_WAIT   = 513;   // 511 cycles after the two-stage reset synchronizer
   localparam int     WINDOW       = 128;
   // A REF may trail the close time by the refresh pick and issue stages.
   localparam int     REF_PIPELINE = 8;
@@ -644,7 +646,8 @@ module dmc_tb_ddr
     later_data.delete();
     later_reads.delete();
     later_writes.delete();
-    if (!keep_timing)
+    // the mclk registers keep their values through a reset of mclk alone
+    if (!keep_timing && !nrst_n)
       load_defaults();
     expect_prea = 1;
   endfunction
@@ -682,15 +685,16 @@ module dmc_tb_ddr
     end else begin
       reset_low = 0;
       since_reset++;
+      // the first REF after a reset may also wait out the reset wait
       if (since_reset == 1 && judge && dfi_init_complete) begin
         refresh_start     = cycle;
-        refresh_limit     = t_refi + close_time();
+        refresh_limit     = RESET_WAIT + t_refi + close_time();
         refresh_late_told = 0;
       end
       if (since_reset == INIT_DELAY && judge && !dfi_init_complete) begin
         dfi_init_complete = 1;
         refresh_start     = cycle;
-        refresh_limit     = t_refi + close_time();
+        refresh_limit     = larger(RESET_WAIT - INIT_DELAY, 0) + t_refi + close_time();
         refresh_late_told = 0;
       end
     end
