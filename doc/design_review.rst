@@ -145,3 +145,50 @@ B5   An SS insertion of 300 to 350    minor    Counted in the area estimate,  si
      capture registers near the
      mean arrival.
 ==== ================================ ======== ============================== =====================
+
+4 Second review
+===============
+
+A second reading of the plan gave five cases. Two did not hold for the
+design: a read cannot overtake an older write to its line, because admission
+decides requests strictly in order and decides a write only once both its data
+flits are buffered (bench run ``order``, with either data flit or the request
+held back 1 to 30 cycles), and every precharge, whatever forced it, passes
+the same issue-stage gate that drops a bank's precharge in the cycle after
+its column command (bench run ``age``, closes forced by aged entries and by
+both watermarks with the age limit stepped a cycle at a time). The cases
+that held are listed below.
+
+==== ================================ ======== ============================== =====================
+ID   Failing case                     Severity Fix                            Cover
+==== ================================ ======== ============================== =====================
+R1   A timing write sent behind a     serious  A timing record waits in the   bench run ``config``
+     write whose data flits are late           mclk insert stage until every  (tWR lowered and
+     keeps its order at admission,             earlier request has finished   ``wl`` raised behind a
+     but takes effect on ``mclk``              at the DFI, and later records  late-data write)
+     while that write is still                 wait behind it.
+     queued. The write then issues
+     with the new tWR or write
+     latency.
+R2   With a short age limit, reads    serious  One aged entry is served at a  bench run ``age``
+     that age one after another hold           time. The queue that aged      (aged pairs with a
+     an aged write off without                 first keeps the turn until its livelock check),
+     bound (33 us behind 600 reads),           column command issues, the     reference model
+     because the aged read always              read first on a tie.
+     wins.
+R3   After ``mrst_n`` alone the       serious  The precharge-all after a      bench run ``restart``
+     precharge-all issues as soon as           reset waits 511 cycles, the    (reset inside tWR and
+     ``dfi_init_complete`` is high,            largest value any timing       tRFC with the PHY
+     inside tWR of a write or tRFC             register holds. The            keeping
+     of a refresh issued before the            completion of a write at a     ``dfi_init_complete``
+     reset. A write latency below 3            latency below 3 waits for its  high, ``wl`` 14 write
+     also sent the completion one or           data as at 3.                  with the reset at
+     two cycles before the data.                                              every offset)
+R4   ``mrst_n`` alone returns the     serious  The mclk-side registers take   bench run ``restart``
+     timing registers to their reset           reset values only when both    (every register
+     values, and no source knows to            resets are asserted together   programmed once, then
+     send them again.                          and are kept through either    traffic after
+                                               reset alone. A write answered  ``mrst_n`` alone)
+                                               within about 25 ns before the
+                                               reset can still be lost.
+==== ================================ ======== ============================== =====================

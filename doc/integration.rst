@@ -52,10 +52,12 @@ scan clock    ``scan_clk`` is low while         the clock multiplexer in each
 IR drop       the static IR-drop limit is       the drops of the levels add, and
               shared out between the chip grid  the block alone takes 3% from
               and the block                     its supply pins inward
-registers     the registers of a domain are     a reset of one domain returns
-              written again after a reset of    only that side's registers to
-              that domain alone                 their reset values (dmc
-                                                interface, section 5)
+registers     the nclk-side registers are       a reset of ``nclk`` alone
+              written again after a reset of    returns the nclk-side registers
+              ``nclk`` alone, and a write       to their reset values, and the
+              answered just before a reset of   mclk-side registers keep their
+              ``mclk`` alone is sent again      values through either reset
+                                                alone (dmc interface, section 5)
 ============= ================================= ================================
 
 A reset of one domain alone loses every request that the block has accepted
@@ -93,7 +95,8 @@ Pin        Edge  Domain Behaviour
                         synchronizer, work starts two ``nclk`` cycles after
                         the pin rises
 ``mrst_n`` east  mclk   as ``nrst_n`` on ``mclk``, then the block waits for
-                        ``dfi_init_complete`` and precharges all banks
+                        ``dfi_init_complete`` and for 511 ``mclk`` cycles, and
+                        precharges all banks
 ========== ===== ====== =======================================================
 
 4 Port timing
