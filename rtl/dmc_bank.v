@@ -39,6 +39,7 @@ module dmc_bank (
   output reg         all_pre_now,
   output reg         ref_now,
   output wire        ref_due,
+  output wire        rfc_done,
   output wire        restart_done
 );
 
@@ -164,8 +165,9 @@ module dmc_bank (
   wire [1:0] faw_after  = faw_slot + 2'd1;
   wire [5:0] faw_second = faw[6*faw_after +: 6];
 
-  // tRFC counts up from the REF and is compared with the register, because
-  // a refresh register write can land inside the interval of the last REF.
+  // tRFC counts up from the REF and is compared with the register, so a
+  // longer tRFC written inside the interval of the last REF also holds that
+  // REF. A shorter one is applied only after rfc_done, so it cannot cut it.
   //
   // A reset starts the count at zero as if a REF had just issued. The DRAM
   // is not reset with mclk and can still be inside tRFC, tWR, tRTP or tRAS
@@ -365,6 +367,7 @@ module dmc_bank (
     end
   end
 
+  assign rfc_done    = rfc_next;
   assign any_open    = |bank_open;
   assign ins_hit     = bank_open[ins_bank] & (open_rows[18*ins_bank +: 18] == ins_row);
 

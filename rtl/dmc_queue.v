@@ -54,6 +54,7 @@ module dmc_queue #(
   output reg  [5:0]  grant_succ_index,
 
   output reg         pending,
+  output reg         empty,
   output reg         head,
   output reg         aged,
   output reg  [4:0]  aged_bank,
@@ -422,12 +423,14 @@ module dmc_queue #(
   always @(posedge clk) begin
     if (!rst_n | clear) begin
       pending   <= 1'b0;
+      empty     <= 1'b1;
       head      <= 1'b0;
       aged      <= 1'b0;
       aged_bank <= 5'd0;
       aged_hit  <= 1'b0;
     end else begin
       pending   <= |(valid & ~blocked_now & class_fit);
+      empty     <= ~(|valid);
       head      <= |(valid & ~blocked_now & ~tail);
       aged      <= oldest_known & age_reached & (|(oldest & valid & ~blocked_now));
       aged_bank <= oldest_bank;

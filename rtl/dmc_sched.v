@@ -202,11 +202,17 @@ module dmc_sched (
   // Insert stage
   // ==========================================================================
 
+  // A timing record (index 0x10 to 0x17) waits in the stage until the
+  // requests inserted before it have finished at the DFI, and holds every
+  // later record behind it. The other records apply as they arrive.
   reg  [47:0] stage;
   reg         stage_valid;
+  reg         timing_hold;
+  wire        timing_ok;
   wire        stage_config = stage[47];
-  wire        insert_fire  = stage_valid & ~stage_config & pick_row & m_run;
-  wire        config_fire  = stage_valid & stage_config & m_run;
+  wire        stage_timing = stage[39:35] == 5'b00010;
+  wire        insert_fire  = stage_valid & ~stage_config & pick_row & m_run & ~timing_hold;
+  wire        config_fire  = stage_valid & stage_config & m_run & (~stage_timing | timing_ok);
   wire        ins_write    = stage[46];
 
   assign ins_rpop = ~ins_rempty & m_run & (~stage_valid | insert_fire | config_fire);
@@ -259,6 +265,7 @@ module dmc_sched (
   wire        rq_grant_succ_write;
   wire [5:0]  rq_grant_succ_index;
   wire        rq_pending;
+  wire        rq_empty;
   wire        rq_head;
   wire        rq_aged;
   wire [4:0]  rq_aged_bank;
@@ -279,6 +286,7 @@ module dmc_sched (
   wire        wq_grant_succ_write;
   wire [5:0]  wq_grant_succ_index;
   wire        wq_pending;
+  wire        wq_empty;
   wire        wq_head;
   wire        wq_aged;
   wire [4:0]  wq_aged_bank;
@@ -295,6 +303,7 @@ module dmc_sched (
   wire        all_pre_now;
   wire        ref_now;
   wire        ref_due;
+  wire        rfc_done;
   wire        restart_done;
   wire        ins_hit;
 
@@ -511,6 +520,7 @@ module dmc_sched (
     .grant_succ_write (rq_grant_succ_write),
     .grant_succ_index (rq_grant_succ_index),
     .pending          (rq_pending),
+    .empty            (rq_empty),
     .head             (rq_head),
     .aged             (rq_aged),
     .aged_bank        (rq_aged_bank),
@@ -562,6 +572,7 @@ module dmc_sched (
     .grant_succ_write (wq_grant_succ_write),
     .grant_succ_index (wq_grant_succ_index),
     .pending          (wq_pending),
+    .empty            (wq_empty),
     .head             (wq_head),
     .aged             (wq_aged),
     .aged_bank        (wq_aged_bank),
@@ -603,8 +614,48 @@ module dmc_sched (
     .all_pre_now    (all_pre_now),
     .ref_now        (ref_now),
     .ref_due        (ref_due),
+    .rfc_done       (rfc_done),
     .restart_done   (restart_done)
   );
+
+  // ==========================================================================
+  // Timing record wait
+  // ==========================================================================
+
+  // A timing record applies once both queues are empty, every read has
+  // returned and 18 cycles have passed since the last command other than
+  // REF or insertion, which covers the data beats and rddata_en at a
+  // latency of 15. A tRFC write also waits for rfc_done, because tRFC is
+  // compared with the register. The other timers are loaded at their command
+  // with the value then, so a lower value cannot shorten an earlier
+  // command's interval. A higher value must also hold against those
+  // commands, so insertion stays off until no command other than REF has
+  // issued for 63 cycles, the longest 6-bit interval.
+  reg  [5:0] settle_count;
+  reg        drained;
+  wire       settled   = &settle_count;
+  wire       data_done = settle_count >= 6'd18;
+  wire       stage_rfc = &stage[33:32];
+
+  always @(posedge clk) begin
+    if (!rst_n | col_fire | row_event | insert_fire) begin
+      settle_count <= 6'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 6'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drained     <= 1'b0;
+      timing_hold <= 1'b0;
+    end else begin
+      drained     <= rq_empty & wq_empty & rdp_idle;
+      timing_hold <= config_fire & stage_timing | timing_hold & ~settled;
+    end
+  end
+
+  assign timing_ok = drained & data_done & (rfc_done | ~stage_rfc);
 
   // ==========================================================================
   // Aged entry served
