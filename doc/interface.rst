@@ -213,7 +213,8 @@ a retry and a later accepted         independent; the retried request is a
 request of the same source           new request when reissued
 configuration and requests           a timing register takes effect on mclk
                                      after every request accepted before it
-                                     and before every one after it
+                                     has finished at the DFI, and before
+                                     every one after it (section 5)
 ==================================== =========================================
 
 Every accepted read or write that is not lost to a reset (section 7) gets its
@@ -235,9 +236,8 @@ mclk side in order with requests and take effect there. All times are in
 ``nrst_n``. The mclk-side registers take them only when ``nrst_n`` and
 ``mrst_n`` are asserted together, and keep their values through a reset of
 either domain alone. A write to an mclk-side register is answered when it is
-admitted and takes effect on the mclk side up to about 25 ns later. A reset
-of ``mclk`` alone in that interval can lose the write, and the register then
-keeps its previous value.
+admitted, before it takes effect. A reset of either domain before it takes
+effect can lose the write, and the register then keeps its previous value.
 
 ============ ======= =========== ================================= ==========
 Index        Side    Bits        Field                             Reset
@@ -273,9 +273,20 @@ A timing parameter counts from the cycle in which the first command appears at
 the DFI to the earliest cycle in which the second may appear. tCCD_S is two
 cycles and is not programmable. tRTW is the read-to-write column command
 spacing. tWR and tWTR count from the write's column command, so they include
-the write latency and the burst. A write latency below 3 acts as 3. The
-timing registers must be written while no request is queued, and cap and
-threshold registers at any time.
+the write latency and the burst. A write latency below 3 acts as 3.
+
+Every register can be written at any time. The watermarks, the age limit
+and the read-line caps take effect about 25 ns after admission and can apply
+to requests already queued. A write to a timing register (0x10 to 0x14)
+takes effect only when every request accepted before it has issued its
+column command, every read has returned its data and 18 cycles have passed
+since the last command other than REF. A write to 0x13 also waits until
+tRFC has passed since the last REF. Refresh continues while the write waits
+and follows the previous values. Requests accepted after the write reach the
+queues only when no command other than REF has issued for 63 cycles. A new
+value therefore applies to neither the commands, nor the recovery times, nor
+the data beats of an earlier request, and a raised value holds against
+earlier commands too.
 
 6 Busy level
 ============

@@ -93,6 +93,24 @@ command. A chain whose tail issues in the cycle of the insertion does not
 block the new entry. The new entry's hit bit is computed against the open
 row as the row command issuing in the same cycle leaves it.
 
+Configuration records pass through the same insert stage, in order with the
+insert records. The watermarks, age limit and read-line caps are written as
+their record arrives. A timing record (index 0x10 to 0x17) stays in the
+stage, and holds every record behind it, until both queues are empty, every
+read has returned and 18 cycles have passed since the last command other
+than REF or insertion. That covers the data beats and ``dfi_rddata_en`` at
+a latency of 15. A record for 0x13 also waits until the last REF's tRFC has
+passed. Queued entries keep issuing and refresh keeps running meanwhile, so
+the wait always ends.
+
+The bank, group and rank timers are loaded at their command with the value
+then, so a lower value cannot shorten the interval of an earlier command.
+tRFC is the exception, because it counts up from the REF and is compared with
+the register, which is why a tRFC write waits for the last REF. A higher
+value must also hold against earlier commands. After a timing record is
+applied, the next insert record therefore waits until no command other than
+REF has issued for 63 cycles, the longest 6-bit interval.
+
 3.2 Pick pipeline
 -----------------
 
@@ -472,10 +490,11 @@ asserted together. They are reset while both synchronized resets are low on
 ``mclk`` runs. Keeping them matters most for the write and read latencies,
 which must match the DRAM's mode registers, and no port tells the source
 that a reset of ``mclk`` alone has happened. A configuration request is
-answered when it is admitted, before its record reaches ``mclk``. A reset of
-``mclk`` alone in that interval, at most about 25 ns with insert records
-queued ahead of the record, loses the write, and the register keeps its
-previous value.
+answered when it is admitted, before its record is applied on ``mclk``. A
+reset of either domain in that interval loses the write, and the register
+keeps its previous value. The interval is at most about 25 ns for the
+watermarks and read-line caps. A timing record also waits for the requests
+ahead of it (section 3.1).
 
 The bank timers restart at a reset of ``mclk`` while the DRAM can still be
 inside the tRFC, tWR, tRTP or tRAS of a command issued before it. The
@@ -748,7 +767,8 @@ refresh        refresh under a row-hit stream, refresh falling due in every
                column slot of a read and of a write stream (tRTP and tWR at
                each precharge-all), ``test_mode`` stopping both domains
 busy           busy-level thresholds and hysteresis
-config         configuration packets and register reset values
+config         configuration packets and register reset values, timing
+               writes right behind a write whose data flits are late
 workload       sustained workload, ``FIGURE peak_mclk_per_line`` (at most
                2.0), worst latency against the age limit, activity for power
 ============== ================================================================

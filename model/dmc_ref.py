@@ -150,6 +150,40 @@ def write_cycles(wl):
 
 
 # -----------------------------------------------------------------------------
+# Timing register writes
+# -----------------------------------------------------------------------------
+
+# cycles after the last command or insertion by which the data beats and
+# dfi_rddata_en have passed at a latency of 15
+DATA_DONE = 18
+
+
+def waits_for_requests(index):
+    """True for a write that applies only after the requests accepted before it."""
+    return 0x10 <= index <= 0x17
+
+
+def insertion_hold():
+    """Cycles without a command other than REF before a later request is inserted."""
+    return max((1 << width) - 1 for name, width in INTERVAL_WIDTHS.items() if name != "tRFC")
+
+
+def timing_write_applies(index, queued, reads_out, since_command, since_ref, t_rfc):
+    """True in a cycle in which a waiting timing write may leave the insert stage."""
+    if queued or reads_out or since_command < DATA_DONE:
+        return False
+    if (index & 3) == 3:
+        return since_ref + 2 >= t_rfc
+    return True
+
+
+def later_spacing(old, new):
+    """Shortest spacing from a command before a timing write to a command of a
+    request after it, and the spacing that the old or new value needs."""
+    return insertion_hold() + 1, max(old, new)
+
+
+# -----------------------------------------------------------------------------
 # Directed cases
 # -----------------------------------------------------------------------------
 
@@ -289,6 +323,24 @@ def selftest(folder):
     for wl in range(16):
         last, push = write_cycles(wl)
         expect(last == max(wl, 3) + 1 and push > last, "completion after data at wl %d" % wl)
+
+    # timing writes wait for the requests ahead of them
+    expect(all(waits_for_requests(index) for index in range(0x10, 0x15)), "timing indices wait")
+    expect(not any(waits_for_requests(index) for index in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05)),
+           "caps, thresholds and watermarks apply at once")
+    expect(insertion_hold() == 63, "insertion hold covers every 6-bit interval")
+    expect(DATA_DONE >= max(write_cycles(15)) + 1 and DATA_DONE >= 15 + 2, "data beats inside the wait")
+    expect(not timing_write_applies(0x12, 1, 0, 100, 1000, 266), "queued request holds a timing write")
+    expect(not timing_write_applies(0x14, 0, 1, 100, 1000, 266), "outstanding read holds a timing write")
+    expect(not timing_write_applies(0x10, 0, 0, DATA_DONE - 1, 1000, 266), "data beats hold a timing write")
+    expect(timing_write_applies(0x10, 0, 0, DATA_DONE, 10, 266) and timing_write_applies(0x11, 0, 0, DATA_DONE, 10, 266),
+           "other timing writes do not wait for tRFC")
+    expect(not timing_write_applies(0x13, 0, 0, DATA_DONE, 200, 266), "tRFC write waits for the last REF")
+    expect(timing_write_applies(0x13, 0, 0, DATA_DONE, 264, 266), "tRFC write after the last REF")
+    for old in range(64):
+        for new in range(64):
+            spacing, needed = later_spacing(old, new)
+            expect(spacing >= needed, "interval %d then %d" % (old, new))
 
     # throughput bound
     expect(peak_mclk_per_line() == 2.0, "peak mclk per line")
