@@ -248,7 +248,11 @@ must each be reached.
 The model has one class, so the per-class caps on read lines are not checked,
 only the rule that a read is ready only while a line is free. Turnaround
 timers (tWTR, tRTW), tRAS, bank groups, the write data path and write latency,
-configuration changes and the nclk side are not modelled. A queue entry may
+configuration changes and the nclk side are not modelled. The model counts
+one age for the oldest entry of both queues together, whereas the RTL counts
+the oldest entry of each queue and serves the queue that aged first ('dmc
+specification', section 3.5), so an aged read and an aged write waiting at
+once are covered by the bench run ``age`` alone. A queue entry may
 be reused from the cycle after its command, earlier than the real return path
 allows. Refresh falls due at most once while an aged entry is served, which
 stands for tREFI being far longer than that service.
