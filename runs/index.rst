@@ -26,6 +26,7 @@ ci-3      31bed8a  placement    +13        0         -8       0.193    -     188
 full-1    4f47584  placement    +98        0         +11      -        -     16213        83638
 full-1    4f47584  clock tree   +1         -         -235     -        -     -            -
 full-1    4f47584  global route -3.1       -3.1      +9.7     0        -     -            -
+ci-4      862cb27  placement    +69        0         -        0.193    -     16196        84011
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -43,3 +44,4 @@ commit. The records below give the detail.
 * ci-3.rst : placement of the egress fix, setup met at SS in every mode
 * full-1.rst : first full pass at RTL freeze (``ENTRIES`` = 48, shrunk outline),
   clock trees, DFI input hold chains and routing
+* ci-4.rst : CI rehearsal and first placement of the RTL changed for the second review

@@ -59,6 +59,19 @@ committed file flow/pin_order.tcl, which the flow's pin placement reads, and
 doc/pinout.rst gives every pin's edge and position for the mesh and PHY
 owners (generated from the placed database by `make -f flow.mk pin-table`).
 
+### Changes after the freeze
+
+Each RTL change after the freeze answers a review case of doc/design_review.rst
+(section 4) with a bench run that failed before it and passes after it. Run
+full-1 is laid out from the frozen RTL, so none of these is in its layout.
+
+| Commit | Change | Reason |
+|---|---|---|
+| 278e768 | one aged entry served at a time, the first queue to age | R2: an aged write waited 33 us behind aged reads (age limit 8) |
+| d1678d6 | precharge-all after `mrst_n` waits 511 cycles; completion after the data at a write latency below 3 | R3, bench run `restart`: tWR 11 of 27 and tRFC 31 of 266 cycles after the reset |
+| 7888c46 | mclk-side registers kept through a reset of either domain alone | R4, bench run `restart`: tRP 16 of 19 and tRCD 15 of 21 cycles after `mrst_n` alone |
+| da77119 | a timing register write applies once the requests ahead of it have finished | R1, bench run `config`: tWR 15 of 27 cycles behind a late-data write |
+
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst, doc/interface.rst), the design
