@@ -107,6 +107,13 @@ place-image: | $(FLOW_RESULTS)/3_place.odb
 	openroad -no_init -exit $(FLOW_CHECK)/image.tcl > $(FLOW_CHECK)/image.log
 	klayout -b -rd source=$(FLOW_CHECK)/image.def -rd png=$(FLOW_CHECK)/place.png -r flow/layout_image.py
 
+.PHONY: route-image
+
+# routing layers M2 to M7 of the streamed GDS (runs/img/*_route.png)
+route-image: | $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_CHECK)
+	klayout -b -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=$(FLOW_CHECK)/route.png -r flow/gds_image.py
+
 # ----------------------------------------------------------------------------
 # Published pin order
 # ----------------------------------------------------------------------------
