@@ -72,6 +72,33 @@ macro_mw.fakeregfile_64x64  = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
 
 # ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_address[28]", "dfi_address[29]", "dfi_address[30]", "dfi_address[31]", "dfi_address[32]",
+          "dfi_address[33]", "dfi_address[34]", "dfi_address[35]", "dfi_address[36]",
+          "dfi_address[37]", "dfi_address[38]", "dfi_address[39]", "dfi_address[40]",
+          "dfi_address[41]", "dfi_address[42]", "dfi_address[43]", "dfi_address[44]",
+          "dfi_address[45]", "dfi_address[46]", "dfi_address[47]", "dfi_address[48]",
+          "dfi_address[49]", "dfi_address[50]", "dfi_address[51]", "dfi_address[52]",
+          "dfi_address[53]", "dfi_address[54]", "dfi_address[55]", "dfi_cs_n[1]", "dfi_cs_n[2]",
+          "dfi_cs_n[3]"]
+reason = "commands leave in phase 0 and phase 1 only, and phases 1 to 3 keep chip select high; phases 2 and 3 carry 0 (dmc interface, section 8.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_address[11]", "dfi_address[12]", "dfi_address[13]"]
+reason = "no command uses bits 13 to 11 of phase 0, which are 0 (dmc interface, section 8.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_wrdata[39]", "dfi_wrdata[79]", "dfi_wrdata[119]", "dfi_wrdata[159]", "dfi_wrdata[199]",
+          "dfi_wrdata[239]", "dfi_wrdata[279]", "dfi_wrdata[319]"]
+reason = "check bit 7 of every beat is 0, because no column of the check matrix has bit 7 set (dmc interface, section 8.4)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -38,7 +38,8 @@ set block [ord::get_db_block]
 set spef ""
 set stem [file rootname $layout]
 foreach candidate [list [expr {[info exists ::env(DMC_SPEF)] ? $::env(DMC_SPEF) : ""}] \
-                        build/signoff/dmc/parasitics/$corner.spef $stem.spef] {
+                        build/signoff/full/parasitics/$corner.spef build/signoff/dmc/parasitics/$corner.spef \
+                        $stem.spef] {
   if {$candidate ne "" && [file exists $candidate] && [file mtime $candidate] >= [file mtime $layout]} {
     set spef $candidate
     break
