@@ -194,41 +194,152 @@ ps short on one DFI output.
 6 After routing
 ===============
 
-The layout check and the scan shift simulation ran on the global-routed
-database. Utilization is 51.4% (15,074 um2 of cells, 164 um2 of taps and
-2,715 um2 of macros in a 34,928 um2 core), SLVT cells are 16.8% of 102,064,
-the outline is 1.487:1 and every pin is on its edge. All 32 chains returned
-their flush in shift mode through both controllers.
+The layout check and the scan shift simulation first ran on the
+global-routed database. Utilization was 51.4% (15,074 um2 of cells, 164 um2
+of taps and 2,715 um2 of macros in a 34,928 um2 core), SLVT cells were 16.8%
+of 102,064, the outline is 1.487:1 and every pin is on its edge. All 32
+chains returned their flush in shift mode through both controllers.
 
-Detailed routing ran with 8 threads. Its first pass took 35 minutes:
+Detailed routing ran with 8 threads from the global-routed database. A
+first start was stopped at the end of a working session in its seventh
+pass, and a second start from the same database repeated it exactly and
+ran to the end. It took 3 h 51 min (peak memory 38 GB) and 33 passes:
 
 ::
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 100% with 30229 violations.
     [INFO DRT-0199]   Number of violations = 43195.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 20:25:15, elapsed time = 03:45:50, memory = 33840.45 (MB), peak = 38309.35 (MB)
 
-The violation count after each of the next passes is given below; the
-first two passes took about 35 minutes each.
+The violation count fell as below. From the sixth pass one worker at a time
+held the run to a single thread for 10 to 25 minutes a pass.
 
-========= ==========
-Pass      Violations
-========= ==========
-0         43,195
-1         7,726
-2         6,054
-3         391
-4         128
-5         68
-========= ==========
+========= ========== ========= ==========
+Pass      Violations Pass      Violations
+========= ========== ========= ==========
+0         43,195     6         65
+1         7,726      7         24
+2         6,054      8 to 9    18
+3         391        10 to 11  7
+4         128        12 to 31  2 to 6
+5         68         32        0
+========= ========== ========= ==========
 
-Later passes, fill and GDS were still running when this record was
-written, so the router's final count and the routed timing are not
-recorded here.
+The antenna check after routing found no net or pin violation. Fill and the
+GDS (``make -f flow.mk final``) took 8 minutes. The routed layout is shown
+below (routing layers M2 to M7 of 6_final.gds, ``make -f flow.mk
+route-image``).
 
-7 Not run
+.. image:: img/full1_route.png
+   :width: 600
+
+7 Sign-off
+==========
+
+The whole sign-off (``signoff run signoff/dmc.toml --record``) ran once on
+the final database from a checkout of commit ba56d2e, whose RTL and bench are
+those of the freeze, and took 1,229 s. Its verdict was SIGNOFF FAIL: 23
+checks passed, six had nothing to judge, and five failed. The figures of the
+run are in runs/signoff.csv.
+
+========================= ======= ==================================================
+Check                     Result  Figure or first failing item
+========================= ======= ==================================================
+lock, design, bench       pass    bench 10 of 10 runs, peak 2.0 mclk per line
+coverage, mutants         pass    99.2% lines, 99.1% branches; 27 of 30, 19 of 20
+gatesim                   pass    20 of 20 on the synthesized and final netlists
+size, equiv, rtl          pass    83,628 cells, 76,561 logic cells, 18,146 registers
+crossings                 pass    9 of 9 listed crossings, 4,862 crossing paths
+structure                 fail    42 constant outputs not listed (see below)
+placement, macros, grid   pass    utilization 51.4%, 102,064 placed cells
+routing, drc, lvs         pass    0 router violations, 0 DRC violations, 808,807 um
+                                  of wire, 1,196,750 vias
+parasitics, corners       pass    SS, TT and FF extracted
+clocks                    pass    24 of 24; port skew 29 ps (mclk) and 19 ps
+                                  (nclk) at SS, clock slew 59.9 ps of 60
+slack                     fail    setup -71 ps at SS in func and capture
+electrical                fail    13 slew pins at SS and 15 at FF over 0.32 ns
+sdc                       fail    shift port budgets read against the mean arrival
+power                     pass    126.9 mW on the workload (85.4 mW in macros)
+ir                        fail    4.28% on VDD, 5.96% on VSS against 3%
+exceptions, constrained   pass    24 exceptions, 2,058 excepted endpoints
+goals                     pass    peak 2.0 mclk per line
+========================= ======= ==================================================
+
+The worst slack of each mode and corner is given below in picoseconds. TNS
+is the sum over the failing endpoints.
+
+========= ====== ========= ====== ======
+Mode      Corner Setup     TNS    Hold
+========= ====== ========= ====== ======
+func      SS     -71       -418   +28.7
+func      TT     +147      0      +18.4
+func      FF     +245      0      +2.5
+capture   SS     -71       -418   +28.7
+capture   TT     +147      0      +18.4
+capture   FF     +245      0      +2.5
+shift     SS     +260      0      +28.7
+shift     TT     +462      0      +18.4
+shift     FF     +573      0      +2.5
+========= ====== ========= ====== ======
+
+The 22 failing endpoints are DFI read data capture registers
+(``dfi_rddata[141]`` to ``u_rdp.capture_data[141]`` is the worst). Their
+inputs carry the SLVT delay chains of section 5, which were grown while setup
+kept 60 ps at global route; with routed parasitics the same paths are 71 ps
+short at SS, while FF hold over the whole design is 2.5 ps. The output check
+at SS passes by 51 ps on ``dfi_wrdata[281]``.
+
+The structure check found 42 outputs driven by tie cells: phases 2 and 3 of
+``dfi_address`` and ``dfi_cs_n[3:1]``, bits 13 to 11 of phase 0, and check
+bit 7 of each write beat. Each is constant by the interface. They are now
+listed under ``[[allow]]`` with their reasons, and ``--only structure`` on the
+same netlist passes (7 of 7). The sdc check read the shift port budgets,
+written against ``scan_clk`` at the pin, from the mean clock arrival
+(0.29 to 0.31 ns at SS), so the inputs' 1 ns minimum read as 0.705 ns. The
+shift entry now states ``against = "pin"``.
+
+The static drop peaks in the north-west quarter around the read-data
+register files and in the south-east corner at the write-data register
+files, where the drop reaches 20 to 42 mV against 1 to 7 mV in the logic
+rows between them. Each register file draws 5.5 mW in its Liberty view on the
+workload, and the 3.0 mW of the specification is added to that, so the
+macros take 85.4 mW of the 126.9 mW. The cause of the drop was not analysed
+further in this pass.
+
+8 Own checks on the routed database
+===================================
+
+The own checks ran on the final database with sign-off's SS and FF
+extraction (``tests/run_own.sh``, 634 s). Scan shift through all 32 chains,
+the layout check (utilization, SLVT share, outline and pin sides) and the
+three negative runs passed. The clock check failed as listed in
+tests/pending. Its figures are given below in picoseconds.
+
+======== ====== ============= ================ ===== ================ =====
+Mode     Corner nclk_occ      nclk_occ         nclk  mclk_occ         mclk
+                sinks         insertion        skew  insertion        skew
+======== ====== ============= ================ ===== ================ =====
+func     SS     4,662         266 to 431       70    285 to 409       111
+capture  SS     4,662         266 to 431       70    285 to 409       111
+shift    SS     4,662         217 to 381       70    225 to 349       111
+func     FF     4,662         171 to 287       62    188 to 274       81
+capture  FF     4,662         171 to 287       62    188 to 274       81
+shift    FF     4,662         129 to 245       62    137 to 224       81
+======== ====== ============= ================ ===== ================ =====
+
+The mclk tree has 13,638 sinks. With routed parasitics the insertion is 50 to
+130 ps lower than the placement estimate of section 4, and nclk skew now
+meets its limit. The misses left are insertion at SS in func and capture
+(431 and 409 ps against 350) and in shift on nclk (381 ps), and mclk skew
+(111 ps at SS, 81 ps at FF, against 80).
+
+9 Not run
 =========
 
-The whole sign-off (``make signoff``) and the own checks on the routed
-database were not run in this pass, because the routed database was not
-ready. Power, IR drop, DRC and LVS figures are therefore missing.
+The hand-off views (``make -f flow.mk views``) were not built from this
+database. ``make signoff`` was not run from a clean checkout, because the
+flow from synthesis to GDS takes longer than one working session (detailed
+routing alone 3 h 51 min). No ECO was applied to the failing endpoints and
+pins of section 7 before this record was written.
