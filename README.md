@@ -9,18 +9,20 @@ encoded per beat; read data is corrected, buffered and returned as 256-bit
 flits. The block is hardened flat in ASAP7 with ten two-clock register files
 and is timed in three modes: `func`, `shift` and `capture`.
 
-<img src="runs/img/full1_place.png" width="480" alt="dmc after placement (run full-1)">
+<img src="runs/img/full1_route.png" width="480" alt="dmc routed (run full-1)">
 
-The design is **not signed off**. The RTL is frozen at commit 9288f5b
-(`ENTRIES` = 48), and the pin order is published (section "RTL freeze"). The
-first full pass (run full-1) is synthesized, scan-stitched, placed on the
-frozen outline, given its clock trees with timing and hold repair, and
-globally routed with no overflow and timing within 4 ps. Detailed routing
-was in its seventh pass (68 violations left after the sixth, from 43,195
-after the first) when this was written, so GDS, the whole sign-off run and the own checks on the routed
-database are not yet recorded. Every
-bench run passes with the mutant and coverage bars met, and CI runs all of
-that through placement and the early sign-off from a clean checkout.
+The design is **not signed off**. The first full pass (run full-1) of the
+RTL frozen at commit 9288f5b (`ENTRIES` = 48) is routed with no router
+violation, filled and streamed to GDS, and the whole sign-off ran on it in
+`func`, `shift` and `capture` at SS, TT and FF. Its verdict was SIGNOFF
+FAIL with 23 checks passed, DRC, LVS, equivalence, gate simulation and
+crossings among them. The misses are a 71 ps setup miss on 22 DFI read
+inputs at SS, 13 to 15 pins over the slew limit, static IR drop of 4.3%
+and 6.0% against 3%, and two configuration gaps found by that run (constant
+outputs, shift port reference) that are corrected since. The pin order is
+published (section "RTL freeze"). Four RTL changes made after the freeze for
+a second review of the plan are in the RTL and the bench, and are placed
+(run ci-4) but not yet laid out.
 
 ## Targets and results
 
@@ -30,26 +32,32 @@ clock figures use placement parasitics after the tree.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| nclk setup at placement, SS, func and capture | within 5% of 909 ps (-45 ps) | +125 ps in func, no failing endpoint in capture | full-1, 4f47584 |
-| mclk setup at placement, SS, func and capture | within 5% of 1111 ps (-55 ps) | +98 ps in func, no failing endpoint in capture | full-1 |
-| Setup after the tree and repair, flow SDC, SS | 0 ps | +0.9 ps | full-1 |
-| Setup at global route, flow SDC, SS | 0 ps | -3.1 ps (one DFI output) | full-1 |
-| Hold at global route, FF | 0 ps | +9.7 ps | full-1 |
-| Scan shift through every chain | all 32 chains | 32 of 32 on the global-routed netlist | full-1, scan check |
-| Hold after the tree and repair, FF | 0 ps | -235 ps (DFI read inputs, built as delay chains before global routing) | full-1 |
-| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 83,638 at synthesis, `ENTRIES` = 48 (99,652 at 64) | full-1; ci-3 |
-| Utilization | 52% after routing | 51.4% after global routing (46% after placement) | full-1, layout check |
+| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, 5 failed | full-1, ba56d2e |
+| Setup, SS, func and capture | 0 ps | -71 ps (22 DFI read inputs, -418 ps in all) | full-1, sign-off |
+| Setup, SS, shift | 0 ps | +260 ps | full-1, sign-off |
+| Setup, TT and FF, every mode | 0 ps | +147 ps (TT), +245 ps (FF) | full-1, sign-off |
+| Hold, every mode | 0 ps | +28.7 (SS), +18.4 (TT), +2.5 ps (FF) | full-1, sign-off |
+| Slew | 0.32 ns | 13 pins over at SS, 15 at FF (worst 0.374 ns) | full-1, sign-off |
+| Router violations, DRC, LVS | none | 0, 0, pass | full-1, sign-off |
+| IR drop, static | 3% per rail | 4.28% VDD, 5.96% VSS | full-1, sign-off |
+| Power on the workload | - | 126.9 mW (85.4 mW in the register files) | full-1, sign-off |
+| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-1, scan check |
+| Skew, macro clock pins included | at most 80 ps per domain | nclk 70 ps (SS), 62 ps (FF); mclk 111 ps (SS), 81 ps (FF) | full-1, clock check |
+| Insertion through each controller | at most 350 ps | up to 431 ps nclk, 409 ps mclk (SS, func); 287 and 274 ps (FF) | full-1, clock check |
+| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 83,628 at synthesis (76,561 logic cells); 84,011 with the review fixes | full-1; ci-4 |
+| Utilization | 52% after routing | 51.4% | full-1, layout check |
 | Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.49:1) | full-1 |
-| Skew | at most 80 ps per domain | 116 ps nclk, 114 ps mclk (SS) | full-1, clock check |
-| Insertion | at most 350 ps through each controller | up to 559 ps nclk, 490 ps mclk (SS, func) | full-1, clock check |
-| SLVT share | at most 25% of cells | 16.8% of 102,064 cells after global routing | full-1, layout check |
-| IR drop, power | 3% per rail | not run | - |
-| Peak throughput | 2.0 mclk per line | 2.0 | bench, 9288f5b |
-| Bench runs | all pass | 10 of 10 | 9288f5b |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 9288f5b |
-| Coverage | 90% of lines and branches | passed (3 of 3 items) | 9288f5b |
-| Crossings | every crossing listed and of its scheme | passed on a placed netlist (9 of 9) | trial placement, 8a6f28e |
-| Sign-off in func, shift, capture | SIGNOFF PASS | not run past global route | - |
+| SLVT share | at most 25% of cells | 16.8% of 102,064 cells | full-1, layout check |
+| Placed setup of the review fixes, SS, func | within 5% of each period | nclk_occ +161 ps, mclk_occ +69 ps | ci-4, 862cb27 |
+| Peak throughput | 2.0 mclk per line | 2.0 | full-1, sign-off |
+| Bench runs | all pass | 12 of 12 with the review fixes; 10 of 10 at the freeze | ci-4; full-1 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | ci-4; full-1 |
+| Coverage | 90% of lines and branches | 99.2% lines, 99.1% branches | full-1, sign-off |
+| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-1, sign-off |
+| CI from a clean checkout | well inside 180 min | 1,471 s | ci-4 |
+
+Sign-off figures are written by `signoff run --record` into
+runs/signoff.csv, which the `record` check compares against.
 
 ## RTL freeze
 
@@ -79,17 +87,28 @@ review table (doc/design_review.rst), the two Murphi models (`make model`, no
 error in either), the full RTL at 48 entries, the testbench and reference
 model (all runs pass, coverage and mutants at their bars), the four-state and
 clock-controller simulations, the constraints of the three modes, the
-crossing list, and the flow through global routing with scan insertion,
-clock trees, hold repair and the DFI input delay chains.
+crossing list, and the flow to GDS with scan insertion, clock trees, hold
+repair, the DFI input delay chains, detailed routing and fill, whose layout
+passes sign-off's routing, DRC and LVS checks (run full-1).
 
 Open:
 
-- Detailed routing, fill, GDS, the hand-off views (`make -f flow.mk views`)
-  and the whole sign-off run (`make signoff`) on the routed database are
-  not recorded (runs/full-1.rst, sections 6 and 7).
-- Clock insertion and skew miss their limits (tests/pending): the path from
-  each clock port through its controller takes 110 to 200 ps at SS before
-  the tree starts.
+- The misses of the whole sign-off of full-1 (signoff/pending): setup at SS
+  on 22 DFI read inputs, whose hold delay chains are too long once routed;
+  13 to 15 slew pins; static IR drop, highest around the register files,
+  which draw their Liberty view's 5.5 mW each on the workload besides the
+  3.0 mW of the specification. No ECO has been applied yet.
+- Clock insertion and skew (tests/pending): up to 431 ps at SS against 350,
+  and mclk skew 111 ps against 80.
+- The RTL changed after the freeze (section "Changes after the freeze") is
+  not laid out, and `make signoff` has not yet run from a clean checkout.
+  The hand-off views were not built from the routed database.
+- A configuration write answered within about 25 ns before a reset of
+  `mclk` alone can be lost, and the register keeps its old value (dmc
+  interface, section 5).
+- The bench's DDR5 model keeps only the previous value of each timing
+  register, so after two writes in a row a refresh command issued before
+  the first write takes effect is judged against the newer values.
 - Cells are 1.67 times the plan's estimate at the smallest allowed
   `ENTRIES`.
 - Three mutants survive within the bars: a write-data line search constant
@@ -99,11 +118,12 @@ Open:
   port-visible effect found.
 - The model's finding on clearing the restart handshake's level
   synchronizers during either reset is covered only by the HALT to ACK
-  gating (doc/models.rst, section 5.1).
+  gating (doc/models.rst, section 5.1). The pipeline model counts one age
+  over both queues (doc/models.rst, section 2.4).
 - In OpenSTA a clock gate whose test enable is held at 1 passes no rising
   edge, so mode SDC reports in OpenROAD leave the port-to-controller part of
   the tree out of the rising-edge latency. The own clock check makes the
-  enable unknown to avoid it.
+  enable unknown to avoid it; sign-off times these registers.
 
 ## Tools
 
@@ -122,7 +142,7 @@ It runs the own checks against tests/pending (reference model self-test,
 clock-controller pulse simulation, four-state simulation), the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
 global placement, the placement check with its negative case, and the early
-sign-off of the placed database. A clean run took 21 minutes. Other
+sign-off of the placed database. A clean run took 25 minutes (run ci-4). Other
 targets:
 
 | Target | Does |
@@ -133,6 +153,7 @@ targets:
 | `make signoff` | every stage to GDS where missing, the whole sign-off run, and the own layout checks (scan shift through all 32 chains, clock insertion and skew in every mode and corner, utilization, SLVT share, outline and pin sides, four-state and clock-controller simulations), each with a negative run |
 | `make -f flow.mk views` | LEF, netlist, SPEF and Liberty per corner and mode of the final database |
 | `make -f flow.mk pin-table` | the pin position table of doc/pinout.rst |
+| `make -f flow.mk route-image` | the routed layout picture (runs/img/full1_route.png) from the GDS |
 
 ## Layout of the repository
 
