@@ -26,12 +26,16 @@ ci-3      31bed8a  placement    +13        0         -8       0.193    -     188
 full-1    4f47584  placement    +98        0         +11      -        -     16213        83638
 full-1    4f47584  clock tree   +1         -         -235     -        -     -            -
 full-1    4f47584  global route -3.1       -3.1      +9.7     0        -     -            -
+full-1    ba56d2e  sign-off     -71        -418      +2.5     -        0     15074        83628
 ci-4      862cb27  placement    +69        0         -        0.193    -     16196        84011
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
 clocks and both corners loaded (the clock tree row is after post-tree
-repair), and its overflow is the global router's.
+repair), and its overflow is the global router's. The sign-off row is the
+whole sign-off run on the routed database (worst of the three modes, DRC
+violations of the kit's deck, cell area without macros). Its commit is the
+checkout it ran from, whose RTL is that of the freeze.
 
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
