@@ -297,8 +297,11 @@ bit 7 of each write beat. Each is constant by the interface. They are now
 listed under ``[[allow]]`` with their reasons, and ``--only structure`` on the
 same netlist passes (7 of 7). The sdc check read the shift port budgets,
 written against ``scan_clk`` at the pin, from the mean clock arrival
-(0.29 to 0.31 ns at SS), so the inputs' 1 ns minimum read as 0.705 ns. The
-shift entry now states ``against = "pin"``.
+(0.29 to 0.31 ns at SS), so the inputs' 1 ns minimum read as 0.705 ns. A
+trial with the budgets stated against the pin (``--only sdc``, 1,039 s) read
+0.894 ns, because the arrival at the pin includes the port driver, so the
+configuration was left as it was. Both items stand in signoff/pending until
+the shift SDC counts its budgets from each domain's mean arrival.
 
 The static drop peaks in the north-west quarter around the read-data
 register files and in the south-east corner at the write-data register
