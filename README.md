@@ -18,8 +18,9 @@ violation, filled and streamed to GDS, and the whole sign-off ran on it in
 FAIL with 23 checks passed, DRC, LVS, equivalence, gate simulation and
 crossings among them. The misses are a 71 ps setup miss on 22 DFI read
 inputs at SS, 13 to 15 pins over the slew limit, static IR drop of 4.3%
-and 6.0% against 3%, and two configuration gaps found by that run (constant
-outputs, shift port reference) that are corrected since. The pin order is
+and 6.0% against 3%, the shift port budgets, which are written against
+the ideal clock edge, and 42 constant outputs that were not yet listed (listed
+since, and the structure check passes on the same netlist). The pin order is
 published (section "RTL freeze"). Four RTL changes made after the freeze for
 a second review of the plan are in the RTL and the bench, and are placed
 (run ci-4) but not yet laid out.
@@ -97,7 +98,9 @@ Open:
   on 22 DFI read inputs, whose hold delay chains are too long once routed;
   13 to 15 slew pins; static IR drop, highest around the register files,
   which draw their Liberty view's 5.5 mW each on the workload besides the
-  3.0 mW of the specification. No ECO has been applied yet.
+  3.0 mW of the specification; the shift port budgets, which need each
+  domain's mean clock arrival in constraints/shift.sdc. No ECO has been
+  applied yet.
 - Clock insertion and skew (tests/pending): up to 431 ps at SS against 350,
   and mclk skew 111 ps against 80.
 - The RTL changed after the freeze (section "Changes after the freeze") is
