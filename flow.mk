@@ -168,3 +168,21 @@ $(VIEWS_DIR)/dmc_%.lib: $(VIEWS_LAYOUT) flow/views_timing.tcl
 $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+
+ECO_SOURCE = $(FLOW_WORK)/results/asap7/dmc/base
+ECO_SPEF   = build/signoff/full/parasitics
+ECO_LOG    = $(FLOW_WORK)/logs/asap7/dmc/eco/6_eco.log
+
+.PHONY: eco
+
+# The edits start from the sign-off extraction of the base layout, and ORFS
+# then reports and streams the result as its own variant.
+eco: FLOW_VARIANT = eco
+eco: | $(ECO_SOURCE)/6_final.odb
+	$(FLOW_MAKE) DMC_LAYOUT=$(ECO_SOURCE)/6_final.odb DMC_SPEF_DIR=$(ECO_SPEF) DMC_ECO_LOG=$(ECO_LOG) \
+	  RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(FLOW_MAKE) do-6_report do-gds

@@ -344,5 +344,19 @@ meets its limit. The misses left are insertion at SS in func and capture
 The hand-off views (``make -f flow.mk views``) were not built from this
 database. ``make signoff`` was not run from a clean checkout, because the
 flow from synthesis to GDS takes longer than one working session (detailed
-routing alone 3 h 51 min). No ECO was applied to the failing endpoints and
-pins of section 7 before this record was written.
+routing alone 3 h 51 min).
+
+A first ECO stage (flow/eco.tcl, ``make -f flow.mk eco``) was written and run
+on the final database with sign-off's SS and FF extraction. It upsized four
+drivers (two SDFHx1 to SDFHx2, two BUFx10 to BUFx16f) and removed the chain
+cell next to the register at 193 DFI inputs. Its own timing, with both
+corners and the flow SDC in one session, read -128 ps at SS on 199 endpoints
+before the edits (sign-off read -71 ps on 22), and -23.6 ps on 6 endpoints,
+no slew violation and -9.0 ps of FF hold after them, before rerouting. Its
+detailed route did not finish within the time given to it: every start
+reached the first pass and stopped on DRT-1231 (no access point on an SE pin
+of ``u_sched.u_wq.g_entry[2].addr[24]``), and the retry that clears the wires
+around such a pin was not exercised. No ECO database was written, so none of
+these figures is routed or signed off. The hold guard of the chain removal
+must be reworked before its result is used, because its estimate fell below
+the 5 ps it keeps.

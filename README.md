@@ -99,8 +99,9 @@ Open:
   13 to 15 slew pins; static IR drop, highest around the register files,
   which draw their Liberty view's 5.5 mW each on the workload besides the
   3.0 mW of the specification; the shift port budgets, which need each
-  domain's mean clock arrival in constraints/shift.sdc. No ECO has been
-  applied yet.
+  domain's mean clock arrival in constraints/shift.sdc. A first ECO stage
+  (flow/eco.tcl) has not yet finished its detailed route, and its hold
+  guard is not yet sound (runs/full-1.rst, section 9).
 - Clock insertion and skew (tests/pending): up to 431 ps at SS against 350,
   and mclk skew 111 ps against 80.
 - The RTL changed after the freeze (section "Changes after the freeze") is
@@ -157,6 +158,7 @@ targets:
 | `make -f flow.mk views` | LEF, netlist, SPEF and Liberty per corner and mode of the final database |
 | `make -f flow.mk pin-table` | the pin position table of doc/pinout.rst |
 | `make -f flow.mk route-image` | the routed layout picture (runs/img/full1_route.png) from the GDS |
+| `make -f flow.mk eco` | slew and DFI setup edits on the routed database as variant `eco` (first version, not yet routed to the end) |
 
 ## Layout of the repository
 
