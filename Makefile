@@ -7,9 +7,21 @@ SIGNOFF  := signoff
 CONFIG   := signoff/dmc.toml
 OUT      := build/signoff
 
-.PHONY: all test ci model own bench early place-own signoff clean
+.PHONY: all test ci model own bench early place-own signoff clean macro-libs
 
 all: test
+
+# ============================================================================
+# Sign-off copies of the register files' views (flow/macro_lib.py)
+# ============================================================================
+
+MACRO_LIBS := build/macros/fakeregfile_64x64.lib build/macros/fakeregfile_128x64.lib
+
+macro-libs: $(MACRO_LIBS)
+
+build/macros/%.lib: flow/macro_lib.py
+	mkdir -p build/macros
+	python3 flow/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
 # ============================================================================
 # Quick tests
@@ -18,7 +30,7 @@ all: test
 own:
 	bash tests/run_own.sh refmodel occ xcheck
 
-bench:
+bench: $(MACRO_LIBS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(OUT)/bench
 
 test: own bench
@@ -40,7 +52,7 @@ include flow.mk
 # CI: quick tests, flow through global placement, early sign-off
 # ============================================================================
 
-early: | $(FLOW_RESULTS)/3_place.odb
+early: $(MACRO_LIBS) | $(FLOW_RESULTS)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(OUT)/early
 
 place-own: | $(FLOW_RESULTS)/3_place.odb
@@ -61,7 +73,7 @@ SIGNOFF_FLAGS ?=
 OWN_LAYOUT := occ xcheck scan-shift scan-shift-negative clock-tree clock-tree-negative \
               layout-final layout-final-negative
 
-signoff: | $(FLOW_RESULTS)/6_final.odb
+signoff: $(MACRO_LIBS) | $(FLOW_RESULTS)/6_final.odb
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/full || status=1; \
 	bash tests/run_own.sh $(OWN_LAYOUT) || status=1; \

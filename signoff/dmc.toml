@@ -52,13 +52,21 @@ output_ns = [0.0, 3.0]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The platform's register files have one (typical) view, read at every
+# corner. Sign-off reads a copy made by flow/macro_lib.py ('make macro-libs'):
+# the same timing, with the placeholder internal energy (5.4 mW a macro on
+# the workload, whatever its traffic) set to 0, so that each register file
+# counts the specified 3.0 mW of [power] once.
+
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+lib   = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+lib   = { slow = "build/macros/fakeregfile_128x64.lib", typical = "build/macros/fakeregfile_128x64.lib", fast = "build/macros/fakeregfile_128x64.lib" }
 
 # ----------------------------------------------------------------------------
 # Power
