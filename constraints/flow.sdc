@@ -11,10 +11,24 @@ source /opt/signoff/sdc.tcl
 create_clock -name nclk -period  909 [get_ports nclk]
 create_clock -name mclk -period 1111 [get_ports mclk]
 
-# Functional masters, as in func.sdc. scan_clk is left out, so both trees
-# are built and repaired from the functional clocks.
-create_generated_clock -name nclk_occ -source [get_ports nclk] -master_clock nclk -divide_by 1 [get_pins {u_nclk_occ.u_mux/Y}]
-create_generated_clock -name mclk_occ -source [get_ports mclk] -master_clock mclk -divide_by 1 [get_pins {u_mclk_occ.u_mux/Y}]
+# The register trees' clocks, named as in func.sdc. scan_clk is left out,
+# so both trees are built and repaired from the functional clocks.
+#
+# func.sdc makes them clocks generated from the ports. The flow times two
+# corners in one session, where a generated clock's source latency mixes
+# them: on the routed full-1 database the flow's view put the DFI read
+# capture clock 326 ps after the mclk edge at the fast corner, where one
+# corner alone reads 245 ps, so hold repair padded the DFI inputs by about
+# 80 ps (fast) too much and setup at the slow corner missed by 71 ps. Here
+# they are clocks of their own at the multiplexer outputs, whose tree
+# latency each corner computes alone, with the port-to-multiplexer latency
+# of the fast corner (94 to 108 ps at sign-off on full-1) as source latency.
+# At the slow corner that latency is about 170 ps, so the flow reads DFI
+# input setup about 75 ps pessimistic and DFI output setup as much
+# optimistic (those outputs kept 225 ps at SS on full-1).
+create_clock -name nclk_occ -period  909 [get_pins {u_nclk_occ.u_mux/Y}]
+create_clock -name mclk_occ -period 1111 [get_pins {u_mclk_occ.u_mux/Y}]
+set_clock_latency -source 95 [get_clocks {nclk_occ mclk_occ}]
 
 set_clock_uncertainty -setup 27 [get_clocks {nclk nclk_occ}]
 set_clock_uncertainty -setup 33 [get_clocks {mclk mclk_occ}]
