@@ -36,8 +36,11 @@ place: | $(FLOW_RESULTS)/2_floorplan.odb
 cts: | $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) do-cts
 
+# Routing runs at ROUTE_CORES threads (detailed routing is most of the
+# flow's time, and its results repeat at a fixed thread count).
+ROUTE_CORES ?= 12
 route: | $(FLOW_RESULTS)/4_cts.odb
-	$(FLOW_MAKE) do-route
+	$(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) do-route
 
 final: | $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-finish do-gds

@@ -89,9 +89,10 @@ export HOLD_SLACK_MARGIN       = 15
 # Routing
 # ----------------------------------------------------------------------------
 
-# The DFI inputs' hold delay is built as delay-cell chains before the
-# router's first pass; the resizer then mends what is left.
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/hold_dfi.tcl
+# Before the global router: its capacity per layer (grt_layers.tcl), then
+# the DFI inputs' hold delay as delay-cell chains (hold_dfi.tcl); the
+# resizer then mends what is left.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_grt.tcl
 export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
