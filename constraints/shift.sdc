@@ -46,12 +46,62 @@ source constraints/derates.sdc
 # ----------------------------------------------------------------------------
 
 # The tester drives every input from 1000 to 3000 ps after the scan_clk
-# edge at the pin and strobes every output 3000 ps before the next edge.
-# 1000 ps of hold covers the trees' insertion through either controller.
-set shifted_inputs  [concat $mesh_inputs $dfi_inputs $scan_inputs]
-set shifted_outputs [concat $mesh_outputs $dfi_outputs $scan_outputs]
+# edge and strobes every output 3000 ps before the next edge. Port budgets
+# count from the mean clock arrival at the registers of the port's domain
+# (the method of /opt/signoff/sdc.tcl, after the clocks, case analysis and
+# loads): mesh ports from nclk_occ's, DFI ports from mclk_occ's, and each
+# scan port from the domain of the chain it feeds or ends, found here from
+# the first register it reaches through buffers (crossings.sdc lists each
+# domain's registers). A scan port that reaches no register within eight
+# cells (the netlist before stitching) is given nclk_occ's; it has no path
+# to time.
+set nclk_outside [at_mean_arrival nclk_occ]
+set mclk_outside [at_mean_arrival mclk_occ]
 
-set_input_delay  -clock scan_clk -max 3000 $shifted_inputs
-set_input_delay  -clock scan_clk -min 1000 $shifted_inputs
-set_output_delay -clock scan_clk -max 3000 $shifted_outputs
-set_output_delay -clock scan_clk -min    0 $shifted_outputs
+proc shift_domain_of {port direction} {
+  set domain [dict create]
+  foreach cell $::nclk_registers { dict set domain [get_full_name $cell] nclk }
+  foreach cell $::mclk_registers { dict set domain [get_full_name $cell] mclk }
+  set from  [expr {$direction eq "in" ? "input" : "output"}]
+  set onward [expr {$direction eq "in" ? "output" : "input"}]
+  set nets  [get_nets -quiet [get_full_name $port]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne $from} { continue }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $domain $name]} { return [dict get $domain $name] }
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == $onward"] {
+          lappend next {*}[get_nets -quiet -of_objects $out]
+        }
+      }
+    }
+    set nets $next
+  }
+  return nclk
+}
+
+foreach {direction ports} [list in [concat $mesh_inputs $dfi_inputs $scan_inputs] \
+                                out [concat $mesh_outputs $dfi_outputs $scan_outputs]] {
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {[string match mesh_* $name]} {
+      set outside $nclk_outside
+    } elseif {[string match dfi_* $name]} {
+      set outside $mclk_outside
+    } elseif {[shift_domain_of $port $direction] eq "mclk"} {
+      set outside $mclk_outside
+    } else {
+      set outside $nclk_outside
+    }
+    if {$direction eq "in"} {
+      set_input_delay  {*}$outside -max 3000 $port
+      set_input_delay  {*}$outside -min 1000 $port
+    } else {
+      set_output_delay {*}$outside -max 3000 $port
+      set_output_delay {*}$outside -min    0 $port
+    }
+  }
+}
