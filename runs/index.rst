@@ -28,6 +28,9 @@ full-1    4f47584  clock tree   +1         -         -235     -        -     -  
 full-1    4f47584  global route -3.1       -3.1      +9.7     0        -     -            -
 full-1    ba56d2e  sign-off     -71        -418      +2.5     -        0     15074        83628
 ci-4      862cb27  placement    +69        0         -        0.193    -     16196        84011
+full-2    7991d31  clock tree   +35.6      -         -137     -        -     -            -
+full-2    7991d31  global route -          -         -        0        -     -            -
+full-2    7991d31  sign-off     -7.0       -55.8     +0.5     -        0     15023        84001
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -36,6 +39,11 @@ repair), and its overflow is the global router's. The sign-off row is the
 whole sign-off run on the routed database (worst of the three modes, DRC
 violations of the kit's deck, cell area without macros). Its commit is the
 checkout it ran from, whose RTL is that of the freeze.
+
+The full-2 rows (runs/full-2.rst) follow the full-1 rules; its clock tree
+row is the flow's slack before post-tree setup repair and hold after it,
+and its global route row has no slack because the flow stage wrote no timing
+report. Its sign-off ran from the commit of its flow and RTL.
 
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
@@ -49,3 +57,5 @@ commit. The records below give the detail.
 * full-1.rst : first full pass at RTL freeze (``ENTRIES`` = 48, shrunk outline),
   clock trees, DFI input hold chains and routing
 * ci-4.rst : CI rehearsal and first placement of the RTL changed for the second review
+* full-2.rst : second full pass, RTL with the review fixes; flow SDC with tree clocks at the
+  multiplexers, per-layer global-route capacity, denser M8/M9 straps, register files at 3.0 mW

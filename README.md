@@ -9,21 +9,21 @@ encoded per beat; read data is corrected, buffered and returned as 256-bit
 flits. The block is hardened flat in ASAP7 with ten two-clock register files
 and is timed in three modes: `func`, `shift` and `capture`.
 
-<img src="runs/img/full1_route.png" width="480" alt="dmc routed (run full-1)">
+<img src="runs/img/full2_route.png" width="480" alt="dmc routed (run full-2)">
 
-The design is **not signed off**. The first full pass (run full-1) of the
-RTL frozen at commit 9288f5b (`ENTRIES` = 48) is routed with no router
-violation, filled and streamed to GDS, and the whole sign-off ran on it in
-`func`, `shift` and `capture` at SS, TT and FF. Its verdict was SIGNOFF
-FAIL with 23 checks passed, DRC, LVS, equivalence, gate simulation and
-crossings among them. The misses are a 71 ps setup miss on 22 DFI read
-inputs at SS, 13 to 15 pins over the slew limit, static IR drop of 4.3%
-and 6.0% against 3%, the shift port budgets, which are written against
-the ideal clock edge, and 42 constant outputs that were not yet listed (listed
-since, and the structure check passes on the same netlist). The pin order is
-published (section "RTL freeze"). Four RTL changes made after the freeze for
-a second review of the plan are in the RTL and the bench, and are placed
-(run ci-4) but not yet laid out.
+The design is **not signed off**. The second full pass (run full-2, commit
+7991d31) lays out the RTL with the four changes made after the freeze for
+the second review of the plan: routed with no router violation in 1 h 38 min,
+filled and streamed to GDS. The whole sign-off in `func`, `shift` and
+`capture` at SS, TT and FF passed 24 checks, DRC, LVS, equivalence, gate
+simulation, crossings, static IR drop (1.49% VDD, 2.17% VSS) and the shift
+port budgets among them. Open (signoff/pending): setup at SS missed by 7.0
+ps on 11 write-queue endpoints, and 46 pins at SS (26 at FF) over the 0.32 ns
+slew limit. Its verdict was SIGNOFF FAIL only because four pending rows of
+full-1 (IR drop and shift budgets) had nothing left to fail under them; they
+are removed, and the sign-off has not been run again since. The clock trees
+miss the project's insertion and mclk skew limits at SS (tests/pending). The
+pin order is published (section "RTL freeze").
 
 ## Targets and results
 
@@ -33,29 +33,32 @@ clock figures use placement parasitics after the tree.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, 5 failed | full-1, ba56d2e |
-| Setup, SS, func and capture | 0 ps | -71 ps (22 DFI read inputs, -418 ps in all) | full-1, sign-off |
-| Setup, SS, shift | 0 ps | +260 ps | full-1, sign-off |
-| Setup, TT and FF, every mode | 0 ps | +147 ps (TT), +245 ps (FF) | full-1, sign-off |
-| Hold, every mode | 0 ps | +28.7 (SS), +18.4 (TT), +2.5 ps (FF) | full-1, sign-off |
-| Slew | 0.32 ns | 13 pins over at SS, 15 at FF (worst 0.374 ns) | full-1, sign-off |
-| Router violations, DRC, LVS | none | 0, 0, pass | full-1, sign-off |
-| IR drop, static | 3% per rail | 4.28% VDD, 5.96% VSS | full-1, sign-off |
-| Power on the workload | - | 126.9 mW (85.4 mW in the register files) | full-1, sign-off |
-| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-1, scan check |
-| Skew, macro clock pins included | at most 80 ps per domain | nclk 70 ps (SS), 62 ps (FF); mclk 111 ps (SS), 81 ps (FF) | full-1, clock check |
-| Insertion through each controller | at most 350 ps | up to 431 ps nclk, 409 ps mclk (SS, func); 287 and 274 ps (FF) | full-1, clock check |
-| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 83,628 at synthesis (76,561 logic cells); 84,011 with the review fixes | full-1; ci-4 |
-| Utilization | 52% after routing | 51.4% | full-1, layout check |
-| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.49:1) | full-1 |
-| SLVT share | at most 25% of cells | 16.8% of 102,064 cells | full-1, layout check |
-| Placed setup of the review fixes, SS, func | within 5% of each period | nclk_occ +161 ps, mclk_occ +69 ps | ci-4, 862cb27 |
-| Peak throughput | 2.0 mclk per line | 2.0 | full-1, sign-off |
-| Bench runs | all pass | 12 of 12 with the review fixes; 10 of 10 at the freeze | ci-4; full-1 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | ci-4; full-1 |
-| Coverage | 90% of lines and branches | 99.2% lines, 99.1% branches | full-1, sign-off |
-| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-1, sign-off |
-| CI from a clean checkout | well inside 180 min | 1,471 s | ci-4 |
+| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; slack and electrical open, ir and sdc failed only on stale pending rows (removed since) | full-2, 7991d31 |
+| Setup, SS, func and capture | 0 ps | -7.0 ps (11 write-queue endpoints, -55.8 ps in all) | full-2, sign-off |
+| Setup, SS, shift | 0 ps | +274 ps | full-2, sign-off |
+| Setup, TT and FF, every mode | 0 ps | +169 ps (TT), +241 ps (FF) | full-2, sign-off |
+| Hold, every mode | 0 ps | +30.4 (SS), +16.3 (TT), +0.5 ps (FF) | full-2, sign-off |
+| Slew | 0.32 ns | 46 pins over at SS, 26 at FF (worst 0.432 ns) | full-2, sign-off |
+| Router violations, DRC, LVS | none | 0, 0, pass | full-2, sign-off |
+| IR drop, static | 3% per rail | 1.49% VDD, 2.17% VSS | full-2, sign-off |
+| Power on the workload | - | 72.5 mW (31.6 mW in the register files, 3.0 mW each as specified) | full-2, sign-off |
+| Shift port budgets | from each domain's mean clock arrival | pass | full-2, sign-off |
+| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-2, scan check |
+| Skew, macro clock pins included | at most 80 ps per domain | nclk 79 ps (SS), 71 ps (FF); mclk 103 ps (SS), 71 ps (FF) | full-2, clock check |
+| Insertion through each controller | at most 350 ps | up to 444 ps nclk, 401 ps mclk (SS, func); 303 and 267 ps (FF) | full-2, clock check |
+| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 84,001 at synthesis (76,912 logic cells) | full-2, sign-off |
+| Utilization | 52% after routing | 51.3% | full-2, layout check |
+| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | full-2, layout check |
+| SLVT share | at most 25% of cells | 14.6% of 101,628 cells | full-2, layout check |
+| Peak throughput | 2.0 mclk per line | 2.0 | full-2, sign-off |
+| Bench runs | all pass | 12 of 12 | full-2, sign-off |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full-2, sign-off |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | full-2, sign-off |
+| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-2, sign-off |
+| CI from a clean checkout | well inside 180 min | 1,367 s | rehearsal of 7991d31 |
+
+The first full pass (run full-1, the frozen RTL) is recorded in
+runs/full-1.rst; runs/full-2.rst compares the two.
 
 Sign-off figures are written by `signoff run --record` into
 runs/signoff.csv, which the `record` check compares against.
@@ -72,7 +75,8 @@ owners (generated from the placed database by `make -f flow.mk pin-table`).
 
 Each RTL change after the freeze answers a review case of doc/design_review.rst
 (section 4) with a bench run that failed before it and passes after it. Run
-full-1 is laid out from the frozen RTL, so none of these is in its layout.
+full-1 is laid out from the frozen RTL, so none of these is in its layout;
+run full-2 lays out all four.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -90,23 +94,24 @@ model (all runs pass, coverage and mutants at their bars), the four-state and
 clock-controller simulations, the constraints of the three modes, the
 crossing list, and the flow to GDS with scan insertion, clock trees, hold
 repair, the DFI input delay chains, detailed routing and fill, whose layout
-passes sign-off's routing, DRC and LVS checks (run full-1).
+passes sign-off's routing, DRC, LVS and static IR drop checks (run full-2).
 
 Open:
 
-- The misses of the whole sign-off of full-1 (signoff/pending): setup at SS
-  on 22 DFI read inputs, whose hold delay chains are too long once routed;
-  13 to 15 slew pins; static IR drop, highest around the register files,
-  which draw their Liberty view's 5.5 mW each on the workload besides the
-  3.0 mW of the specification; the shift port budgets, which need each
-  domain's mean clock arrival in constraints/shift.sdc. A first ECO stage
-  (flow/eco.tcl) has not yet finished its detailed route, and its hold
-  guard is not yet sound (runs/full-1.rst, section 9).
-- Clock insertion and skew (tests/pending): up to 431 ps at SS against 350,
-  and mclk skew 111 ps against 80.
-- The RTL changed after the freeze (section "Changes after the freeze") is
-  not laid out, and `make signoff` has not yet run from a clean checkout.
-  The hand-off views were not built from the routed database.
+- The misses of the whole sign-off of full-2 (signoff/pending): setup at SS
+  by 7.0 ps on 11 write-queue hold flags (u_sched.u_wq.g_hold[*].flag), and
+  46 pins at SS and 26 at FF over the 0.32 ns slew limit, mostly scan-in
+  pins of u_admit.wdb_wdata; the flow repairs slew with no margin. No ECO
+  round ran on full-2: flow/eco.tcl was written for full-1, its detailed
+  route stopped on DRT-1231 there and its hold guard is not sound
+  (runs/full-1.rst, section 9).
+- The whole sign-off has not run again since the four stale pending rows
+  were removed.
+- Clock insertion and skew (tests/pending): up to 444 ps at SS against 350,
+  and mclk skew 103 ps against 80 (run full-2).
+- `make signoff` has not run from a clean checkout (the flow to GDS takes
+  about 2 h 10 min on run full-2, detailed routing 1 h 38 min of it), and the hand-off
+  views were not built from the routed database.
 - A configuration write answered within about 25 ns before a reset of
   `mclk` alone can be lost, and the register keeps its old value (dmc
   interface, section 5).
@@ -146,7 +151,7 @@ It runs the own checks against tests/pending (reference model self-test,
 clock-controller pulse simulation, four-state simulation), the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
 global placement, the placement check with its negative case, and the early
-sign-off of the placed database. A clean run took 25 minutes (run ci-4). Other
+sign-off of the placed database. A clean run of commit 7991d31 took 23 minutes. Other
 targets:
 
 | Target | Does |
@@ -157,8 +162,9 @@ targets:
 | `make signoff` | every stage to GDS where missing, the whole sign-off run, and the own layout checks (scan shift through all 32 chains, clock insertion and skew in every mode and corner, utilization, SLVT share, outline and pin sides, four-state and clock-controller simulations), each with a negative run |
 | `make -f flow.mk views` | LEF, netlist, SPEF and Liberty per corner and mode of the final database |
 | `make -f flow.mk pin-table` | the pin position table of doc/pinout.rst |
-| `make -f flow.mk route-image` | the routed layout picture (runs/img/full1_route.png) from the GDS |
-| `make -f flow.mk eco` | slew and DFI setup edits on the routed database as variant `eco` (first version, not yet routed to the end) |
+| `make -f flow.mk route-image` | the routed layout picture (runs/img/full2_route.png) from the GDS |
+| `make macro-libs` | sign-off copies of the register files' Liberty views with the placeholder internal energy set to 0 (flow/macro_lib.py), so each counts the specified 3.0 mW; `bench`, `early` and `signoff` build them |
+| `make -f flow.mk eco` | slew and DFI setup edits on the routed database as variant `eco` (first version, written for full-1, not yet routed to the end) |
 
 ## Layout of the repository
 
