@@ -163,7 +163,8 @@ through a macro are estimates.
 7 Power
 =======
 
-The supply pins are the M8 and M9 straps of the block's grid. The power of
+The supply pins are the M8 and M9 straps of the block's grid (1.6 um wide,
+a VDD and a VSS strap every 10.8 um on each layer). The power of
 the block is given below. The macro figure assumes 1.5 mW per macro per
 active port, with both ports of all ten macros active in the workload.
 
@@ -171,10 +172,17 @@ active port, with both ports of all ten macros active in the workload.
 Item                                  Per block           24 blocks
 ===================================== =================== =====================
 macros, 10 x 2 ports x 1.5 mW         30 mW               720 mW
-logic, from the workload's activity   not yet measured    not yet measured
+macros as read (leakage included)     31.6 mW             758 mW
+logic and clocks, workload's activity 40.9 mW             982 mW
+block in all (run full-2, sign-off)   72.5 mW             1,740 mW
 ===================================== =================== =====================
 
 The static IR drop inside the block is at most 3% on each rail, measured at
-the workload's power from the block's supply pins. The drop of the chip grid
+the workload's power from the block's supply pins; run full-2 read 1.49% on
+VDD and 2.17% on VSS. The platform's register-file views carry placeholder
+internal energy (5.4 mW a macro on the workload, whatever the traffic);
+sign-off reads a copy without it (flow/macro_lib.py) and adds the specified
+3.0 mW per macro, so a chip-level power analysis that reads the platform's
+views directly counts about 8.4 mW for each macro instead of 3.0. The drop of the chip grid
 to those pins adds to it, so the chip's own limit must leave that 3% to the
 block.
