@@ -176,16 +176,25 @@ $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 # Routed ECO
 # ----------------------------------------------------------------------------
 
-ECO_SOURCE = $(FLOW_WORK)/results/asap7/dmc/base
-ECO_SPEF   = build/signoff/full/parasitics
-ECO_LOG    = $(FLOW_WORK)/logs/asap7/dmc/eco/6_eco.log
+# Slew, setup and hold repair on the routed and filled layout of the base
+# variant (flow/eco.tcl), from that layout's own extraction. ORFS then
+# reports and streams the result as the variant eco. Not part of `make
+# signoff`: on full-2 its detailed route stopped four times on pins without
+# an access point (DRT-1231), each stop starting the router's passes over
+# the whole block again, and it was stopped after 2 hours (runs/full-3.rst).
+ECO_SOURCE  = $(FLOW_WORK)/results/asap7/dmc/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/dmc/eco
+ECO_LOG     = $(FLOW_WORK)/logs/asap7/dmc/eco/6_eco.log
 
 .PHONY: eco
 
-# The edits start from the sign-off extraction of the base layout, and ORFS
-# then reports and streams the result as its own variant.
 eco: FLOW_VARIANT = eco
 eco: | $(ECO_SOURCE)/6_final.odb
-	$(FLOW_MAKE) DMC_LAYOUT=$(ECO_SOURCE)/6_final.odb DMC_SPEF_DIR=$(ECO_SPEF) DMC_ECO_LOG=$(ECO_LOG) \
+	rm -rf $(ECO_RESULTS) $(dir $(ECO_LOG)) $(FLOW_WORK)/objects/asap7/dmc/eco $(FLOW_WORK)/reports/asap7/dmc/eco
+	$(FLOW_MAKE) DMC_LAYOUT=$(ECO_SOURCE)/6_final.odb DMC_SPEF=$(ECO_SOURCE)/6_final.spef DMC_ECO_LOG=$(ECO_LOG) \
 	  RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) do-6_report do-gds
+
+$(ECO_RESULTS)/6_final.odb: | $(ECO_SOURCE)/6_final.odb
+	$(MAKE) -f flow.mk eco

@@ -93,6 +93,8 @@ export HOLD_SLACK_MARGIN       = 15
 # the DFI inputs' hold delay as delay-cell chains (hold_dfi.tcl); the
 # resizer then mends what is left.
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_grt.tcl
+# After the global route's repair: long wires, slew and hold (post_grt.tcl).
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_grt.tcl
 export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7

@@ -1,12 +1,30 @@
 # ============================================================================
-# eco.tcl : slew and DFI setup repair on the routed layout
+# eco.tcl : slew, setup and hold repair on the routed layout
 # ============================================================================
+
+# One round on the routed and filled database: timing from the layout's
+# own extraction (the flow's 6_final.spef, the same extraction rules and
+# via resistances that sign-off reads), slew repair, setup repair, hold
+# repair, legalisation of the new and resized cells only, and incremental
+# global and detailed routing of the nets they touch. The result is saved
+# as 6_1_fill.odb of the ECO variant, which ORFS then reports and streams.
+#
+# Settings, each with its reason:
+#   slew_margin  repair_design aims 10% under the 0.32 ns limit, since the
+#                rerouted wires of the edits are longer than estimated.
+#   setup_margin setup is repaired to +10 ps, for the same reason.
+#   hold_margin  hold at FF is repaired to +5 ps: the flow's SDC carries
+#                the 8 ps hold uncertainty of the specification already.
 
 set start [clock seconds]
 
 proc step {name} {
   puts [format "eco: %-28s %6d s" $name [expr {[clock seconds] - $::start}]]
 }
+
+set slew_margin  10
+set setup_margin 10
+set hold_margin  5
 
 # ----------------------------------------------------------------------------
 # Libraries, layout, constraints and parasitics
@@ -25,12 +43,11 @@ set ::clock_tree_built 1
 read_sdc $::env(DMC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
-proc read_parasitics {slow fast} {
-  read_spef -corner slow $slow
-  read_spef -corner fast $fast
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(DMC_SPEF)
 }
-read_parasitics $::env(DMC_SPEF_DIR)/SS.spef $::env(DMC_SPEF_DIR)/FF.spef
 step "loaded"
 
 # ----------------------------------------------------------------------------
@@ -40,6 +57,11 @@ step "loaded"
 proc worst_path {delay corner} {
   set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
   return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+proc failing {delay corner} {
+  return [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+                     -group_path_count 100000 -endpoint_path_count 1]]
 }
 
 proc slew_violators {} {
@@ -57,36 +79,66 @@ proc slew_violators {} {
 
 proc timing_summary {label} {
   lassign [worst_path max slow] setup setup_end
-  set failing [llength [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-                          -group_path_count 100000 -endpoint_path_count 1]]
   lassign [worst_path min fast] hold hold_end
-  set slew [expr {[llength [slew_violators]] / 2}]
-  puts [format "eco: %-7s setup SS %8.1f ps (%d endpoints)  %s" $label $setup $failing $setup_end]
-  puts [format "eco: %-7s hold FF  %8.1f ps  %s" $label $hold $hold_end]
+  set slew [llength [lsort -unique [dict keys [slew_violators]]]]
+  puts [format "eco: %-7s setup SS %8.1f ps (%d endpoints)  %s" $label $setup [failing max slow] $setup_end]
+  puts [format "eco: %-7s hold FF  %8.1f ps (%d endpoints)  %s" $label $hold [failing min fast] $hold_end]
   puts [format "eco: %-7s slew violations %d" $label $slew]
+  report_tns -digits 1
 }
 
 timing_summary before
 report_check_types -max_slew -violators
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
 step "timed"
 
 # ----------------------------------------------------------------------------
-# Incremental routing
+# State before the edits
 # ----------------------------------------------------------------------------
 
 remove_fillers
+
+# Each instance's master, location and orientation, and each net's pins,
+# without the fill cells, so that the nets to route again can be found
+# after the edits.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+array set before_inst {}
+foreach inst [$block getInsts] {
+  set before_inst([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+array set before_net {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set before_net([$net getName]) [net_pins $net]
+  }
+}
+step "state saved"
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [file normalize [info script]]] grt_layers.tcl]
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Slew repair
-# ----------------------------------------------------------------------------
+repair_design -slew_margin $slew_margin
+timing_summary design
 
-# Drivers of pins over the limit are upsized one drive step a pass, within
-# the same function and threshold voltage.
-set dont_use $::env(DONT_USE_CELLS)
+# Pins that repair_design leaves over the limit: their drivers are upsized
+# one drive step a pass, within the same function and threshold voltage.
 proc allowed {name} {
-  foreach pattern $::dont_use {
+  foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
       return 0
     }
@@ -121,7 +173,6 @@ proc larger_master {name} {
   return ""
 }
 
-set resized {}
 for {set pass 1} {$pass <= 4} {incr pass} {
   set drivers [dict create]
   foreach {pin slack} [slew_violators] {
@@ -141,7 +192,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     puts "eco: $name [[$inst getMaster] getName] -> $master"
     replace_cell $cell $master
-    lappend resized [$inst getName]
     incr changed
   }
   puts "eco: slew pass $pass, [dict size $drivers] drivers, $changed upsized"
@@ -149,125 +199,97 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
-set resized [lsort -unique $resized]
 step "slew repaired"
 
-# ----------------------------------------------------------------------------
-# DFI setup repair
-# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+timing_summary setup
+step "setup repaired"
 
-# The hold chains were grown on placement parasitics and left extra delay.
-# One chain cell is taken out next to the register per pass while the
-# predicted FF hold slack keeps the margin. A cell is counted at 40 ps,
-# above its FF delay, because the routed timing here cannot see the wire
-# that will join the chain again. The cell is unlinked in the database,
-# because remove_buffers asks the incremental global router for a routed
-# segment at the pin (GRT-0703), which this session never built.
-set hold_margin 5.0
-set cell_delay  40.0
-set chain_cell  HB4xp67_ASAP7_75t_SL
-set removed     {}
-set joined      {}
-
-proc pin_slack {pin side} {
-  set slack [get_property $pin $side]
-  if {$slack eq "" || $slack eq "INF"} {
-    return 1e9
-  }
-  return [expr {$slack * 1.0}]
-}
-
-for {set pass 1} {$pass <= 8} {incr pass} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path endpoint]
-  }
-  set chains {}
-  foreach pin $endpoints {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set cell [get_cells -of_objects $driver]
-    if {[get_property $cell ref_name] ne $chain_cell} {
-      continue
-    }
-    set hold [pin_slack $pin slack_min]
-    if {$hold - $cell_delay < $hold_margin} {
-      puts [format "eco: %s kept, hold %.1f ps" [get_full_name $pin] $hold]
-      continue
-    }
-    lappend chains [list $pin $cell [pin_slack $pin slack_max] $hold]
-  }
-  if {[llength $chains] == 0} {
-    break
-  }
-  foreach entry $chains {
-    lassign $entry pin cell setup hold
-    set buffer [sta::sta_to_db_inst $cell]
-    set name   [$buffer getName]
-    set input  [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    if {[llength [$output getBTerms]] > 0} {
-      error "$name drives a port"
-    }
-    foreach load [$output getITerms] {
-      if {[$load getInst] ne $buffer} {
-        $load disconnect
-        $load connect $input
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    lappend removed $name
-    lappend joined [$input getName]
-    puts [format "eco: pass %d %s less %s, setup %.1f hold %.1f ps before" $pass [get_full_name $pin] $name $setup $hold]
-  }
-}
-timing_summary edited
-step "chains shortened"
-puts "eco: [llength $resized] cells upsized, [llength $removed] chain cells removed"
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+timing_summary hold
+step "hold repaired"
 
 # ----------------------------------------------------------------------------
-# Placement
+# Placement of the new and resized cells
 # ----------------------------------------------------------------------------
 
-array set origin {}
-foreach inst [$block getInsts] {
-  set origin([$inst getName]) [concat [$inst getLocation] [$inst getOrient]]
-}
-
-detailed_placement
-check_placement
-
-set dirty {}
+# Unchanged cells are locked, so only new and resized cells move; their
+# status is given back afterwards.
+set new_cells     {}
+set resized_cells {}
+set locked        {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[lsearch -exact -sorted $resized $name] < 0 && [info exists origin($name)]
-      && $origin($name) eq [concat [$inst getLocation] [$inst getOrient]]} {
+  if {![info exists before_inst($name)]} {
+    lappend new_cells $name
     continue
+  }
+  if {[lindex $before_inst($name) 0] ne [[$inst getMaster] getName]} {
+    lappend resized_cells $name
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed_cells 0
+foreach name [array names before_inst] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+puts "eco: [llength $new_cells] cells added, [llength $resized_cells] resized, $removed_cells removed"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step "placed"
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+# A net is routed again when it touches a cell that is new, resized or
+# moved, or when its pins differ from before the edits.
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before_inst($name)]} {
+    lassign $before_inst($name) master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+        && $orient eq [$inst getOrient]} {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend dirty $net
+      dict set dirty [$net getName] $net
     }
   }
 }
-# A joined net can be merged away again by a later pass, so it is kept by
-# name until here.
-foreach name $joined {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    lappend dirty $net
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists before_net($name)] || $before_net($name) ne [net_pins $net]} {
+    dict set dirty $name $net
   }
 }
-set dirty [lsort -unique $dirty]
-foreach net $dirty {
+set wires 0
+dict for {name net} $dirty {
+  puts "eco: route again $name"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr wires
   }
 }
-puts "eco: [llength $dirty] nets to route again"
-step "placed"
+puts "eco: [dict size $dirty] nets to route again, $wires wires removed"
+step "nets cleared"
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -358,10 +380,15 @@ step "written"
 # Routed timing
 # ----------------------------------------------------------------------------
 
+# The same via resistances as the final report (final_rc.tcl) and the
+# platform's extraction rules.
+source $::env(PRE_FINAL_REPORT_TCL)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-read_parasitics $::env(RESULTS_DIR)/6_1_fill.spef $::env(RESULTS_DIR)/6_1_fill.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
+}
 timing_summary after
 report_check_types -max_slew -violators
 step "extracted"
