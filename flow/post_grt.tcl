@@ -14,13 +14,24 @@
 set dmc_max_wire 80
 set dmc_slew_margin 20
 
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Slew and wire length are repaired on the placement estimate: with the
+# global-route estimate the router stopped on a new buffer's net with
+# GRT-0183 (heap underflow) in a trial on full-2's global-route database.
+# Hold is then repaired on the global-route estimate. After each repair
+# the new cells are legalised inside an incremental route, as the stage's
+# own repairs do.
+estimate_parasitics -placement
 repair_design -max_wire_length $dmc_max_wire -slew_margin $dmc_slew_margin -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
 detailed_placement
-check_placement -verbose
 global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
 estimate_parasitics -global_routing
 
 puts "post_grt: after long-wire, slew and hold repair"
