@@ -14,13 +14,14 @@
 set dmc_max_wire 80
 set dmc_slew_margin 20
 
-# Slew and wire length are repaired on the placement estimate: with the
-# global-route estimate the router stopped on a new buffer's net with
-# GRT-0183 (heap underflow) in a trial on full-2's global-route database.
-# Hold is then repaired on the global-route estimate. After each repair
-# the new cells are legalised inside an incremental route, as the stage's
-# own repairs do.
-estimate_parasitics -placement
+# The order is the stage's own repairs': each repair on the global-route
+# estimate, then legalisation inside an incremental route. Two other orders
+# failed: a repair inside an open incremental route stopped the router with
+# GRT-0183 (heap underflow; a trial on full-2's global-route database whose
+# session had run no full global route), and a repair on the placement
+# estimate crashed the incremental route in GlobalRouter::addDirtyNet on
+# the new buffers' nets (in the flow, and in a trial).
+estimate_parasitics -global_routing
 repair_design -max_wire_length $dmc_max_wire -slew_margin $dmc_slew_margin -verbose
 global_route -start_incremental
 detailed_placement
