@@ -164,7 +164,7 @@ targets:
 | `make -f flow.mk pin-table` | the pin position table of doc/pinout.rst |
 | `make -f flow.mk route-image` | the routed layout picture (runs/img/full2_route.png) from the GDS |
 | `make macro-libs` | sign-off copies of the register files' Liberty views with the placeholder internal energy set to 0 (flow/macro_lib.py), so each counts the specified 3.0 mW; `bench`, `early` and `signoff` build them |
-| `make -f flow.mk eco` | slew and DFI setup edits on the routed database as variant `eco` (first version, written for full-1, not yet routed to the end) |
+| `make -f flow.mk eco` | slew, setup and hold repair on the routed database as variant `eco` (flow/eco.tcl); not part of `make signoff`, since on full-2 its detailed route restarted on pins without an access point and was stopped after 2 hours (runs/full-3.rst, section 3) |
 
 ## Layout of the repository
 
