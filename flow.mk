@@ -179,7 +179,7 @@ $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 # Slew, setup and hold repair on the routed and filled layout of the base
 # variant (flow/eco.tcl), from that layout's own extraction. ORFS then
 # reports and streams the result as the variant eco. Not part of `make
-# signoff`: on full-2 its detailed route stopped four times on pins without
+# signoff`: on full-2 its detailed route stopped three times on pins without
 # an access point (DRT-1231), each stop starting the router's passes over
 # the whole block again, and it was stopped after 2 hours (runs/full-3.rst).
 ECO_SOURCE  = $(FLOW_WORK)/results/asap7/dmc/base

@@ -31,6 +31,9 @@ ci-4      862cb27  placement    +69        0         -        0.193    -     161
 full-2    7991d31  clock tree   +35.6      -         -137     -        -     -            -
 full-2    7991d31  global route -          -         -        0        -     -            -
 full-2    7991d31  sign-off     -7.0       -55.8     +0.5     -        0     15023        84001
+full-3    4aac4b9  clock tree   +69.3      -         -140     -        -     -            -
+full-3    ee98c24  global route +10.0      0         +14.9    0        -     -            -
+full-3    ee98c24  sign-off     -21.5      -301      +6.6     -        0     15232        84001
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -44,6 +47,12 @@ The full-2 rows (runs/full-2.rst) follow the full-1 rules; its clock tree
 row is the flow's slack before post-tree setup repair and hold after it,
 and its global route row has no slack because the flow stage wrote no timing
 report. Its sign-off ran from the commit of its flow and RTL.
+
+The full-3 rows (runs/full-3.rst) follow the full-2 rules; its global route
+row is the flow's slack on the global-route estimate after the
+post-global-route hook, and its TNS there is the flow's 0. Its stages to the
+clock tree ran from a fresh clone of 4aac4b9, the rest after ee98c24 was
+pulled into that clone (that commit changes only flow/post_grt.tcl).
 
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
@@ -59,3 +68,5 @@ commit. The records below give the detail.
 * ci-4.rst : CI rehearsal and first placement of the RTL changed for the second review
 * full-2.rst : second full pass, RTL with the review fixes; flow SDC with tree clocks at the
   multiplexers, per-layer global-route capacity, denser M8/M9 straps, register files at 3.0 mW
+* full-3.rst : ``make signoff`` from a fresh clone, with repair margins and long-wire buffers
+  after the global route; the routed ECO tried on full-2

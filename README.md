@@ -9,21 +9,20 @@ encoded per beat; read data is corrected, buffered and returned as 256-bit
 flits. The block is hardened flat in ASAP7 with ten two-clock register files
 and is timed in three modes: `func`, `shift` and `capture`.
 
-<img src="runs/img/full2_route.png" width="480" alt="dmc routed (run full-2)">
+<img src="runs/img/full3_route.png" width="480" alt="dmc routed (run full-3)">
 
-The design is **not signed off**. The second full pass (run full-2, commit
-7991d31) lays out the RTL with the four changes made after the freeze for
-the second review of the plan: routed with no router violation in 1 h 38 min,
-filled and streamed to GDS. The whole sign-off in `func`, `shift` and
-`capture` at SS, TT and FF passed 24 checks, DRC, LVS, equivalence, gate
-simulation, crossings, static IR drop (1.49% VDD, 2.17% VSS) and the shift
-port budgets among them. Open (signoff/pending): setup at SS missed by 7.0
-ps on 11 write-queue endpoints, and 46 pins at SS (26 at FF) over the 0.32 ns
-slew limit. Its verdict was SIGNOFF FAIL only because four pending rows of
-full-1 (IR drop and shift budgets) had nothing left to fail under them; they
-are removed, and the sign-off has not been run again since. The clock trees
-miss the project's insertion and mclk skew limits at SS (tests/pending). The
-pin order is published (section "RTL freeze").
+The design is **not signed off**. The third full pass (run full-3) is
+`make signoff` from a fresh clone (commit 4aac4b9, with the post-global-route
+hook of ee98c24): synthesis to GDS, routed with no router violation, and the
+whole sign-off in `func`, `shift` and `capture` at SS, TT and FF, which
+passed 25 checks, DRC, LVS, equivalence, gate simulation, crossings, static
+IR drop (1.48% VDD, 2.06% VSS) and slew among them; the slew misses of
+full-2 are gone. Open (signoff/pending): setup at SS missed by 21.5 ps on
+21 write-queue endpoints, and one clock pin at 68.3 ps against the 60 ps
+clock slew limit at TT. Its verdict, SIGNOFF FAIL, also counts the full-2
+slew row, which had nothing left under it and is removed since. The clock
+trees miss the project's insertion and mclk skew limits at SS
+(tests/pending). The pin order is published (section "RTL freeze").
 
 ## Targets and results
 
@@ -33,32 +32,36 @@ clock figures use placement parasitics after the tree.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; slack and electrical open, ir and sdc failed only on stale pending rows (removed since) | full-2, 7991d31 |
-| Setup, SS, func and capture | 0 ps | -7.0 ps (11 write-queue endpoints, -55.8 ps in all) | full-2, sign-off |
-| Setup, SS, shift | 0 ps | +274 ps | full-2, sign-off |
-| Setup, TT and FF, every mode | 0 ps | +169 ps (TT), +241 ps (FF) | full-2, sign-off |
-| Hold, every mode | 0 ps | +30.4 (SS), +16.3 (TT), +0.5 ps (FF) | full-2, sign-off |
-| Slew | 0.32 ns | 46 pins over at SS, 26 at FF (worst 0.432 ns) | full-2, sign-off |
-| Router violations, DRC, LVS | none | 0, 0, pass | full-2, sign-off |
-| IR drop, static | 3% per rail | 1.49% VDD, 2.17% VSS | full-2, sign-off |
-| Power on the workload | - | 72.5 mW (31.6 mW in the register files, 3.0 mW each as specified) | full-2, sign-off |
-| Shift port budgets | from each domain's mean clock arrival | pass | full-2, sign-off |
-| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-2, scan check |
-| Skew, macro clock pins included | at most 80 ps per domain | nclk 79 ps (SS), 71 ps (FF); mclk 103 ps (SS), 71 ps (FF) | full-2, clock check |
-| Insertion through each controller | at most 350 ps | up to 444 ps nclk, 401 ps mclk (SS, func); 303 and 267 ps (FF) | full-2, clock check |
-| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 84,001 at synthesis (76,912 logic cells) | full-2, sign-off |
-| Utilization | 52% after routing | 51.3% | full-2, layout check |
-| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | full-2, layout check |
-| SLVT share | at most 25% of cells | 14.6% of 101,628 cells | full-2, layout check |
-| Peak throughput | 2.0 mclk per line | 2.0 | full-2, sign-off |
-| Bench runs | all pass | 12 of 12 | full-2, sign-off |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full-2, sign-off |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | full-2, sign-off |
-| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-2, sign-off |
-| CI from a clean checkout | well inside 180 min | 1,367 s | rehearsal of 7991d31 |
+| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; slack open, clocks failed (one clock pin at TT), electrical failed only on the stale full-2 slew row (removed since) | full-3, 4aac4b9 + ee98c24 |
+| Setup, SS, func and capture | 0 ps | -21.5 ps (21 write-queue endpoints, -301 ps in all) | full-3, sign-off |
+| Setup, SS, shift | 0 ps | +282 ps | full-3, sign-off |
+| Setup, TT and FF, every mode | 0 ps | +269 ps (TT), +394 ps (FF) | full-3, sign-off |
+| Hold, every mode | 0 ps | +28.3 (SS), +16.8 (TT), +6.6 ps (FF) | full-3, sign-off |
+| Slew | 0.32 ns | no pin over (worst 0.287 ns at SS) | full-3, sign-off |
+| Clock slew | 60 ps | one pin at 68.3 ps at TT (u_m_ack_sync.stage1); SS and FF pass | full-3, sign-off |
+| Router violations, DRC, LVS | none | 0, 0, pass | full-3, sign-off |
+| IR drop, static | 3% per rail | 1.48% VDD, 2.06% VSS | full-3, sign-off |
+| Power on the workload | - | 73.0 mW (31.5 mW in the register files, 3.0 mW each as specified) | full-3, sign-off |
+| Shift port budgets | from each domain's mean clock arrival | pass | full-3, sign-off |
+| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-3, scan check |
+| Skew, macro clock pins included | at most 80 ps per domain | nclk 70 ps (SS), 63 ps (FF); mclk 109 ps (SS), 79 ps (FF) | full-3, clock check |
+| Insertion through each controller | at most 350 ps | up to 428 ps nclk, 399 ps mclk (SS, func); 290 and 268 ps (FF) | full-3, clock check |
+| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 84,001 at synthesis (76,912 logic cells) | full-3, sign-off |
+| Utilization | 52% after routing | 51.9% | full-3, layout check |
+| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | full-3, layout check |
+| SLVT share | at most 25% of cells | 14.4% of 102,504 cells | full-3, layout check |
+| Peak throughput | 2.0 mclk per line | 2.0 | full-3, sign-off |
+| Bench runs | all pass | 12 of 12 | full-3, sign-off |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full-3, sign-off |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | full-3, sign-off |
+| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-3, sign-off |
+| `make signoff` from a fresh clone | every result rebuilt | synthesis to GDS, sign-off and own checks rebuilt; 3 h 21 min after the restart at global route (35.7 min before it) | full-3 |
+| CI from a clean checkout | well inside 180 min | 1,376 s | rehearsal of 4aac4b9 |
 
 The first full pass (run full-1, the frozen RTL) is recorded in
-runs/full-1.rst; runs/full-2.rst compares the two.
+runs/full-1.rst; runs/full-2.rst compares the two, and runs/full-3.rst
+records the pass of `make signoff` from a fresh clone and the routed ECO
+tried on full-2.
 
 Sign-off figures are written by `signoff run --record` into
 runs/signoff.csv, which the `record` check compares against.
@@ -76,7 +79,7 @@ owners (generated from the placed database by `make -f flow.mk pin-table`).
 Each RTL change after the freeze answers a review case of doc/design_review.rst
 (section 4) with a bench run that failed before it and passes after it. Run
 full-1 is laid out from the frozen RTL, so none of these is in its layout;
-run full-2 lays out all four.
+runs full-2 and full-3 lay out all four.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -94,24 +97,24 @@ model (all runs pass, coverage and mutants at their bars), the four-state and
 clock-controller simulations, the constraints of the three modes, the
 crossing list, and the flow to GDS with scan insertion, clock trees, hold
 repair, the DFI input delay chains, detailed routing and fill, whose layout
-passes sign-off's routing, DRC, LVS and static IR drop checks (run full-2).
+passes sign-off's routing, DRC, LVS, slew and static IR drop checks (run
+full-3, `make signoff` from a fresh clone).
 
 Open:
 
-- The misses of the whole sign-off of full-2 (signoff/pending): setup at SS
-  by 7.0 ps on 11 write-queue hold flags (u_sched.u_wq.g_hold[*].flag), and
-  46 pins at SS and 26 at FF over the 0.32 ns slew limit, mostly scan-in
-  pins of u_admit.wdb_wdata; the flow repairs slew with no margin. No ECO
-  round ran on full-2: flow/eco.tcl was written for full-1, its detailed
-  route stopped on DRT-1231 there and its hold guard is not sound
-  (runs/full-1.rst, section 9).
-- The whole sign-off has not run again since the four stale pending rows
-  were removed.
-- Clock insertion and skew (tests/pending): up to 444 ps at SS against 350,
-  and mclk skew 103 ps against 80 (run full-2).
-- `make signoff` has not run from a clean checkout (the flow to GDS takes
-  about 2 h 10 min on run full-2, detailed routing 1 h 38 min of it), and the hand-off
-  views were not built from the routed database.
+- The misses of the whole sign-off of full-3 (signoff/pending): setup at SS
+  by 21.5 ps on 21 write-queue hold flags (u_sched.u_wq.g_hold[*].flag from
+  u_sched.cmp_addr), which the flow reads at +10 ps or better before
+  routing even with a 20 ps setup margin at global route (full-2: -7.0 ps
+  with no margin); and one clock pin (u_m_ack_sync.stage1) at 68.3 ps
+  against the 60 ps clock slew limit at TT only, not yet looked into.
+- The routed ECO (flow/eco.tcl) met setup, hold and slew on full-2 in the
+  flow's view, but its detailed route restarted on pins without an access
+  point (DRT-1231) and was stopped after 2 hours, so no routed repair round
+  has finished (runs/full-3.rst, section 3).
+- Clock insertion and skew (tests/pending): up to 428 ps at SS against 350,
+  and mclk skew 109 ps against 80 (run full-3).
+- The hand-off views were not built from the routed database.
 - A configuration write answered within about 25 ns before a reset of
   `mclk` alone can be lost, and the register keeps its old value (dmc
   interface, section 5).
@@ -151,7 +154,7 @@ It runs the own checks against tests/pending (reference model self-test,
 clock-controller pulse simulation, four-state simulation), the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
 global placement, the placement check with its negative case, and the early
-sign-off of the placed database. A clean run of commit 7991d31 took 23 minutes. Other
+sign-off of the placed database. A clean run of commit 4aac4b9 took 23 minutes. Other
 targets:
 
 | Target | Does |
@@ -162,7 +165,7 @@ targets:
 | `make signoff` | every stage to GDS where missing, the whole sign-off run, and the own layout checks (scan shift through all 32 chains, clock insertion and skew in every mode and corner, utilization, SLVT share, outline and pin sides, four-state and clock-controller simulations), each with a negative run |
 | `make -f flow.mk views` | LEF, netlist, SPEF and Liberty per corner and mode of the final database |
 | `make -f flow.mk pin-table` | the pin position table of doc/pinout.rst |
-| `make -f flow.mk route-image` | the routed layout picture (runs/img/full2_route.png) from the GDS |
+| `make -f flow.mk route-image` | the routed layout picture (runs/img/full3_route.png) from the GDS |
 | `make macro-libs` | sign-off copies of the register files' Liberty views with the placeholder internal energy set to 0 (flow/macro_lib.py), so each counts the specified 3.0 mW; `bench`, `early` and `signoff` build them |
 | `make -f flow.mk eco` | slew, setup and hold repair on the routed database as variant `eco` (flow/eco.tcl); not part of `make signoff`, since on full-2 its detailed route restarted on pins without an access point and was stopped after 2 hours (runs/full-3.rst, section 3) |
 
