@@ -11,6 +11,8 @@ FLOW_VARIANT  ?= base
 FLOW_WORK      = build/flow
 FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/dmc/$(FLOW_VARIANT)
 FLOW_CHECK     = $(FLOW_WORK)/check/$(FLOW_VARIANT)
+# The signed-off layout: the base variant after the threshold-voltage swap
+VT_RESULTS     = $(FLOW_WORK)/results/asap7/dmc/vt
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
@@ -133,7 +135,7 @@ pin-table: | $(FLOW_RESULTS)/3_place.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS_LAYOUT  ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_LAYOUT  ?= $(VT_RESULTS)/6_final.odb
 VIEWS_DIR      = build/views
 VIEWS_MODES    = func shift capture
 VIEWS_CORNERS  = SS FF
@@ -198,3 +200,26 @@ eco: | $(ECO_SOURCE)/6_final.odb
 
 $(ECO_RESULTS)/6_final.odb: | $(ECO_SOURCE)/6_final.odb
 	$(MAKE) -f flow.mk eco
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swap on the routed layout
+# ----------------------------------------------------------------------------
+
+# Cells on the paths that miss setup at the slow corner go from LVT or RVT
+# to their SLVT twin (flow/eco_vt.tcl), timed from the base layout's own
+# extraction. A twin has the same outline and pin shapes, so nothing moves
+# and no wire changes. ORFS then reports the result and streams its GDS as
+# the variant vt, which `make signoff` signs off.
+.PHONY: vt
+
+vt: FLOW_VARIANT = vt
+vt: | $(ECO_SOURCE)/6_final.odb
+	rm -rf $(VT_RESULTS) $(FLOW_WORK)/logs/asap7/dmc/vt $(FLOW_WORK)/objects/asap7/dmc/vt $(FLOW_WORK)/reports/asap7/dmc/vt
+	$(FLOW_MAKE) DMC_LAYOUT=$(ECO_SOURCE)/6_final.odb DMC_SPEF=$(ECO_SOURCE)/6_final.spef \
+	  RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt run
+	test -s $(VT_RESULTS)/6_1_fill.odb
+	cp $(VT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) do-6_report do-gds
+
+$(VT_RESULTS)/6_final.odb: | $(ECO_SOURCE)/6_final.odb
+	$(MAKE) -f flow.mk vt

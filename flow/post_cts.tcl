@@ -87,6 +87,113 @@ foreach entry $::dmc_macro_clocks {
     [$buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang a lone register on a leaf buffer far from it
+# (run full-3: u_m_ack_sync.stage1, 100 um from its leaf buffer, 68.3 ps
+# of clock slew at TT against 60 allowed). Each register clock pin more than
+# dmc_far_sink um from its leaf buffer moves to the nearest leaf buffer of
+# the same tree, where that one is at most half as far. Leaves of one tree
+# are found by walking each leaf net up through the tree's buffers to the
+# first net not driven by a buffer (a port, a clock controller or a clock
+# gate), so that a register never changes its clock or its gate.
+set ::dmc_far_sink 45.0
+
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# A standard cell's clock input (flop or clock gate); macro pins have
+# their own buffers (above).
+proc register_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && [$master getType] eq "CORE"}]
+}
+
+proc rehang_far_sinks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$::dmc_far_sink * $dbu}]
+  # leaf nets: clock nets driven by a buffer that clock a register
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [register_pin $iterm]} {
+        incr registers
+      }
+    }
+    if {$driver ne "" && $registers > 0 && [string match "BUF*" [[$driver getMaster] getName]]} {
+      dict lappend leaves [[tree_root $net] getName] [list $net $driver]
+    }
+  }
+  set moved 0
+  dict for {root list} $leaves {
+    foreach leaf $list {
+      lassign $leaf net driver
+      lassign [$driver getLocation] dx dy
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![register_pin $iterm]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] sx sy
+        set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+        if {$distance <= $limit} {
+          continue
+        }
+        set best ""
+        set best_distance $distance
+        foreach other $list {
+          lassign $other other_net other_driver
+          lassign [$other_driver getLocation] ox oy
+          set d [expr {abs($sx - $ox) + abs($sy - $oy)}]
+          if {$d < $best_distance} {
+            set best $other_net
+            set best_distance $d
+          }
+        }
+        if {$best eq "" || $best_distance > $distance / 2} {
+          puts [format "post_cts: %s/%s stays %.1f um from its leaf buffer on %s" \
+                  [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$distance / double($dbu)}] [$net getName]]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        puts [format "post_cts: %s/%s from %s (%.1f um) to %s (%.1f um), tree %s" \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+                [expr {$distance / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}] $root]
+      }
+    }
+  }
+  puts "post_cts: $moved register clock pins moved to a nearer leaf buffer"
+}
+
+rehang_far_sinks
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+
 # Legal sites for the new buffers before timing is read
 global_connect
 detailed_placement
