@@ -114,10 +114,11 @@ place-image: | $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: route-image
 
-# routing layers M2 to M7 of the streamed GDS (runs/img/*_route.png)
-route-image: | $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(FLOW_CHECK)
-	klayout -b -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=$(FLOW_CHECK)/route.png -r flow/gds_image.py
+# routing layers M2 to M7 of the signed-off GDS, variant vt
+# (runs/img/*_route.png)
+route-image: | $(VT_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_WORK)/check/vt
+	klayout -b -rd gds=$(VT_RESULTS)/6_final.gds -rd png=$(FLOW_WORK)/check/vt/route.png -r flow/gds_image.py
 
 # ----------------------------------------------------------------------------
 # Published pin order

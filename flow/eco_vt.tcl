@@ -18,7 +18,8 @@
 # that still has a twin. A swap is taken back when the hold slack through
 # the cell's output falls under the hold margin at any corner. Passes end
 # when no path fails, when no path has a cell left to swap, or after
-# max_passes.
+# max_passes. A last pass swaps the drivers of pins within 5% of the slew
+# limit, under the same hold check.
 #
 # Settings, each with its reason:
 #   setup_margin the paths are swapped to +3 ps, not 0: the sign-off
@@ -66,6 +67,10 @@ if {[info exists ::env(DMC_SPEF)]} {
   estimate_parasitics -placement
 }
 step "loaded"
+
+# The constraints as read, before the slew target below tightens them for
+# this session only.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # ----------------------------------------------------------------------------
 # Timing summary
@@ -247,6 +252,63 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   }
 }
 puts "eco_vt: [llength $swaps] cells swapped to SLVT, $reverted taken back for hold"
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# Pins within 5% of the 320 ps slew limit at either corner (run full-4
+# before this pass: five scan-enable pins at 321.1 ps at FF): each one's
+# driver goes to its SLVT twin, which drives harder in the same outline,
+# under the same hold check as above.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin $slack
+    }
+  }
+  return $pins
+}
+
+set slew_target 304
+set_max_transition $slew_target [current_design]
+set near [slew_violators]
+puts "eco_vt: [expr {[llength $near] / 2}] pin entries over $slew_target ps"
+set drivers [dict create]
+foreach {pin slack} $near {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $driver]
+  }
+}
+set slew_swaps 0
+dict for {name out_pin} $drivers {
+  set master [get_property [get_cells $name] ref_name]
+  set new [twin $master]
+  if {[dict exists $clock_insts $name] || $new eq ""} {
+    puts "eco_vt: slew driver $name ($master) has no twin to take"
+    continue
+  }
+  replace_cell [get_cells $name] $new
+  set hold [hold_through $out_pin]
+  if {$hold < $hold_margin} {
+    replace_cell [get_cells $name] $master
+    incr reverted
+    puts [format "eco_vt: %s %s -> %s taken back, hold %.1f ps" $name $master $new $hold]
+    continue
+  }
+  lappend swaps [list $name $master $new]
+  incr slew_swaps
+  puts "eco_vt: $name $master -> $new (slew)"
+}
+set left [slew_violators]
+puts "eco_vt: $slew_swaps slew drivers swapped; [expr {[llength $left] / 2}] pin entries left over $slew_target ps"
+set_max_transition 320 [current_design]
+set over [slew_violators]
+puts "eco_vt: [expr {[llength $over] / 2}] pin entries over the 320 ps limit"
 timing_summary after
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -digits 1
@@ -283,5 +345,4 @@ puts [format "eco_vt: SLVT %d of %d core cells (%.1f%%)" $slvt $cells [expr {100
 # ----------------------------------------------------------------------------
 
 write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 step "written"
