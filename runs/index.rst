@@ -34,6 +34,10 @@ full-2    7991d31  sign-off     -7.0       -55.8     +0.5     -        0     150
 full-3    4aac4b9  clock tree   +69.3      -         -140     -        -     -            -
 full-3    ee98c24  global route +10.0      0         +14.9    0        -     -            -
 full-3    ee98c24  sign-off     -21.5      -301      +6.6     -        0     15232        84001
+full-4    5dbe8a5  clock tree   +69.3      -         -140     -        -     -            -
+full-4    5dbe8a5  global route +19.2      -         +14.7    0        -     -            -
+full-4a   5dbe8a5  sign-off     +14.8      0         +6.3     -        0     15247        84001
+full-4b   520325f  sign-off     +14.8      0         +6.3     -        0     15247        84001
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -54,6 +58,13 @@ post-global-route hook, and its TNS there is the flow's 0. Its stages to the
 clock tree ran from a fresh clone of 4aac4b9, the rest after ee98c24 was
 pulled into that clone (that commit changes only flow/post_grt.tcl).
 
+The full-4 rows (runs/full-4.rst) follow the full-3 rules. Both sign-off
+rows are of the vt variant (the routed base layout after the
+threshold-voltage swap): full-4a with setup swaps only, which failed on
+five slew pins at FF and on the stale pending rows of full-3, and full-4b
+with the slew pass, SIGNOFF PASS. The flow stages ran from 5dbe8a5; the
+vt stage and sign-off of full-4b ran with 520325f's files.
+
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
 commit. The records below give the detail.
@@ -70,3 +81,5 @@ commit. The records below give the detail.
   multiplexers, per-layer global-route capacity, denser M8/M9 straps, register files at 3.0 mW
 * full-3.rst : ``make signoff`` from a fresh clone, with repair margins and long-wire buffers
   after the global route; the routed ECO tried on full-2
+* full-4.rst : ``make signoff`` with an empty build folder, far clock sinks re-hung after the
+  tree, the threshold-voltage swap on the routed layout; SIGNOFF PASS

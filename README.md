@@ -9,20 +9,20 @@ encoded per beat; read data is corrected, buffered and returned as 256-bit
 flits. The block is hardened flat in ASAP7 with ten two-clock register files
 and is timed in three modes: `func`, `shift` and `capture`.
 
-<img src="runs/img/full3_route.png" width="480" alt="dmc routed (run full-3)">
+<img src="runs/img/full4_route.png" width="480" alt="dmc routed (run full-4)">
 
-The design is **not signed off**. The third full pass (run full-3) is
-`make signoff` from a fresh clone (commit 4aac4b9, with the post-global-route
-hook of ee98c24): synthesis to GDS, routed with no router violation, and the
-whole sign-off in `func`, `shift` and `capture` at SS, TT and FF, which
-passed 25 checks, DRC, LVS, equivalence, gate simulation, crossings, static
-IR drop (1.48% VDD, 2.06% VSS) and slew among them; the slew misses of
-full-2 are gone. Open (signoff/pending): setup at SS missed by 21.5 ps on
-21 write-queue endpoints, and one clock pin at 68.3 ps against the 60 ps
-clock slew limit at TT. Its verdict, SIGNOFF FAIL, also counts the full-2
-slew row, which had nothing left under it and is removed since. The clock
-trees miss the project's insertion and mclk skew limits at SS
-(tests/pending). The pin order is published (section "RTL freeze").
+The design is **signed off**: run full-4b, `make signoff
+SIGNOFF_FLAGS=--record` on a machine with an empty build folder, gave
+SIGNOFF PASS with 28 checks passed and signoff/pending empty: synthesis to
+GDS, routed with no router violation, a threshold-voltage swap of four
+cells on the routed layout (variant `vt`, no rerouting), and the whole
+sign-off in `func`, `shift` and `capture` at SS, TT and FF, with setup
++14.8 ps at SS, hold +6.3 ps at FF, slew and clock slew met, DRC, LVS,
+equivalence, gate simulation, crossings and static IR drop (1.51% VDD,
+2.14% VSS) among them. The flow stages ran from commit 5dbe8a5, the swap
+and sign-off from 520325f (which changes no earlier stage). The clock trees
+miss the project's own insertion and mclk skew limits at SS (tests/pending).
+The pin order is published (section "RTL freeze").
 
 ## Targets and results
 
@@ -32,36 +32,36 @@ clock figures use placement parasitics after the tree.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; slack open, clocks failed (one clock pin at TT), electrical failed only on the stale full-2 slew row (removed since) | full-3, 4aac4b9 + ee98c24 |
-| Setup, SS, func and capture | 0 ps | -21.5 ps (21 write-queue endpoints, -301 ps in all) | full-3, sign-off |
-| Setup, SS, shift | 0 ps | +282 ps | full-3, sign-off |
-| Setup, TT and FF, every mode | 0 ps | +269 ps (TT), +394 ps (FF) | full-3, sign-off |
-| Hold, every mode | 0 ps | +28.3 (SS), +16.8 (TT), +6.6 ps (FF) | full-3, sign-off |
-| Slew | 0.32 ns | no pin over (worst 0.287 ns at SS) | full-3, sign-off |
-| Clock slew | 60 ps | one pin at 68.3 ps at TT (u_m_ack_sync.stage1); SS and FF pass | full-3, sign-off |
-| Router violations, DRC, LVS | none | 0, 0, pass | full-3, sign-off |
-| IR drop, static | 3% per rail | 1.48% VDD, 2.06% VSS | full-3, sign-off |
-| Power on the workload | - | 73.0 mW (31.5 mW in the register files, 3.0 mW each as specified) | full-3, sign-off |
-| Shift port budgets | from each domain's mean clock arrival | pass | full-3, sign-off |
-| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-3, scan check |
-| Skew, macro clock pins included | at most 80 ps per domain | nclk 70 ps (SS), 63 ps (FF); mclk 109 ps (SS), 79 ps (FF) | full-3, clock check |
-| Insertion through each controller | at most 350 ps | up to 428 ps nclk, 399 ps mclk (SS, func); 290 and 268 ps (FF) | full-3, clock check |
-| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 84,001 at synthesis (76,912 logic cells) | full-3, sign-off |
-| Utilization | 52% after routing | 51.9% | full-3, layout check |
-| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | full-3, layout check |
-| SLVT share | at most 25% of cells | 14.4% of 102,504 cells | full-3, layout check |
-| Peak throughput | 2.0 mclk per line | 2.0 | full-3, sign-off |
-| Bench runs | all pass | 12 of 12 | full-3, sign-off |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full-3, sign-off |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | full-3, sign-off |
-| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-3, sign-off |
-| `make signoff` from a fresh clone | every result rebuilt | synthesis to GDS, sign-off and own checks rebuilt; 3 h 21 min after the restart at global route (35.7 min before it) | full-3 |
-| CI from a clean checkout | well inside 180 min | 1,376 s | rehearsal of 4aac4b9 |
+| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending | full-4b, 5dbe8a5 flow + 520325f swap and sign-off |
+| Setup, SS, func and capture | 0 ps | +14.8 ps (u_sched.cmp_addr to u_sched.u_wq.g_hold flags; -12.7 ps before the swap) | full-4b, sign-off |
+| Setup, SS, shift | 0 ps | +275 ps | full-4b, sign-off |
+| Setup, TT and FF, every mode | 0 ps | +269 ps (TT), +387 ps (FF) between registers; +168 ps (TT), +247 ps (FF) to outputs | full-4b, sign-off |
+| Hold, every mode | 0 ps | +27.5 (SS), +16.3 (TT), +6.3 ps (FF) | full-4b, sign-off |
+| Slew | 0.32 ns | no pin over (worst 0.3185 ns at FF, a scan-enable net of fanout 66) | full-4b, sign-off |
+| Clock slew | 60 ps | no pin over (worst 52.7 ps at TT) | full-4b, sign-off |
+| Router violations, DRC, LVS | none | 0, 0, pass | full-4b, sign-off |
+| IR drop, static | 3% per rail | 1.51% VDD, 2.14% VSS | full-4b, sign-off |
+| Power on the workload | - | 73.1 mW (31.5 mW in the register files, 3.0 mW each as specified) | full-4b, sign-off |
+| Shift port budgets | from each domain's mean clock arrival | pass | full-4b, sign-off |
+| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-4b, scan check |
+| Skew, macro clock pins included | at most 80 ps per domain | nclk 70 ps (SS), 64 ps (FF); mclk 109 ps (SS), 78.5 ps (FF) | full-4b, clock check |
+| Insertion through each controller | at most 350 ps | up to 432 ps nclk, 397 ps mclk (SS, func); 295 and 266 ps (FF) | full-4b, clock check |
+| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 84,001 at synthesis (76,912 logic cells) | full-4b, sign-off |
+| Utilization | 52% after routing | 51.9% | full-4b, layout check |
+| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | full-4b, layout check |
+| SLVT share | at most 25% of cells | 14.4% of 102,743 cells | full-4b, layout check |
+| Peak throughput | 2.0 mclk per line | 2.0 | full-4b, sign-off |
+| Bench runs | all pass | 12 of 12 | full-4b, sign-off |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full-4b, sign-off |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | full-4b, sign-off |
+| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-4b, sign-off |
+| `make signoff` with an empty build folder | every result rebuilt | synthesis to GDS, the swap, sign-off and own checks rebuilt; flow from the clock tree to GDS 2 h 52 min, swap 7 min, sign-off 27 min, own checks 11 min | full-4 |
+| CI from a clean checkout | well inside 180 min | {{CI}} | rehearsal of {{CICOMMIT}} |
 
 The first full pass (run full-1, the frozen RTL) is recorded in
 runs/full-1.rst; runs/full-2.rst compares the two, and runs/full-3.rst
 records the pass of `make signoff` from a fresh clone and the routed ECO
-tried on full-2.
+tried on full-2; runs/full-4.rst records the signed-off pass.
 
 Sign-off figures are written by `signoff run --record` into
 runs/signoff.csv, which the `record` check compares against.
@@ -95,26 +95,29 @@ review table (doc/design_review.rst), the two Murphi models (`make model`, no
 error in either), the full RTL at 48 entries, the testbench and reference
 model (all runs pass, coverage and mutants at their bars), the four-state and
 clock-controller simulations, the constraints of the three modes, the
-crossing list, and the flow to GDS with scan insertion, clock trees, hold
-repair, the DFI input delay chains, detailed routing and fill, whose layout
-passes sign-off's routing, DRC, LVS, slew and static IR drop checks (run
-full-3, `make signoff` from a fresh clone).
+crossing list, the flow to GDS with scan insertion, clock trees, hold
+repair, the DFI input delay chains, detailed routing, fill and the
+threshold-voltage swap on the routed layout, and the whole sign-off, which
+passes (run full-4b, SIGNOFF PASS, nothing pending). The hand-off views
+(`make -f flow.mk views`: LEF, netlist, SPEF and Liberty models at SS and
+FF in each mode, each model in a session of its own) were built from the
+signed-off layout of full-4b.
 
 Open:
 
-- The misses of the whole sign-off of full-3 (signoff/pending): setup at SS
-  by 21.5 ps on 21 write-queue hold flags (u_sched.u_wq.g_hold[*].flag from
-  u_sched.cmp_addr), which the flow reads at +10 ps or better before
-  routing even with a 20 ps setup margin at global route (full-2: -7.0 ps
-  with no margin); and one clock pin (u_m_ack_sync.stage1) at 68.3 ps
-  against the 60 ps clock slew limit at TT only, not yet looked into.
-- The routed ECO (flow/eco.tcl) met setup, hold and slew on full-2 in the
-  flow's view, but its detailed route restarted on pins without an access
-  point (DRT-1231) and was stopped after 2 hours, so no routed repair round
-  has finished (runs/full-3.rst, section 3).
-- Clock insertion and skew (tests/pending): up to 428 ps at SS against 350,
-  and mclk skew 109 ps against 80 (run full-3).
-- The hand-off views were not built from the routed database.
+- Clock insertion and skew, the project's own limits (tests/pending):
+  up to 432 ps of insertion at SS against 350, and mclk skew
+  109 ps against 80 (run full-4b); FF meets both. Sign-off's own clock
+  checks (tree, clock slew, port skew) pass.
+- The vt stage leaves 27 pin entries between 304 and 320 ps of slew on the
+  scan enable of u_rdp.capture_data, a wire-limited net of fanout 66 (worst
+  0.3185 ns at FF against 0.32): met, but with 1.5 ps to spare.
+- The routed ECO (flow/eco.tcl, `make -f flow.mk eco`) has never finished
+  its detailed route (runs/full-3.rst, section 3); `make signoff` does not
+  use it.
+- The flow is not bit-reproducible between runs: full-3 and full-4 ran
+  the same netlist to different placements (legalized HPWL 583,192 and
+  565,233 um), so a rebuild can land on other paths near the limits.
 - A configuration write answered within about 25 ns before a reset of
   `mclk` alone can be lost, and the register keeps its old value (dmc
   interface, section 5).
@@ -162,11 +165,12 @@ targets:
 | `make test` | own checks and bench through sign-off |
 | `make model` | both Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each from the previous stage's database |
-| `make signoff` | every stage to GDS where missing, the whole sign-off run, and the own layout checks (scan shift through all 32 chains, clock insertion and skew in every mode and corner, utilization, SLVT share, outline and pin sides, four-state and clock-controller simulations), each with a negative run |
-| `make -f flow.mk views` | LEF, netlist, SPEF and Liberty per corner and mode of the final database |
+| `make signoff` | every stage to GDS where missing, the threshold-voltage swap (variant `vt`), the whole sign-off run of that layout, and the own layout checks (scan shift through all 32 chains, clock insertion and skew in every mode and corner, utilization, SLVT share, outline and pin sides, four-state and clock-controller simulations), each with a negative run |
+| `make -f flow.mk views` | LEF, netlist, SPEF and Liberty per corner and mode of the signed-off database (variant `vt`), each Liberty view in a session of its own |
 | `make -f flow.mk pin-table` | the pin position table of doc/pinout.rst |
-| `make -f flow.mk route-image` | the routed layout picture (runs/img/full3_route.png) from the GDS |
+| `make -f flow.mk route-image` | the routed layout picture (runs/img/full4_route.png) from the signed-off GDS (variant `vt`) |
 | `make macro-libs` | sign-off copies of the register files' Liberty views with the placeholder internal energy set to 0 (flow/macro_lib.py), so each counts the specified 3.0 mW; `bench`, `early` and `signoff` build them |
+| `make -f flow.mk vt` | threshold-voltage swap on the routed database as variant `vt` (flow/eco_vt.tcl): cells on the paths that miss setup at SS go to their SLVT twin, which has the same outline and pins, so no cell moves and no wire changes; `make signoff` builds it and signs it off |
 | `make -f flow.mk eco` | slew, setup and hold repair on the routed database as variant `eco` (flow/eco.tcl); not part of `make signoff`, since on full-2 its detailed route restarted on pins without an access point and was stopped after 2 hours (runs/full-3.rst, section 3) |
 
 ## Layout of the repository
