@@ -14,8 +14,11 @@ from synthesis to GDS at 8 threads (detailed routing at 12) from commit
 5dbe8a5, then the new stage ``make -f flow.mk vt`` on the routed database,
 then the whole sign-off (``signoff run signoff/dmc.toml --record``) in
 ``func``, ``shift`` and ``capture`` at SS, TT and FF, and the project's own
-layout checks, all by ``make signoff SIGNOFF_FLAGS=--record``. The RTL is
-that of full-2 and full-3 (the frozen RTL with the four review fixes).
+layout checks. The flow stages ran as ``make -f flow.mk`` of the base
+variant's 6_final.odb (the target that ``make signoff`` builds first), the
+swap stage as ``make -f flow.mk vt``, and the rest as ``make signoff
+SIGNOFF_FLAGS=--record``. The RTL is that of full-2 and full-3 (the frozen
+RTL with the four review fixes).
 
 The stages to the clock tree were started first from 561e4b9; the clock
 tree stage was stopped during the global route, flow/post_cts.tcl was

@@ -11,9 +11,11 @@ and is timed in three modes: `func`, `shift` and `capture`.
 
 <img src="runs/img/full4_route.png" width="480" alt="dmc routed (run full-4)">
 
-The design is **signed off**: run full-4b, `make signoff
-SIGNOFF_FLAGS=--record` on a machine with an empty build folder, gave
-SIGNOFF PASS with 28 checks passed and signoff/pending empty: synthesis to
+The design is **signed off**: run full-4b rebuilt every result on a
+machine with an empty build folder (the flow stages by `make -f flow.mk`,
+started again once at the clock tree, then the swap stage and `make
+signoff SIGNOFF_FLAGS=--record`) and gave SIGNOFF PASS with 28 checks
+passed and signoff/pending empty: synthesis to
 GDS, routed with no router violation, a threshold-voltage swap of four
 cells on the routed layout (variant `vt`, no rerouting), and the whole
 sign-off in `func`, `shift` and `capture` at SS, TT and FF, with setup
