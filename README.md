@@ -58,7 +58,7 @@ clock figures use placement parasitics after the tree.
 | Coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | full-4b, sign-off |
 | Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-4b, sign-off |
 | `make signoff` with an empty build folder | every result rebuilt | synthesis to GDS, the swap, sign-off and own checks rebuilt; flow from the clock tree to GDS 2 h 52 min, swap 7 min, sign-off 27 min, own checks 11 min | full-4 |
-| CI from a clean checkout | well inside 180 min | {{CI}} | rehearsal of {{CICOMMIT}} |
+| CI from a clean checkout | well inside 180 min | 1,221 s (20 min), empty HOME | rehearsal of 5dbe8a5 |
 
 The first full pass (run full-1, the frozen RTL) is recorded in
 runs/full-1.rst; runs/full-2.rst compares the two, and runs/full-3.rst
@@ -159,7 +159,7 @@ It runs the own checks against tests/pending (reference model self-test,
 clock-controller pulse simulation, four-state simulation), the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
 global placement, the placement check with its negative case, and the early
-sign-off of the placed database. A clean run of commit 4aac4b9 took 23 minutes. Other
+sign-off of the placed database. A clean run of commit 5dbe8a5 took 20 minutes. Other
 targets:
 
 | Target | Does |
