@@ -96,7 +96,7 @@ Figure                                    full-3          full-4
 cells after synthesis                     84,011          84,011
 synthesis, floorplan, global placement    3.6, 4.5, 4.4   2.6, 4.5, 5.3
 (min)
-legalized HPWL (um)                       583,192         565,233
+legalized HPWL (um)                       583,192         583,192 [#]_
 clock tree stage (min)                    3.3             2.6
 setup before post-tree repair (ps)        +69.3           +69.3
 hold buffers after the tree               12,791          12,466
@@ -118,6 +118,9 @@ signal wire length (um), vias             803,963, 1.18 M 803,507, 1.18 M
 final report stage (min)                  4.8             4.1
 vt stage, its report and GDS (min)        -               7.1
 ========================================= =============== ===============
+
+.. [#] Corrected in runs/full-5.rst, section 4: this row first gave
+   565,233 um, the HPWL after the detailed placer's mirroring.
 
 The detailed router's passes went 38,521, 6,838, 5,402, 344, 62, 13, 12,
 12, 0. From the clock tree to the base GDS the flow took 2 h 52 min.

@@ -38,6 +38,9 @@ full-4    5dbe8a5  clock tree   +69.3      -         -140     -        -     -  
 full-4    5dbe8a5  global route +19.2      -         +14.7    0        -     -            -
 full-4a   5dbe8a5  sign-off     +14.8      0         +6.3     -        0     15247        84001
 full-4b   520325f  sign-off     +14.8      0         +6.3     -        0     15247        84001
+full-5    8e81367  clock tree   +69.3      -         -140     -        -     -            -
+full-5    8e81367  global route +19.2      -         +14.7    0        -     -            -
+full-5    8e81367  sign-off     +14.8      0         +6.3     -        0     15247        84001
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -65,6 +68,11 @@ five slew pins at FF and on the stale pending rows of full-3, and full-4b
 with the slew pass, SIGNOFF PASS. The flow stages ran from 5dbe8a5; the
 vt stage and sign-off of full-4b ran with 520325f's files.
 
+The full-5 rows (runs/full-5.rst) follow the full-4 rules. All three come
+from one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+8e81367, which repeated full-4's layout (same DEF and netlist) and gave
+SIGNOFF PASS.
+
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
 commit. The records below give the detail.
@@ -83,3 +91,5 @@ commit. The records below give the detail.
   after the global route; the routed ECO tried on full-2
 * full-4.rst : ``make signoff`` with an empty build folder, far clock sinks re-hung after the
   tree, the threshold-voltage swap on the routed layout; SIGNOFF PASS
+* full-5.rst : ``make signoff`` as one command from a fresh clone of 8e81367; SIGNOFF PASS,
+  the layout of full-4 repeated

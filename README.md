@@ -9,27 +9,29 @@ encoded per beat; read data is corrected, buffered and returned as 256-bit
 flits. The block is hardened flat in ASAP7 with ten two-clock register files
 and is timed in three modes: `func`, `shift` and `capture`.
 
-<img src="runs/img/full4_route.png" width="480" alt="dmc routed (run full-4)">
+<img src="runs/img/full5_route.png" width="480" alt="dmc routed (run full-5)">
 
-The design is **signed off**: run full-4b rebuilt every result on a
-machine with an empty build folder (the flow stages by `make -f flow.mk`,
-started again once at the clock tree, then the swap stage and `make
-signoff SIGNOFF_FLAGS=--record`) and gave SIGNOFF PASS with 28 checks
-passed and signoff/pending empty: synthesis to
-GDS, routed with no router violation, a threshold-voltage swap of four
-cells on the routed layout (variant `vt`, no rerouting), and the whole
-sign-off in `func`, `shift` and `capture` at SS, TT and FF, with setup
+The design is **signed off**: run full-5 is one `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 8e81367 with an empty
+build folder. In 4 h 15 min it rebuilt every result from the committed
+files (synthesis to GDS, routed with no router violation, a
+threshold-voltage swap of four cells on the routed layout, variant `vt`,
+no rerouting) and ran the whole sign-off in `func`, `shift` and `capture`
+at SS, TT and FF: SIGNOFF PASS with signoff/pending empty, with setup
 +14.8 ps at SS, hold +6.3 ps at FF, slew and clock slew met, DRC, LVS,
 equivalence, gate simulation, crossings and static IR drop (1.51% VDD,
-2.14% VSS) among them. The flow stages ran from commit 5dbe8a5, the swap
-and sign-off from 520325f (which changes no earlier stage). The clock trees
-miss the project's own insertion and mclk skew limits at SS (tests/pending).
-The pin order is published (section "RTL freeze").
+2.14% VSS) among them. It repeated run full-4b's layout (the same DEF and
+netlist) and figures. The clock trees miss the project's own insertion and
+mclk skew limits at SS (tests/pending). The pin order is published
+(section "RTL freeze").
 
 ## Targets and results
 
 Each measured figure names the run and commit that produced it
-(runs/index.rst). Placed timing uses ideal clocks and placement parasitics;
+(runs/index.rst). Run full-5 (commit 8e81367, one `make signoff` from a
+fresh clone) gave the figures of full-4b below again: 121 of the 122 figures
+of sign-off's report equal (the other is a simulation's run time), and the
+own layout and clock checks printed the same figures. Placed timing uses ideal clocks and placement parasitics;
 clock figures use placement parasitics after the tree.
 
 | Target | Requirement | Measured | Run, commit |
@@ -57,13 +59,14 @@ clock figures use placement parasitics after the tree.
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full-4b, sign-off |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | full-4b, sign-off |
 | Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-4b, sign-off |
-| `make signoff` with an empty build folder | every result rebuilt | synthesis to GDS, the swap, sign-off and own checks rebuilt; flow from the clock tree to GDS 2 h 52 min, swap 7 min, sign-off 27 min, own checks 11 min | full-4 |
+| `make signoff` from a clean checkout | every result rebuilt, one command | SIGNOFF PASS, 27 checks passed (lock not applicable in the clone's folder; it passes from the working copy), own checks 7 pass and the listed clock miss; 15,313 s (detailed route 2 h 33 min) | full-5, 8e81367 |
 | CI from a clean checkout | well inside 180 min | 1,221 s (20 min), empty HOME | rehearsal of 5dbe8a5 |
 
 The first full pass (run full-1, the frozen RTL) is recorded in
 runs/full-1.rst; runs/full-2.rst compares the two, and runs/full-3.rst
 records the pass of `make signoff` from a fresh clone and the routed ECO
-tried on full-2; runs/full-4.rst records the signed-off pass.
+tried on full-2; runs/full-4.rst records the signed-off pass, and runs/full-5.rst its repetition by one
+`make signoff` from a fresh clone.
 
 Sign-off figures are written by `signoff run --record` into
 runs/signoff.csv, which the `record` check compares against.
@@ -117,9 +120,9 @@ Open:
 - The routed ECO (flow/eco.tcl, `make -f flow.mk eco`) has never finished
   its detailed route (runs/full-3.rst, section 3); `make signoff` does not
   use it.
-- The flow is not bit-reproducible between runs: full-3 and full-4 ran
-  the same netlist to different placements (legalized HPWL 583,192 and
-  565,233 um), so a rebuild can land on other paths near the limits.
+- Routing is repeatable only at a fixed thread count: full-5 repeated
+  full-4 exactly at 8 threads (12 for detailed routing). Other thread
+  counts or tool versions can land on other paths near the limits.
 - A configuration write answered within about 25 ns before a reset of
   `mclk` alone can be lost, and the register keeps its old value (dmc
   interface, section 5).
