@@ -192,3 +192,77 @@ R4   ``mrst_n`` alone returns the     serious  The mclk-side registers take   be
                                                within about 25 ns before the
                                                reset can still be lost.
 ==== ================================ ======== ============================== =====================
+
+5 Clock tree review
+===================
+
+The fourth clock tree arrangement (section 9.4 of 'dmc specification') was
+reviewed before it was routed, from the requirements and the clocking plan
+with the change, against the figures of run full-5. The reviewer had no part
+in the change and worked insertion and skew in each mode and corner, the
+controllers' switching and hold at the DFI through it. The cases that held
+are listed below. Covers name the runs of runs/tree-1.rst (placement
+parasitics after the tree) and the routed run full-6, which is planned.
+
+==== ================================ ======== ============================== =====================
+ID   Failing case                     Severity Fix                            Cover
+==== ================================ ======== ============================== =====================
+C1   The draft gave no figures after  serious  The nclk controller moves      own clock check in
+     the change, and nclk insertion            west, between its pin and its  every mode and corner
+     in shift (382 ps) and func                clock-gate tree, and each      (run full-6,
+     (421 ps) was not shown to                 mode's figures are measured    planned), trials of
+     reach 350 ps.                             before routing.                run tree-1
+C2   A buffer at the pin leaves the   serious  A BUFx16f repeater every 70 um tree-1 trial t5c
+     trunk's own RC. The trunk                 on each trunk, one chain to    (trunk slew at most
+     slew reached 97 ps at the mclk            each group of loads.           46 ps), sign-off
+     controller and 145 to 178 ps                                             clock slew (full-6,
+     at the multiplexers' scan_clk                                            planned)
+     inputs (60 ps allowed).
+C3   A BUFx24 beside the nclk         minor    The nclk controller sits 51 um tree-1 trial t5c
+     multiplexer still drives two              from its clock-gate tree's     (multiplexer to root
+     roots 130 um apart, so it                 root, and the root buffer      inputs 35 ps)
+     gains little.                             drives 73 um.
+C4   Removing the mclk split buffer   serious  None. The ungated registers    own clock check skew,
+     moves the ungated registers               were the later half before     sign-off hold at FF
+     15 to 24 ps earlier than the              (median 404 against 392 ps)    and port skew
+     gated ones, which can widen               and are balanced after it      (full-6, planned)
+     the skew and cost hold at FF.             (350 against 356 ps).
+C5   A register-file branch could     serious  None needed. Sources are found tree-1 trial t5c,
+     take a buffer ahead of the                by walking from the            clock check counts
+     controller, which clocks it               multiplexer's output and stop  10 register-file
+     freely in capture and shift.              at every clock gate.           pins on each domain's
+                                                                              tree from its
+                                                                              multiplexer
+C7   The branch delay model was not   serious  Refitted on the first trial    own clock check skew
+     fitted, and an error of 20 ps             (22 ps a BUFx12f, 0.002        with the register-file
+     or more puts a register-file              ps/um2 between buffers, a      pins (full-6,
+     pin outside the register range.           buffer at the pin).            planned), tree-1
+C8   Long, wire-heavy branches keep   minor    None. Register-file pins sit   own clock check at FF
+     their wire delay at FF while              inside the register range at   (full-6, planned)
+     the cells speed up, so a pin              FF as well (207 to 213 ps
+     can land late at FF.                      against 197 to 235 ps, nclk,
+                                               trial t5c).
+C9   The DFI hold chains were grown   minor    None needed. The chains are    sign-off hold at FF
+     against the old tree. Once the            grown before global routing    (full-6, planned),
+     tree is shorter, each is about            from FF timing on the tree as  chain cell count in
+     30 ps too long.                           built, with a 10 ps margin.    the run record
+C10  Clock buffers are SLVT, while    minor    Section 10.1 of 'dmc           specification text,
+     the specification names LVT.              specification' names the       SLVT share check
+                                               SLVT clock buffers.
+C11  The minimum time that scan_en    minor    Section 7 of 'dmc              clock-controller
+     stays low in a capture is not             specification' gives eight     simulation (two scan
+     stated. A rise before the                 functional periods of the      periods low, more
+     second pulse ends truncates it.           selected domain.               than the minimum; not
+                                                                              run at the minimum)
+==== ================================ ======== ============================== =====================
+
+Finding C6 did not hold. A register more than 45 um from its leaf buffer
+moves only to a leaf below the same clock gate, controller or port, because
+leaves are grouped by the first driver above them that is not a buffer.
+Capture insertion and skew equal those of ``func``, because the same cells
+carry the functional clock. The controller's clock gate now takes its clock
+15 to 20 ps before the flops that drive its enable, which moves the enable
+later within the clock's high phase while the gate's latch is closed, so
+exactly two full pulses still pass. The buffer at each multiplexer output
+adds no hazard, because the select changes only while both data inputs are
+low.

@@ -437,7 +437,10 @@ Mode        Clock gate                     Multiplexer      Output
 The domain is selected by ``test_capture_nclk`` or ``test_capture_mclk``,
 and exactly one of them is 1 in a capture pattern. The other domain stays
 held. ``scan_clk`` must be low while ``scan_en`` changes, to avoid a
-truncated pulse at the multiplexer.
+truncated pulse at the multiplexer. The gate passes its pulses on the fourth
+and fifth rising edges of the functional clock after ``scan_en`` falls, so
+``scan_en`` must stay low for at least eight functional periods of the
+selected domain (8.9 ns for ``mclk``).
 
 8 Resets
 ========
@@ -522,9 +525,9 @@ Band     Contents, west to east
 north    egress, ``mesh_rdat`` and ``mesh_rsp``, the 256-bit nclk read bus,
          read-data macros ``u_rdb*`` in two facing pairs, check and correct,
          ``dfi_rddata``
-middle   ``mesh_req``, ingress and admission, payload macros, queues and age
-         matrices, bank state and scheduler, DFI command, both clock
-         controllers at the centre
+middle   ``mesh_req``, ingress and admission, the ``nclk`` clock controller,
+         payload macros, queues and age matrices, bank state and scheduler,
+         the ``mclk`` clock controller, DFI command
 south    ``mesh_wdat``, the 256-bit nclk write bus, write-data macros
          ``u_wdb*`` in two facing pairs within about 90 um of the east edge,
          encode, ``dfi_wrdata``
@@ -566,17 +569,29 @@ reads, as described in 'dmc integration notes', section 4.
 9.4 Clock trees
 ---------------
 
-Both controllers sit side by side at the centre of the die, below the point
-of the north edge where ``scan_clk`` enters. ``nclk`` and ``mclk`` reach them
-on buffered trunks from their pins. From the centre the longest path to a
-sink is half the die's width plus half its height, which a controller below
-the north edge would lengthen by about 80 um (the rehearsal tree of the
-trial placement reached 450 ps there at SS, and about 390 ps from the
-centre). Each tree reaches all register and macro clock pins
-of its domain. Each macro carries both trees, ``wclk`` on the writing domain
-and ``rclk`` on the reading one. Macro clock pins are sinks of the register
-tree and are balanced with the registers. The tree limits below hold at the
-slow corner in each of the three modes.
+Each controller sits between its clock pin and the sinks of its domain. The
+``nclk`` controller is placed at about (45, 75) um, west of the centre,
+between the west pin and the clock-gate tree of the ingress write-data
+slots, which holds most ``nclk`` registers. The ``mclk`` controller is
+placed at about (140, 80) um, east of the centre, towards its pin and the
+``mclk`` clock-gate tree. Each of ``nclk``, ``mclk`` and ``scan_clk`` enters
+through a BUFx16f at its pin and reaches the controllers on a trunk with a
+BUFx16f repeater every 70 um at most, so no trunk wire slows the edge. Each
+multiplexer drives a BUFx24, which drives the roots of its domain's tree.
+
+The tree builder builds each domain's tree below that buffer. Where it
+stacks two buffers on one load within 5 um, ahead of each controller's
+clock gate and where it splits the ``mclk`` registers from the clock gates,
+the first is removed, unless a balancing delay buffer lies above it. Each
+tree reaches all register and macro clock pins of its domain. Each macro
+carries both trees, ``wclk`` on the writing domain and ``rclk`` on the
+reading one. The macro clock pins are taken off before the builder runs.
+Each then gets a branch of BUFx12f stages, one beside a tree buffer above
+every clock gate, one at the pin and one every 50 um between, from the tree
+buffer whose arrival plus the branch's delay comes closest to the median
+register arrival of the domain. The macro clock pins are thereby balanced
+with the registers. The tree limits below hold at the slow corner in each
+of the three modes.
 
 ============================================ ==================================
 Figure                                       Limit
@@ -610,10 +625,11 @@ port, so a macro with both ports active draws 3.0 mW and the ten macros draw
 ----------------------
 
 Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at SS and FF,
-with 5% OCV on cells and nets and 10% on the macros. Flops and clock buffers
-use the LVT flavour, logic uses RVT and SLVT, and SLVT is at most 25% of
-cells. The first synthesis reports the deepest paths, and long paths are cut
-in the RTL until placed timing is within 5% of each period.
+with 5% OCV on cells and nets and 10% on the macros. Flops and the clock
+controllers' cells use the LVT flavour, clock tree buffers are SLVT, logic
+uses RVT and SLVT, and SLVT is at most 25% of cells. The first synthesis
+reports the deepest paths, and long paths are cut in the RTL until placed
+timing is within 5% of each period.
 
 10.2 Path budgets
 -----------------

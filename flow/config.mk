@@ -69,6 +69,10 @@ export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 
 export PLACE_DENSITY           = 0.60
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+# The resizer's scan-enable buffering left a wire-limited net of fanout 66
+# at 0.3185 ns against the 0.32 ns slew limit (run full-5). The enable
+# gets a tree of its own by location once the cells are legal.
+export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scan_enable.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

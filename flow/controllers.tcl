@@ -2,13 +2,10 @@
 # controllers.tcl : clock controller placement of dmc
 # ============================================================================
 
-# Both controllers sit side by side at the middle of the die, under the
-# point of the north edge where scan_clk enters. Their clock cells are
-# fixed, and their registers are left to the placer.
+# Each controller's clock cells are fixed between its clock pin and its
+# domain's sinks, and its registers are left to the placer.
 
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set site  [ord::microns_to_dbu 0.054]
 
 # A free stretch of the row for a cell, searched eastwards from x
 proc free_x {row x width} {
@@ -58,11 +55,15 @@ proc place_controller {prefix x y} {
 # Placement
 # ----------------------------------------------------------------------------
 
-# The die's centre keeps the longest root-to-sink path of each tree to
-# half the width plus half the height. Below the north edge the trial
-# tree reached 450 ps at SS against the 350 ps budget.
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set y      [expr {([$core yMin] + [$core yMax]) / 2 + [ord::microns_to_dbu 8.0]}]
-
-place_controller u_nclk_occ [expr {$middle - 80 * $site}] $y
-place_controller u_mclk_occ [expr {$middle + 20 * $site}] $y
+# Each controller sits between its clock pin and the roots of its tree.
+# On full-5 the nclk sinks' centroid lay at (38, 44) um, the root of its
+# clock-gate tree at (26, 44) and its register tree's root at (88, 72),
+# while the controller at the die centre drove them over 90 and 25 um
+# after 136 um of trunk. At (45, 75) the functional path from the west pin
+# to the clock-gate tree is about 140 um shorter, and the path from
+# scan_clk at the north edge is as long as before. The mclk sinks'
+# centroid lay at (129, 81) and the mclk clock-gate tree's root at
+# (174, 68), so its controller moves east of the centre, towards its pin.
+set dbu [$block getDbUnitsPerMicron]
+place_controller u_nclk_occ [expr {int( 45.0 * $dbu)}] [expr {int(75.0 * $dbu)}]
+place_controller u_mclk_occ [expr {int(140.0 * $dbu)}] [expr {int(80.0 * $dbu)}]

@@ -3,47 +3,78 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Macro clock pins
+# Trunks and roots
 # ----------------------------------------------------------------------------
 
-# Each macro clock pin gets a buffer of its own beside it, driven from the
-# net that feeds the nearest leaf buffer of its root's tree. The pin then
-# sees the registers' insertion, and its load and wire stay off the leaf
-# nets. Leaf buffers are found by walking the root's buffers down to nets
-# that clock registers.
-set block [ord::get_db_block]
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+source [file join [file dirname [info script]] clock_top.tcl]
 
-proc leaf_drivers {root} {
-  set leaves {}
-  set pending [list [[ord::get_db_block] findNet $root]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set clocks_register 0
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(DMC_FLOW_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register-file clock pins
+# ----------------------------------------------------------------------------
+
+# Each register-file clock pin gets a branch of its own, a short chain of
+# BUFx12f from a buffer of its domain's tree above any clock gate. The tree
+# buffer is the one whose arrival plus the branch's estimated delay comes
+# closest to the median arrival at the domain's registers, within 200 um.
+# On full-5 each pin hung on its nearest leaf net instead, which put a
+# write clock 87 um from its leaf (432 ps, and 53 ps more on that leaf's
+# registers) and a read clock on a shallow leaf (288 ps, 109 ps of skew).
+set branch_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+
+proc rise_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# Buffers of a domain's tree above any clock gate, and the arrivals at
+# the domain's register clock pins
+proc domain_tree {root} {
+  set buffers {}
+  set registers {}
+  set seen [dict create]
+  set pending [list [list [[ord::get_db_block] findNet $root] 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net gated
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[string match "BUF*" [$master getName]] && [[$iterm getInst] getName] ne ""} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        if {!$gated} {
+          lassign [$inst getLocation] x y
+          lappend buffers [list $inst [rise_arrival "[$inst getName]/Y"] $x $y]
         }
-      } elseif {[$master isSequential]} {
-        set clocks_register 1
-      }
-    }
-    if {$clocks_register} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend leaves [$iterm getInst]
+        lappend pending [list [[$inst findITerm Y] getNet] $gated]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"} {
+        set arrival [rise_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$arrival ne ""} {
+          lappend registers $arrival
         }
       }
     }
   }
-  return $leaves
+  return [list $buffers [lsort -real $registers]]
 }
 
 set ::dmc_macro_buffers 0
@@ -55,36 +86,64 @@ foreach entry $::dmc_macro_clocks {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  if {![info exists leaves($root)]} {
-    set leaves($root) [leaf_drivers $root]
-    puts "post_cts: [llength $leaves($root)] leaf buffers under $root"
+  if {![info exists tree($root)]} {
+    set tree($root) [domain_tree $root]
+    set registers [lindex $tree($root) 1]
+    set target($root) [lindex $registers [expr {[llength $registers] / 2}]]
+    puts [format "post_cts: %s has %d tree buffers, median register arrival %.1f ps" \
+            $root [llength [lindex $tree($root) 0]] $target($root)]
   }
 
+  # Branch estimate at SS: 22 ps a BUFx12f, 0.002 ps/um2 of wire between
+  # them, and 8 ps for the pin's load on the last one. A branch longer than
+  # 12 um has a buffer beside its source, one at the pin (a register-file
+  # clock pin took 21 ps through 39 um of wire on the first trial) and
+  # one every 50 um between. A late branch counts twice, since it sets the
+  # domain's insertion.
   set best ""
-  set best_distance 1e18
-  foreach buffer $leaves($root) {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
+  set best_error 1e18
+  foreach candidate [lindex $tree($root) 0] {
+    lassign $candidate buffer arrival x y
+    if {$arrival eq ""} {
+      continue
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > 200.0} {
+      continue
+    }
+    set spans [expr {$distance <= 12.0 ? 0 : int(ceil($distance / 50.0))}]
+    set span  [expr {$spans ? $distance / $spans : 0.0}]
+    set estimate [expr {$arrival + 22.0 * ($spans + 1) + 0.002 * $spans * $span * $span + 8.0}]
+    set late [expr {$estimate - $target($root)}]
+    set error [expr {($late > 0 ? 2.0 * $late : -$late) + 0.1 * $distance}]
+    if {$error < $best_error} {
+      set best [list $buffer $estimate $distance $spans]
+      set best_error $error
     }
   }
   if {$best eq ""} {
-    error "no leaf buffer of $root for $name/$pin"
+    error "no buffer of $root within 200 um of $name/$pin"
   }
+  lassign $best source estimate distance spans
 
-  set feed   [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_macro_${pin}_[incr ::dmc_macro_buffers]"]
-  set net    [odb::dbNet_create $block "clknet_macro_${pin}_$::dmc_macro_buffers"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "post_cts: %s/%s on %s through %s, leaf %.1f um away" $name $pin [$feed getName] \
-    [$buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  # Buffers evenly spaced from the tree buffer to the pin
+  set feed [[$source findITerm Y] getNet]
+  lassign [$source getLocation] x y
+  set stages [expr {$spans + 1}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $branch_buffer "clkbuf_macro_${pin}_[incr ::dmc_macro_buffers]"]
+    set net    [odb::dbNet_create $block "clknet_macro_${pin}_$::dmc_macro_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set share [expr {$spans ? $stage / double($spans) : 0.0}]
+    $buffer setLocation [expr {int($x + ($pin_x - $x) * $share)}] [expr {int($y + ($pin_y - $y) * $share)}]
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  $iterm connect $feed
+  puts [format "post_cts: %s/%s from %s, %.1f um through %d buffers, estimate %.1f ps against %.1f" \
+          $name $pin [$source getName] $distance $stages $estimate $target($root)]
 }
 
 # ----------------------------------------------------------------------------
@@ -117,8 +176,12 @@ proc tree_root {net} {
 }
 
 # A standard cell's clock input (flop or clock gate); macro pins have
-# their own buffers (above).
+# their own buffers (above). The controllers' own cells stay on their
+# raw clock.
 proc register_pin {iterm} {
+  if {[string match u_*clk_occ.* [[$iterm getInst] getName]]} {
+    return 0
+  }
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isSequential] && [$master getType] eq "CORE"}]
 }

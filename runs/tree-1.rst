@@ -1,0 +1,111 @@
+.. ============================================================================
+.. tree-1.rst : clock insertion breakdown and tree trials
+.. ============================================================================
+
+====================================
+Run tree-1: clock tree arrangement 4
+====================================
+
+1 Where the insertion went on full-5
+====================================
+
+The routed layout of run full-5 was timed at SS with sign-off's extraction
+by tests/clocks/breakdown.tcl, which walks the clock path of the nearest and
+farthest register and register-file pin of each domain back to the port.
+The arrivals of each group of sinks are listed below, in picoseconds from
+the port.
+
+========= ====== ================== ================== ==================
+Domain    Mode   Ungated registers  Gated registers    Register files
+========= ====== ================== ================== ==================
+nclk_occ  func   362.4 to 421.0     368.2 to 398.4     391.6 to 432.4
+mclk_occ  func   348.6 to 397.1     349.2 to 384.5     288.1 to 388.7
+nclk_occ  shift  311.7 to 370.3     317.4 to 347.6     340.8 to 381.6
+mclk_occ  shift  294.9 to 343.4     295.5 to 330.9     234.4 to 335.1
+========= ====== ================== ================== ==================
+
+The farthest ``mclk`` register (u_sched.u_rq, 397.1 ps in ``func``) is
+reached through the stages below. Span is the half-perimeter of the pins of
+the net that a stage drives, and slew is at the stage's input.
+
+=========================== ========== ====== ======= ====== ====== ======
+Stage                       Cell       Fanout Span um Cell ps Wire ps Slew ps
+=========================== ========== ====== ======= ====== ====== ======
+port ``mclk``               (BUFx4)    2      141.3   -      53.0   -
+clkbuf_0_mclk               BUFx12f    1      2.3     25.0   0.4    127.0
+clkbuf_1_0__f_mclk          BUFx12f    1      0.6     15.5   0.2    15.1
+u_mclk_occ.u_icg            ICGx1      1      0.6     15.2   0.0    8.0
+u_mclk_occ.u_mux            AO22x2     2      75.6    58.3   4.4    11.1
+clkbuf_regs_3_mclk_occ      BUFx12f    1      1.3     23.6   0.2    97.8
+clkbuf_0_mclk_g_regs        BUFx12f    2      70.2    19.3   4.2    13.4
+clkbuf_1_1_0_mclk_g_regs    BUFx12f    2      43.4    19.2   4.3    22.2
+clkbuf_2_3_0_mclk_g_regs    BUFx12f    2      51.3    19.0   7.0    20.7
+clkbuf_3_6_0_mclk_g_regs    BUFx12f    4      47.4    22.2   7.3    27.3
+clkbuf_5_25_0_mclk_g_regs   BUFx12f    2      22.6    20.6   2.7    32.3
+clkbuf_6_51__f_mclk_g_regs  BUFx12f    15     44.1    30.7   14.7   16.9
+clkbuf_leaf_194_mclk_g_regs BUFx12f    21     14.3    27.1   3.1    68.0
+=========================== ========== ====== ======= ====== ====== ======
+
+Before the tree fans out, about 195 ps are spent: 53 ps on the port's wire to the
+controller at the centre, 40 ps in two buffers ahead of the clock gate, 15 ps
+in the gate, 62 ps in the AO22x2 driving both tree roots, and 24 ps in a
+buffer stacked on the register tree's root. Eight BUFx12f levels follow at
+about 20 ps each. The ``nclk`` paths are alike up to the multiplexer
+(66 ps there, with roots 130 um apart) and have two balancing delay buffers
+(42 ps) above the ungated registers. The latest ``nclk`` pin (u_wdb3
+``wclk``, 432.4 ps) hung on a leaf net 87 um away, whose 53 ps of wire also
+delayed that leaf's registers to 421 ps. The earliest ``mclk`` pin (u_wdb1
+``rclk``, 288.1 ps) hung on a leaf of the shallower clock-gate tree, which
+gave the 109 ps of skew. In ``shift`` the path from ``scan_clk`` replaces
+the port and controller stages and is about 50 ps shorter.
+
+2 Trials after the tree
+=======================
+
+Each trial rebuilt the tree from a placed database and was timed at SS
+before post-tree repair, with placement parasitics (the platform's layer
+values and the clock wires at M5's). On full-5's own tree database this
+estimate reads 28 to 38 ps above the routed extraction (470.5 against
+432.4 ps on ``nclk``, 425.0 against 397.1 ps on ``mclk``). Insertion is the
+latest sink and skew the spread over registers and register-file pins.
+
+======== =================================================== ========= ========= ========= =========
+Trial    Change                                              nclk func mclk func nclk shft mclk shft
+======== =================================================== ========= ========= ========= =========
+full-5   as built, on full-5's tree database                 470.5/67  425.0/105 411.1/67  364.6/105
+A        port buffers, stacked buffers removed, BUFx24 at    406.3/78  372.2/46  348.2/78  312.6/46
+         each multiplexer, register-file pins by arrival
+         within 60 um, controllers at the centre
+B        as A, no removal below a balancing delay buffer,    391.3/92  367.8/44  333.2/92  308.2/44
+         register-file branches of several stages
+C        as B, controllers moved to (45, 75) and (140, 80)   340.4/42  369.7/47  363.5/42  355.7/47
+         um, new placement, scan-enable tree
+D        as C, trunk repeaters every 45 um                   336.7/42  371.9/47  373.2/42  350.1/47
+E        as C, trunk repeaters every 70 um                   342.8/42  373.7/47  361.8/42  338.1/47
+======== =================================================== ========= ========= ========= =========
+
+Each cell gives insertion/skew in picoseconds. Trials A and B used full-5's
+placement. In A the branch model (22 ps and 0.007 ps/um2 of wire) read
+15 ps short, and the ``nclk`` write-data macros in the east had no tree
+buffer within 60 um early enough, so they stayed late (406 ps). Removing
+the buffer below ``nclk``'s balancing delay buffers also moved the ungated
+``nclk`` registers 25 ps ahead of the gated ones. B's multi-stage branches
+reached the east macros, but one came 65 ps early (299.7 ps), because the
+model charged each 48 um stage 28 ps of wire where the buffers and wire took
+about 32 ps in all. The model was refitted to 22 ps a buffer and
+0.002 ps/um2 of wire between buffers, with the last buffer at the pin.
+
+With the controllers moved (C), the ``nclk`` multiplexer sits 51 um from its
+clock-gate tree's root instead of 129 um, and ``nclk`` insertion fell by
+about 50 ps in ``func``. ``shift`` grew by 30 to 50 ps instead, because
+``scan_clk`` from the north edge now runs 150 um to the ``nclk`` controller,
+and its trunk showed 145 to 178 ps of slew at the multiplexers. Repeaters
+(D, E) brought every trunk slew under 46 ps. At 45 um each repeater cost
+more than the wire it saved, and at 70 um ``shift`` recovered 11 to 12 ps.
+Trial E is the arrangement taken forward. Its FF figures are 197.3 to
+235.2 ps on ``nclk`` and 216.0 to 255.5 ps on ``mclk`` (skew 38 and 40 ps).
+
+The ``mclk`` domain did not move with its controller. Its latest sink lies
+16 stages from the port, two of them balancing delay buffers above the bank
+registers, and its port trunk, clock gate, multiplexer and root buffer take
+162 ps before the builder's tree starts.
