@@ -1,7 +1,9 @@
 // =============================================================================
 // dmc_tb.sv : self-checking top-level testbench of dmc
 // Usage: +test=reset_nclk|reset_mclk|chains|caps|ecc|order|refresh|busy|config|workload|age|restart
-//        [+part=close|pair|write|recovery|registers] [+seed=N] [+mclk_ns=1.111] [+verbose=1]
+//        [+part=close|pair|write|recovery|registers (age, restart)|scan|refresh (refresh)|hold (order)
+//        |stale (reset_nclk)|pair (config)]
+//        [+negative=timing (config)] [+seed=N] [+mclk_ns=1.111] [+verbose=1]
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -38,6 +40,10 @@ module dmc_tb;
   logic mrst_n = 0;
   logic scan_clk = 0;
   logic test_mode = 0;
+  logic scan_en = 0;
+  logic test_capture_nclk = 0;
+  logic test_capture_mclk = 0;
+  logic [31:0] scan_in = '0;
 
   logic [79:0]  mesh_req_flit    = '0;
   logic         mesh_req_valid   = 0;
@@ -90,10 +96,10 @@ module dmc_tb;
     .dfi_init_complete (dfi_init_complete),
     .scan_clk          (scan_clk),
     .test_mode         (test_mode),
-    .scan_en           (1'b0),
-    .test_capture_nclk (1'b0),
-    .test_capture_mclk (1'b0),
-    .scan_in           (32'h0),
+    .scan_en           (scan_en),
+    .test_capture_nclk (test_capture_nclk),
+    .test_capture_mclk (test_capture_mclk),
+    .scan_in           (scan_in),
     .scan_out          (scan_out)
   );
 
@@ -301,6 +307,8 @@ module dmc_tb;
 
   // Timing writes reach the DDR5 model behind the requests sent before them
   bit     defer_config    = 0;
+  // value told to the DDR5 model instead of the one sent, for negative runs
+  logic [31:0] model_value [int];
 
   bit     second_due      = 0;
   int     second_seq      = 0;
@@ -843,9 +851,10 @@ module dmc_tb;
             reads_ahead  += int'(rq_op[e] == 2'(OP_READ));
             writes_ahead += int'(rq_op[e] == 2'(OP_WRITE));
           end
-        u_ddr.configure_after(int'(rq_addr[s][7:0]), rq_data[s][31:0], reads_ahead, writes_ahead);
+        u_ddr.configure_after(int'(rq_addr[s][7:0]), model_value.exists(s) ? model_value[s] : rq_data[s][31:0],
+                              reads_ahead, writes_ahead);
       end else if (rq_op[s] == OP_CONFIG)
-        u_ddr.configure(int'(rq_addr[s][7:0]), rq_data[s][31:0]);
+        u_ddr.configure(int'(rq_addr[s][7:0]), model_value.exists(s) ? model_value[s] : rq_data[s][31:0]);
     end else
       mesh_req_flit = {roll64()[15:0], roll64()};
 
@@ -1046,19 +1055,61 @@ module dmc_tb;
   // Each clock gate takes test_mode in the low phase before a rising edge, so
   // the level at the edge tells whether the domain saw it. The mesh and PHY
   // models stop with the block and count only the edges it has seen.
+  //
+  // In capture mode (test_mode high, scan_en fallen, the domain selected) the
+  // controller passes two edges of its functional clock. The bench reads
+  // section 7 of the specification as scan_en through a two-stage
+  // synchronizer and then the registered enable of a latch clock gate: the
+  // gate passes the third and fourth rising edges after the first edge that
+  // samples scan_en low, when scan_en was high for at least three edges
+  // before, so that its fall was synchronized.
   bit  nclk_live = 1;
   real nclk_edge = 0.0;
+  real mclk_edge = 0.0;
+
+  // per domain, 0 nclk and 1 mclk
+  int  low_edges  [2] = '{100, 100};   // rising edges since scan_en was first sampled low, 1 at that edge
+  int  high_edges [2] = '{0, 0};       // rising edges in a row that sampled scan_en high
+  bit  armed      [2] = '{0, 0};       // the fall of scan_en was synchronized
+  int  nclk_pulses    = 0;             // edges passed while test_mode was high
+  int  mclk_pulses    = 0;
+
+  function automatic bit capture_edge(int domain, bit selected);
+    if (scan_en) begin
+      high_edges[domain]++;
+      low_edges[domain] = 0;
+      armed[domain]     = 0;
+    end else begin
+      if (low_edges[domain] == 0 && high_edges[domain] >= 3)
+        armed[domain] = 1;
+      if (low_edges[domain] < 100)
+        low_edges[domain]++;
+      high_edges[domain] = 0;
+    end
+    return selected && armed[domain] && (low_edges[domain] == 4 || low_edges[domain] == 5);
+  endfunction
 
   always @(posedge nclk) begin
-    nclk_live = !test_mode;
+    bit passed;
+    passed    = capture_edge(0, test_capture_nclk);
+    nclk_live = !test_mode || passed;
+    nclk_pulses += int'(test_mode && passed);
     nclk_edge = $realtime;
   end
 
   always @(negedge nclk)
     nclk_edge = $realtime;
 
-  always @(posedge mclk)
-    u_ddr.clock_live = !test_mode;
+  always @(posedge mclk) begin
+    bit passed;
+    passed = capture_edge(1, test_capture_mclk);
+    u_ddr.clock_live = !test_mode || passed;
+    mclk_pulses += int'(test_mode && passed);
+    mclk_edge = $realtime;
+  end
+
+  always @(negedge mclk)
+    mclk_edge = $realtime;
 
   function automatic logic [299:0] mesh_outputs();
     return {mesh_req_credit, mesh_wdat_credit, mesh_rsp_valid, mesh_rsp_flit, mesh_rdat_valid,
@@ -1067,6 +1118,10 @@ module dmc_tb;
 
   function automatic logic [419:0] dfi_outputs();
     return {dfi_address, dfi_cs_n, dfi_wrdata_en, dfi_rddata_en, dfi_wrdata, scan_out};
+  endfunction
+
+  function automatic logic [387:0] mclk_outputs();
+    return {dfi_address, dfi_cs_n, dfi_wrdata_en, dfi_rddata_en, dfi_wrdata};
   endfunction
 
   // Changes test_mode in the low phase of mclk and away from any nclk edge.
@@ -1107,6 +1162,248 @@ module dmc_tb;
     if (dfi_moved > 0)
       fail($sformatf("DFI outputs changed in %0d mclk cycles while test_mode held the clocks", dfi_moved));
     set_test_mode(0);
+  endtask
+
+
+  // ===========================================================================
+  // Shift and capture through the clock controllers
+  // ===========================================================================
+
+  // Sets test_mode in the low phase of nclk, away from any mclk edge, for a
+  // stop just after an nclk edge the bench has judged.
+  task automatic freeze_nclk();
+    real next_mclk;
+    #(0.05);
+    next_mclk = mclk_edge + mclk_ns / 2.0;
+    if (next_mclk - $realtime < 0.06 && next_mclk - $realtime > -0.06)
+      #(0.12);
+    test_mode = 1;
+  endtask
+
+  // With both clocks held by test_mode, scan_en rises and falls with
+  // scan_clk low and no scan_clk pulse, with the capture of one domain
+  // selected. That domain must see exactly two edges of its own clock, the
+  // third and fourth after scan_en falls (the bench's models tick on those
+  // and judge them), its outputs may change on those edges only, and the
+  // other domain's outputs must hold. The test then resumes.
+  task automatic capture_window(bit mclk_domain, string what);
+    logic [299:0] mesh_seen;
+    logic [387:0] dfi_seen;
+    int           mesh_moved, dfi_moved, pulses, edges;
+    mesh_seen  = mesh_outputs();
+    dfi_seen   = mclk_outputs();
+    mesh_moved = 0;
+    dfi_moved  = 0;
+    pulses     = mclk_domain ? mclk_pulses : nclk_pulses;
+    #(1.0);
+    scan_en = 1;
+    repeat (6) @(negedge mclk);
+    repeat (6) @(negedge nclk);
+    if (mclk_domain)
+      test_capture_mclk = 1;
+    else
+      test_capture_nclk = 1;
+    // scan_en falls in the low phase of the selected clock
+    if (mclk_domain) begin
+      @(negedge mclk);
+      #(0.25);
+    end else begin
+      @(negedge nclk);
+      #(0.2);
+    end
+    scan_en = 0;
+    edges = 0;
+    while (edges < 12) begin
+      logic [299:0] mesh_now;
+      logic [387:0] dfi_now;
+      bit           live;
+      if (mclk_domain)
+        @(negedge mclk);
+      else
+        @(negedge nclk);
+      #(0.01);
+      mesh_now = mesh_outputs();
+      dfi_now  = mclk_outputs();
+      live     = mclk_domain ? u_ddr.clock_live : nclk_live;
+      if (mclk_domain) begin
+        if (mesh_now != mesh_seen)
+          mesh_moved++;
+        if (dfi_now != dfi_seen && !live)
+          dfi_moved++;
+      end else begin
+        if (dfi_now != dfi_seen)
+          dfi_moved++;
+        if (mesh_now != mesh_seen && !live)
+          mesh_moved++;
+      end
+      mesh_seen = mclk_domain ? mesh_seen : mesh_now;
+      dfi_seen  = mclk_domain ? dfi_now : dfi_seen;
+      edges++;
+    end
+    pulses = (mclk_domain ? mclk_pulses : nclk_pulses) - pulses;
+    if (pulses != 2)
+      fail($sformatf("capture of %0s: the bench's controller model passed %0d edges, not 2", what, pulses));
+    if (mclk_domain && mesh_moved > 0)
+      fail($sformatf("capture of %0s: mesh outputs changed in %0d nclk cycles, the nclk domain must stay held", what, mesh_moved));
+    if (mclk_domain && dfi_moved > 0)
+      fail($sformatf("capture of %0s: DFI outputs changed after %0d mclk edges that were not capture pulses", what, dfi_moved));
+    if (!mclk_domain && dfi_moved > 0)
+      fail($sformatf("capture of %0s: DFI outputs changed in %0d mclk cycles, the mclk domain must stay held", what, dfi_moved));
+    if (!mclk_domain && mesh_moved > 0)
+      fail($sformatf("capture of %0s: mesh outputs changed after %0d nclk edges that were not capture pulses", what, mesh_moved));
+    test_capture_mclk = 0;
+    test_capture_nclk = 0;
+    cycles(2);
+    set_test_mode(0);
+  endtask
+
+  // A WR and a RD at latencies of 15 are in flight when mclk stops, and two
+  // capture pulses move them on: their data and dfi_rddata_en then appear at
+  // the latencies counted in the edges the block has seen, so a third pulse
+  // or a missing one shows at the DFI. The read's response is then stopped
+  // between its two read-data flits, and two nclk capture pulses must bring
+  // the second flit at the first of them.
+  task automatic capture_case();
+    int          w, r, reads;
+    logic [29:0] line_w, line_r;
+    note("capture pulses in each domain");
+    set_register(REG_LATENCY, 32'h0000_0F0F);
+    line_w = bank_line(12, 4100, 2);
+    line_r = bank_line(12, 4100, 3);
+    wait_answer(read(0, bank_line(12, 4100, 1)), "read that opens the row of the capture case");
+    reads = u_ddr.column_reads;
+    w = write(1, line_w);
+    r = read(2, line_r);
+    while (u_ddr.column_reads == reads)
+      @(negedge mclk);
+    set_test_mode(1);
+    capture_window(1, "mclk behind a WR and a RD at latency 15");
+    while (!(second_due && second_seq == r) && rq_state[r] == ST_SENT)
+      @(negedge nclk);
+    if (rq_state[r] != ST_SENT)
+      fail("capture case: the read was answered before its first read-data flit was seen");
+    else begin
+      freeze_nclk();
+      capture_window(0, "nclk between the two read-data flits of a response");
+    end
+    wait_answer(w, "write across the capture pulses");
+    wait_answer(r, "read across the capture pulses");
+    wait_idle("capture case");
+    set_register(REG_LATENCY, RESET_LATENCY);
+  endtask
+
+  // Shift: both domains run on scan_clk. The bench's models cannot follow a
+  // shift (in a netlist with stitched chains the registers shift instead of
+  // computing), so they stop, and the test judges the outputs alone: each
+  // domain's outputs change only with rising scan_clk edges, and each
+  // changes at least once, which a controller that keeps its domain's clock
+  // from scan_clk fails. Before the shift the refresh interval is short and
+  // four reads have just been sent, so that on the RTL the mclk domain issues
+  // commands and the nclk domain returns credits on scan_clk. When scan_out
+  // moves (chains stitched), each chain must pass scan_in to scan_out at one
+  // fixed length and polarity. Both resets follow, as after any scan test.
+  localparam int SHIFT_PULSES = 1600;
+
+  task automatic shift_case();
+    logic [31:0]  shifted_in  [SHIFT_PULSES];
+    logic [31:0]  shifted_out [SHIFT_PULSES];
+    logic [299:0] mesh_seen;
+    logic [387:0] dfi_seen;
+    int           mesh_steps, dfi_steps, between;
+    bit           out_moved;
+    note("shift on scan_clk through both controllers");
+    set_register(REG_REFRESH, 32'h0010_0030);
+    for (int k = 0; k < 4; k++)
+      void'(read(k, bank_line(20 + k, 4200, k)));
+    while (req_fifo.size() > 0 || arrivals.size() > 0)
+      @(negedge nclk);
+    set_test_mode(1);
+    #(1.0);
+    scan_en = 1;
+    #(3.0);
+    mesh_seen  = mesh_outputs();
+    dfi_seen   = mclk_outputs();
+    mesh_steps = 0;
+    dfi_steps  = 0;
+    between    = 0;
+    out_moved  = 0;
+    for (int k = 0; k < SHIFT_PULSES; k++) begin
+      scan_in = roll64()[31:0];
+      shifted_in[k] = scan_in;
+      #(5.0 - 3.0);
+      // no output may move while scan_clk is low
+      if (mesh_outputs() != mesh_seen || mclk_outputs() != dfi_seen)
+        between++;
+      scan_clk = 1;
+      #(1.0);
+      shifted_out[k] = scan_out;
+      out_moved |= k > 0 && scan_out != shifted_out[k - 1];
+      mesh_steps += int'(mesh_outputs() != mesh_seen);
+      dfi_steps  += int'(mclk_outputs() != dfi_seen);
+      mesh_seen = mesh_outputs();
+      dfi_seen  = mclk_outputs();
+      #(4.0);
+      if (mesh_outputs() != mesh_seen || mclk_outputs() != dfi_seen)
+        between++;
+      scan_clk = 0;
+      #(3.0);
+    end
+    $display("shift of %0d scan_clk pulses: mesh outputs moved with %0d of them, DFI outputs with %0d, scan_out %0s",
+             SHIFT_PULSES, mesh_steps, dfi_steps, out_moved ? "moved" : "held (no chains in this view)");
+    if (between > 0)
+      fail($sformatf("shift: outputs changed in %0d half periods of scan_clk without a rising edge", between));
+    if (dfi_steps == 0)
+      fail($sformatf("shift: DFI outputs never moved in %0d scan_clk pulses, the mclk domain did not shift", SHIFT_PULSES));
+    if (mesh_steps == 0)
+      fail($sformatf("shift: mesh outputs never moved in %0d scan_clk pulses, the nclk domain did not shift", SHIFT_PULSES));
+    if (out_moved)
+      check_chains(shifted_in, shifted_out);
+    scan_en = 0;
+    #(2.0);
+    nrst_n = 0;
+    mrst_n = 0;
+    #(2.0);
+    set_test_mode(0);
+    power_on();
+  endtask
+
+  // scan_out[i] after pulse k is scan_in[i] of pulse k - length + 1, or its
+  // complement, for one length per chain.
+  function automatic void check_chains(ref logic [31:0] shifted_in [SHIFT_PULSES],
+                                       ref logic [31:0] shifted_out [SHIFT_PULSES]);
+    int shortest, longest, missing;
+    shortest = SHIFT_PULSES;
+    longest  = 0;
+    missing  = 0;
+    for (int i = 0; i < 32; i++) begin
+      int found;
+      found = 0;
+      for (int length = 1; length < SHIFT_PULSES - 64 && found == 0; length++)
+        for (int polarity = 0; polarity < 2 && found == 0; polarity++) begin
+          bit same;
+          same = 1;
+          for (int k = length - 1; k < SHIFT_PULSES && same; k++)
+            same = shifted_out[k][i] == (shifted_in[k - length + 1][i] ^ polarity[0]);
+          if (same)
+            found = length;
+        end
+      if (found == 0)
+        missing++;
+      else begin
+        if (found < shortest) shortest = found;
+        if (found > longest)  longest  = found;
+      end
+    end
+    if (missing > 0)
+      fail($sformatf("shift: %0d of 32 chains do not pass scan_in to scan_out at a fixed length within %0d pulses",
+                     missing, SHIFT_PULSES - 64));
+    else
+      $display("shift: every chain passes scan_in to scan_out, lengths %0d to %0d", shortest, longest);
+  endfunction
+
+  task automatic scan_case();
+    capture_case();
+    shift_case();
   endtask
 
   // ===========================================================================
@@ -1425,6 +1722,13 @@ module dmc_tb;
 
   task automatic test_reset_nclk();
     power_on();
+    if (part == "stale") begin
+      case_begin();
+      stale_ack_case();
+      case_end("second reset inside a restart handshake");
+      final_checks(1);
+      return;
+    end
     gen_banks = 16;
     gen_rows  = 3;
     gen_write = 50;
@@ -1441,8 +1745,103 @@ module dmc_tb;
     stop_background();
     wait_idle("after nrst_n");
     full_queue_reset();
+    case_begin();
+    stale_ack_case();
+    case_end("second reset inside a restart handshake");
     read_back("read-back after nrst_n");
     final_checks(0);
+  endtask
+
+  // Model finding 5.1 ('dmc protocol models', section 5.1): a reset pulse
+  // while m_ack is high must not let a stale m_ack through. An nrst_n of 8
+  // cycles starts a restart handshake; `delay` nclk cycles after it ends, a
+  // second pulse follows: nrst_n for one nclk cycle (kind 0) or mrst_n for one
+  // mclk cycle (kind 1). m_ack cannot be seen at the ports, so the delay
+  // sweeps the whole handshake a cycle at a time, and some pulse finds m_ack
+  // high. A read is sent in the first cycle after the handshake ends and must
+  // be answered; with the stale m_ack the insert record is lost and the read
+  // never is.
+  task automatic stale_pulse(int kind, int delay, int index, output int length, output bit landed_in);
+    int     s;
+    bit     queued_early;
+    longint released;
+    @(negedge nclk);
+    #(0.3);
+    nrst_n = 0;
+    nclk_resets++;
+    cycles(8);
+    #(0.2);
+    nrst_n   = 1;
+    released = ncycle;
+    for (int k = 0; k < delay && handshake_wait; k++)
+      cycles(1);
+    landed_in = handshake_wait;
+    // mrst_n alone keeps the source's queued requests, so the read waits
+    // before the pulse; after nrst_n the source starts again and sends it then
+    queued_early = kind != 0 && handshake_wait;
+    if (queued_early) begin
+      first_send = -1;
+      s = read(index % 4, bank_line(index % 32, 4900 + index / 32, index % 128));
+    end
+    if (kind == 0) begin
+      @(negedge nclk);
+      #(0.3);
+      nrst_n = 0;
+      nclk_resets++;
+      @(negedge nclk);
+      #(0.3);
+      nrst_n = 1;
+    end else if (kind == 1) begin
+      @(negedge mclk);
+      #(0.31);
+      mrst_n = 0;
+      mclk_resets++;
+      @(negedge mclk);
+      #(0.31);
+      mrst_n = 1;
+    end
+    if (!queued_early) begin
+      cycles(1);
+      queued_early = handshake_wait;
+      first_send   = -1;
+      s = read(index % 4, bank_line(index % 32, 4900 + index / 32, index % 128));
+    end
+    wait_handshake();
+    length = int'(handshake_end - released);
+    cycles(2);
+    if (queued_early)
+      check_first_send(handshake_end, $sformatf("second reset %0d cycles into the handshake", delay));
+    wait_answer(s, $sformatf("read sent in the first cycle after a handshake with a %0s pulse %0d cycles into it",
+                             kind == 0 ? "nrst_n" : "mrst_n", delay), 4000);
+    for (int waited = 0; mclk_wait && waited < 4000; waited++)
+      cycles(1);
+    wait_idle("stale m_ack case");
+  endtask
+
+  task automatic stale_ack_case();
+    int length, unbroken, index, landed_count [2];
+    note("a second reset pulse swept across a restart handshake (model finding 5.1)");
+    gen_hold = 1;
+    index    = 0;
+    begin
+      bit landed_in;
+      stale_pulse(-1, 0, index, unbroken, landed_in);
+      index++;
+    end
+    landed_count[0] = 0;
+    landed_count[1] = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int delay = 0; delay <= unbroken + 2; delay++) begin
+        bit landed_in;
+        stale_pulse(kind, delay, index, length, landed_in);
+        index++;
+        landed_count[kind] += int'(landed_in);
+      end
+    $display("second reset inside a handshake of %0d nclk cycles: %0d nrst_n and %0d mrst_n pulses landed inside it, every read answered",
+             unbroken, landed_count[0], landed_count[1]);
+    if (landed_count[0] == 0 || landed_count[1] == 0)
+      fail("stale m_ack case: no second pulse landed inside a handshake");
+    gen_hold = 0;
   endtask
 
   // Long timings keep both queues well filled when nrst_n falls. After the
@@ -1931,6 +2330,16 @@ module dmc_tb;
   task automatic test_order();
     power_on();
 
+    if (wanted("hold")) begin
+      case_begin();
+      hold_case();
+      case_end("row held only by an issuable hit");
+    end
+    if (part == "hold") begin
+      final_checks(1);
+      return;
+    end
+
     note("insertion swept across the PRE and the ACT of its bank");
     for (int d = 0; d < 40; d++) begin
       int          bank, acts, refs;
@@ -1970,6 +2379,45 @@ module dmc_tb;
     traffic(2500);
     wait_idle("row conflicts");
     final_checks(1);
+  endtask
+
+  // Only an issuable hit holds a row open (design review O4, 'dmc
+  // specification' section 3.4): a row opened for an entry of one queue holds
+  // nothing for the other queue. A write opens row A of a closed bank and
+  // issues; no read ever hit that row, so a read to row B of the bank must get
+  // its precharge as soon as tWR and the pick allow, and must not wait for the
+  // age limit. The mirror case opens the row with a read and sends a write.
+  // The bound counts tWR (or tRTP), tRP, tRCD, the read latency and 64 cycles
+  // of pick, issue and crossings, far below the age limit of 1024 cycles that
+  // a row held by a phantom hit would cost.
+  task automatic hold_case();
+    real worst [2];
+    note("a row opened for one queue holds nothing for the other");
+    worst[0] = 0.0;
+    worst[1] = 0.0;
+    for (int k = 0; k < 16; k++) begin
+      int          bank, opener_op, miss_op, opener, miss;
+      real         waited, bound_ns;
+      bank      = (3 * k + 1) % 32;
+      opener_op = k % 2 == 0 ? OP_WRITE : OP_READ;
+      miss_op   = k % 2 == 0 ? OP_READ : OP_WRITE;
+      opener    = enqueue(opener_op, k % 4, bank_line(bank, 4300 + k, 5), k % 4, -1);
+      wait_answer(opener, "request that opens the row");
+      cycles(20);
+      miss = enqueue(miss_op, (k + 1) % 4, bank_line(bank, 4400 + k, 6), (k + 1) % 4, -1);
+      wait_answer(miss, "row miss behind a row that holds no hit of its queue");
+      bound_ns = real'(u_ddr.t_wr + u_ddr.t_rp + u_ddr.t_rcd + u_ddr.rl + 64) * mclk_ns + 48.0 * nclk_ns;
+      waited   = real'(rq_answer[miss] - rq_sent[miss]) * nclk_ns;
+      if (waited > worst[k % 2])
+        worst[k % 2] = waited;
+      if (waited > bound_ns)
+        fail($sformatf("%0s to row %0d of bank %0d, open on a row that only a %0s used: answered after %.0f ns, bound %.0f ns (age limit %0d cycles)",
+                       miss_op == OP_READ ? "read" : "write", 4400 + k, bank, opener_op == OP_READ ? "read" : "write",
+                       waited, bound_ns, 1024));
+    end
+    $display("row miss behind a row opened for the other queue: longest wait %.0f ns for a read, %.0f ns for a write",
+             worst[0], worst[1]);
+    wait_idle("rows opened for the other queue");
   endtask
 
   // Holds back one flit of write s, or the request itself, by delay cycles
@@ -2032,29 +2480,39 @@ module dmc_tb;
   task automatic test_refresh();
     power_on();
 
-    note("row-hit stream with refresh every 300 cycles");
-    set_register(REG_REFRESH, 32'h003C_012C);
-    gen_banks = 8;
-    gen_rows  = 1;
-    gen_write = 30;
-    gen_rmw   = 5;
-    gen_hot   = 0;
-    fork
-      traffic(4000);
-      begin
-        cycles(1500);
-        note("both clocks held by test_mode in mid-traffic");
-        clock_stop(900);
-      end
-    join
-    gen_rows = 2;
-    traffic(1500);
-    wait_idle("refresh under row hits");
+    if (wanted("scan")) begin
+      case_begin();
+      scan_case();
+      case_end("shift and capture");
+    end
 
-    note("refresh falling due in every cycle around a row-hit column command");
-    refresh_sweep(OP_READ, 13, 3000);
-    refresh_sweep(OP_WRITE, 22, 3001);
-    set_register(REG_REFRESH, RESET_REFRESH);
+    if (wanted("refresh")) begin
+      case_begin();
+      note("row-hit stream with refresh every 300 cycles");
+      set_register(REG_REFRESH, 32'h003C_012C);
+      gen_banks = 8;
+      gen_rows  = 1;
+      gen_write = 30;
+      gen_rmw   = 5;
+      gen_hot   = 0;
+      fork
+        traffic(4000);
+        begin
+          cycles(1500);
+          note("both clocks held by test_mode in mid-traffic");
+          clock_stop(900);
+        end
+      join
+      gen_rows = 2;
+      traffic(1500);
+      wait_idle("refresh under row hits");
+
+      note("refresh falling due in every cycle around a row-hit column command");
+      refresh_sweep(OP_READ, 13, 3000);
+      refresh_sweep(OP_WRITE, 22, 3001);
+      set_register(REG_REFRESH, RESET_REFRESH);
+      case_end("refresh");
+    end
     final_checks(1);
   endtask
 
@@ -2356,6 +2814,13 @@ module dmc_tb;
 
   task automatic test_config();
     power_on();
+    if (part == "pair") begin
+      case_begin();
+      timing_pair_case();
+      case_end("two timing writes in a row");
+      final_checks(1);
+      return;
+    end
     gen_banks = 32;
     gen_rows  = 3;
     gen_write = 40;
@@ -2414,6 +2879,10 @@ module dmc_tb;
     set_register(REG_WATERMARK, RESET_WATERMARK);
 
     config_behind_late_write();
+
+    case_begin();
+    timing_pair_case();
+    case_end("two timing writes in a row");
 
     note("caps and thresholds under traffic");
     gen_write = 40;
@@ -2500,6 +2969,112 @@ module dmc_tb;
   endtask
 
   int late_delays [5] = '{1, 5, 12, 20, 30};
+
+  // Two timing writes in a row. Rows are left open and refresh is about to
+  // fall due when two writes to register 0x10 are sent back to back, raising
+  // tRP from 15 to 40 and then to 30. The block applies a timing write only
+  // 18 cycles after the last command other than REF, so the precharge-all of
+  // that refresh and the REF behind it come before either write is applied,
+  // and the REF follows tRP 15. A model that keeps only the value before the
+  // last write (40) and the last one (30) would reject that REF; the history
+  // keeps every pending value. The case retries with the writes sent a few
+  // cycles earlier or later until a REF lands in the pending window, and
+  // fails if none does. Later traffic must then keep tRP 30.
+  //
+  // With +negative=timing the second write sends tRP 20 to the block while the
+  // model is told 30, and the run must fail on tRP.
+  task automatic timing_pair_case();
+    int landed, gap, period;
+    bit negative;
+    negative = 0;
+    begin
+      string which;
+      if ($value$plusargs("negative=%s", which))
+        negative = which == "timing";
+    end
+    note("two timing writes in a row while refresh falls due");
+    set_register(REG_TIMING0, RESET_TIMING0);
+    set_register(REG_REFRESH, 32'h0010_0190);
+    // the refresh interval as the block keeps it
+    for (int k = 0; k < 2; k++) begin
+      int refs;
+      refs = u_ddr.refreshes;
+      while (u_ddr.refreshes == refs)
+        @(negedge mclk);
+      period = k == 0 ? int'(u_ddr.last_ref) : int'(u_ddr.last_ref) - period;
+    end
+    landed = 0;
+    gap    = -1;
+    for (int attempt = 0; attempt < 8 && landed == 0; attempt++) begin
+      int     refs, early, first, second;
+      longint last;
+      early = 2 + 3 * attempt;
+      refs = u_ddr.refreshes;
+      while (u_ddr.refreshes == refs)
+        @(negedge mclk);
+      last = u_ddr.last_ref;
+      for (int b = 0; b < 4; b++)
+        wait_answer(read(b, bank_line(8 * b + 2, 4500 + attempt, b)), "read that leaves its row open");
+      while (u_ddr.cycle < last + longint'(period - early) && u_ddr.refreshes == refs + 1)
+        @(negedge mclk);
+      u_ddr.window_ref_rp = -1;
+      first  = configure(REG_TIMING0, 32'h071D_280F);
+      second = configure(REG_TIMING0, negative ? 32'h071D_140F : 32'h071D_1E0F);
+      if (negative)
+        model_value[second] = 32'h071D_1E0F;
+      wait_answer(first, "first timing write of the pair");
+      wait_answer(second, "second timing write of the pair");
+      cycles(40);
+      if (u_ddr.window_ref_rp >= 0 && u_ddr.window_ref_rp < 30) begin
+        landed = attempt + 1;
+        gap    = u_ddr.window_ref_rp;
+      end
+      note($sformatf("timing pair sent %0d cycles before refresh: REF %0d cycles after its precharge while pending",
+                     early, u_ddr.window_ref_rp));
+      // back to the start for the next attempt
+      set_register(REG_TIMING0, RESET_TIMING0);
+    end
+    if (landed == 0)
+      fail("timing writes in a row: no REF fell between the writes and their first ACT, the case did not test the history");
+    else
+      $display("timing writes in a row (tRP 15 to 40 to 30): REF %0d cycles after the precharge-all while both were pending (attempt %0d), %0d entries pending at most",
+               gap, landed, u_ddr.hist_pending_peak);
+
+    // the last value then holds for later requests
+    begin
+      int first, second;
+      first  = configure(REG_TIMING0, 32'h071D_280F);
+      second = configure(REG_TIMING0, negative ? 32'h071D_140F : 32'h071D_1E0F);
+      if (negative)
+        model_value[second] = 32'h071D_1E0F;
+      wait_answer(second, "second timing write of the pair");
+      for (int k = 0; k < 24; k++)
+        void'(read(k % 4, bank_line(k % 4, 4600 + k, k)));
+      wait_idle("row misses after two timing writes in a row");
+    end
+
+    // two writes in a row behind a write whose data flits are late
+    defer_config = 1;
+    for (int k = 0; k < 2; k++) begin
+      int          bank, held;
+      logic [29:0] line;
+      bank = 9 + 4 * k;
+      line = bank_line(bank, 4700 + k, 3);
+      held = write(2, line);
+      hold_write(held, k, 5 + 15 * k);
+      void'(configure(REG_TIMING2, 32'h0406_0903));
+      void'(configure(REG_TIMING2, 32'h0C06_0903));
+      while (!column_at.exists(int'(line)))
+        cycles(1);
+      void'(read(3, bank_line(bank, 4800 + k, 4)));
+      wait_idle("tWR written twice behind a write with late data");
+      release_holds();
+      set_register(REG_TIMING2, RESET_TIMING2);
+    end
+    defer_config = 0;
+    set_register(REG_TIMING0, RESET_TIMING0);
+    set_register(REG_REFRESH, RESET_REFRESH);
+  endtask
 
   // ---------------------------------------------------------------------------
   // Starvation behind a hit that cannot issue (O4)

@@ -60,25 +60,104 @@ module dmc_tb_ddr
   event_t log_queue [$];
 
   // ---------------------------------------------------------------------------
-  // Timing registers, current and before the last write
+  // Timing registers and the history of their writes
   // ---------------------------------------------------------------------------
 
+  // Every timing write the model is told of adds an entry to the history: the
+  // value of every field after the write, the cycle it was told, and the index
+  // of the command from which it is in force. An entry is pending from the
+  // write until the first ACT, RD or WR after it, which belongs to a request
+  // accepted after the write and so follows it (dmc interface, section 5).
+  // Until then only refresh commands and precharges issue, and the block may
+  // still follow any value from the last entry in force to the newest pending
+  // one, so such a command is judged against the smallest of them. Two or more
+  // writes in a row stay pending together. Each command keeps the value it was
+  // judged under, and a later command of a pair needs the larger of that and
+  // its own: a raised value holds against earlier commands, and a lowered one
+  // does not shorten their intervals.
+
+  localparam int P_RCD   = 0;
+  localparam int P_RP    = 1;
+  localparam int P_RAS   = 2;
+  localparam int P_RTP   = 3;
+  localparam int P_RRD_S = 4;
+  localparam int P_RRD_L = 5;
+  localparam int P_FAW   = 6;
+  localparam int P_CCD_L = 7;
+  localparam int P_WTR_S = 8;
+  localparam int P_WTR_L = 9;
+  localparam int P_RTW   = 10;
+  localparam int P_WR    = 11;
+  localparam int P_REFI  = 12;
+  localparam int P_RFC   = 13;
+  localparam int P_WL    = 14;
+  localparam int P_RL    = 15;
+  localparam int PARAMS  = 16;
+
+  int     hist_value [$];          // PARAMS values per entry
+  longint hist_cycle [$];          // model cycle in which the write was told
+  int     hist_from  [$];          // first command in force, -1 while pending
+  int     hist_pending = 0;        // index of the first pending entry, the size when none
+  int     hist_pending_peak = 0;   // most entries pending at once
+  int     window_commands = 0;     // refresh commands judged while writes were pending
+  int     window_ref_rp   = -1;    // cycles from the last precharge to a REF while writes were pending
+
+  // the newest values, read by the test and by the close time
   int t_rcd, t_rp, t_ras, t_rtp, t_rrd_s, t_rrd_l, t_faw, t_ccd_l;
   int t_wtr_s, t_wtr_l, t_rtw, t_wr, t_refi, t_rfc, wl, rl;
-  int p_rcd, p_rp, p_ras, p_rtp, p_rrd_s, p_rrd_l, p_faw, p_ccd_l;
-  int p_wtr_s, p_wtr_l, p_rtw, p_wr, p_rfc;
-  bit settling = 0;
 
-  function automatic int lenient(int now_value, int previous);
-    return (settling && previous < now_value) ? previous : now_value;
+  function automatic int entries();
+    return hist_from.size();
+  endfunction
+
+  function automatic int entry_value(int k, int p);
+    return hist_value[k * PARAMS + p];
+  endfunction
+
+  function automatic int newest(int p);
+    return entry_value(entries() - 1, p);
+  endfunction
+
+  // The smallest value of a field that the block may follow now.
+  function automatic int low(int p);
+    int first, value;
+    first = hist_pending > 0 ? hist_pending - 1 : 0;
+    value = entry_value(first, p);
+    for (int k = first + 1; k < entries(); k++)
+      if (entry_value(k, p) < value)
+        value = entry_value(k, p);
+    return value;
+  endfunction
+
+  function automatic bit writes_pending();
+    return hist_pending < entries();
+  endfunction
+
+  function automatic void copy_newest();
+    t_rcd   = newest(P_RCD);   t_rp    = newest(P_RP);    t_ras   = newest(P_RAS);   t_rtp   = newest(P_RTP);
+    t_rrd_s = newest(P_RRD_S); t_rrd_l = newest(P_RRD_L); t_faw   = newest(P_FAW);   t_ccd_l = newest(P_CCD_L);
+    t_wtr_s = newest(P_WTR_S); t_wtr_l = newest(P_WTR_L); t_rtw   = newest(P_RTW);   t_wr    = newest(P_WR);
+    t_refi  = newest(P_REFI);  t_rfc   = newest(P_RFC);   wl      = newest(P_WL);    rl      = newest(P_RL);
+  endfunction
+
+  // The first ACT, RD or WR after pending writes: all of them are in force.
+  function automatic void writes_in_force();
+    for (int k = hist_pending; k < entries(); k++)
+      hist_from[k] = commands;
+    hist_pending = entries();
   endfunction
 
   function automatic void load_defaults();
-    t_rcd   = 15;  t_rp    = 15;  t_ras   = 29;  t_rtp   = 7;
-    t_rrd_s = 2;   t_rrd_l = 5;   t_faw   = 10;  t_ccd_l = 5;
-    t_wtr_s = 3;   t_wtr_l = 9;   t_rtw   = 6;   t_wr    = 27;
-    t_refi  = 3510; t_rfc  = 266; wl      = 3;   rl      = 2;
-    settling = 0;
+    int values [PARAMS] = '{15, 15, 29, 7, 2, 5, 10, 5, 3, 9, 6, 27, 3510, 266, 3, 2};
+    hist_value.delete();
+    hist_cycle.delete();
+    hist_from.delete();
+    foreach (values[p])
+      hist_value.push_back(values[p]);
+    hist_cycle.push_back(cycle);
+    hist_from.push_back(commands);
+    hist_pending = 1;
+    copy_newest();
   endfunction
 
   function automatic int close_time();
@@ -89,40 +168,50 @@ module dmc_tb_ddr
     return longest + t_rp + REF_PIPELINE;
   endfunction
 
-  // A timing write arrives while no request is queued, so until the next
-  // ACT or column command the model accepts either the old or the new value.
+  // A timing write arrives while no request is queued, or behind the requests
+  // ahead of it (configure_after), and stays pending until the next ACT or
+  // column command.
   function automatic void configure(int index, logic [31:0] data);
-    p_rcd = t_rcd;  p_rp = t_rp;  p_ras = t_ras;  p_rtp = t_rtp;
-    p_rrd_s = t_rrd_s;  p_rrd_l = t_rrd_l;  p_faw = t_faw;  p_ccd_l = t_ccd_l;
-    p_wtr_s = t_wtr_s;  p_wtr_l = t_wtr_l;  p_rtw = t_rtw;  p_wr = t_wr;  p_rfc = t_rfc;
+    int values [PARAMS];
+    for (int p = 0; p < PARAMS; p++)
+      values[p] = newest(p);
     case (index)
       REG_TIMING0: begin
-        t_rcd = int'(data[5:0]);   t_rp = int'(data[13:8]);
-        t_ras = int'(data[21:16]); t_rtp = int'(data[29:24]);
+        values[P_RCD] = int'(data[5:0]);   values[P_RP]  = int'(data[13:8]);
+        values[P_RAS] = int'(data[21:16]); values[P_RTP] = int'(data[29:24]);
       end
       REG_TIMING1: begin
-        t_rrd_s = int'(data[5:0]);  t_rrd_l = int'(data[13:8]);
-        t_faw   = int'(data[21:16]); t_ccd_l = int'(data[29:24]);
+        values[P_RRD_S] = int'(data[5:0]);   values[P_RRD_L] = int'(data[13:8]);
+        values[P_FAW]   = int'(data[21:16]); values[P_CCD_L] = int'(data[29:24]);
       end
       REG_TIMING2: begin
-        t_wtr_s = int'(data[5:0]);  t_wtr_l = int'(data[13:8]);
-        t_rtw   = int'(data[21:16]); t_wr   = int'(data[29:24]);
+        values[P_WTR_S] = int'(data[5:0]);   values[P_WTR_L] = int'(data[13:8]);
+        values[P_RTW]   = int'(data[21:16]); values[P_WR]    = int'(data[29:24]);
       end
       REG_REFRESH: begin
         if (int'(data[11:0]) + close_time() > refresh_limit)
           refresh_limit = int'(data[11:0]) + close_time();
-        t_refi = int'(data[11:0]);
-        t_rfc  = int'(data[24:16]);
+        values[P_REFI] = int'(data[11:0]);
+        values[P_RFC]  = int'(data[24:16]);
       end
       REG_LATENCY: begin
-        wl = int'(data[3:0]);
-        rl = int'(data[11:8]);
+        values[P_WL] = int'(data[3:0]);
+        values[P_RL] = int'(data[11:8]);
       end
       default: return;
     endcase
+    foreach (values[p])
+      hist_value.push_back(values[p]);
+    hist_cycle.push_back(cycle);
+    hist_from.push_back(-1);
+    if (entries() - hist_pending > hist_pending_peak)
+      hist_pending_peak = entries() - hist_pending;
+    copy_newest();
     if (t_refi + close_time() > refresh_limit)
       refresh_limit = t_refi + close_time();
-    settling = 1;
+    if (verbose > 0)
+      $display("DDR5 model %0d: timing write %h = %h, entry %0d, %0d pending", cycle, index, data, entries() - 1,
+               entries() - hist_pending);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -157,6 +246,14 @@ module dmc_tb_ddr
   int     bank_wr_need  [32];
   int     bank_pre_need [32];
   int     ref_need;
+  // values in force at the first command of the other pairs
+  int     bank_rcd_need [32];
+  int     bank_ras_need [32];
+  int     group_rrd_need [8];
+  int     group_ccd_need [8];
+  int     group_wtr_need [8];
+  int     act_rrd_need, wr_wtr_need, rd_rtw_need;
+  int     act_faw_need [4];
   bit     bank_used     [32];
   int     bank_empty    [32];
 
@@ -176,17 +273,29 @@ module dmc_tb_ddr
       bank_rd_need[b]  = 0;
       bank_wr_need[b]  = 0;
       bank_pre_need[b] = 0;
+      bank_rcd_need[b] = 0;
+      bank_ras_need[b] = 0;
       bank_used[b]     = 0;
       bank_empty[b]    = 0;
     end
     ref_need = 0;
+    act_rrd_need = 0;
+    wr_wtr_need  = 0;
+    rd_rtw_need  = 0;
     for (int g = 0; g < 8; g++) begin
       group_act[g] = NEVER;
       group_col[g] = NEVER;
       group_wr[g]  = NEVER;
     end
-    for (int k = 0; k < 4; k++)
-      act_history[k] = NEVER;
+    for (int k = 0; k < 4; k++) begin
+      act_history[k]  = NEVER;
+      act_faw_need[k] = 0;
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_rrd_need[g] = 0;
+      group_ccd_need[g] = 0;
+      group_wtr_need[g] = 0;
+    end
     last_act = NEVER;
     last_col = NEVER;
     last_rd  = NEVER;
@@ -375,11 +484,20 @@ module dmc_tb_ddr
         acts++;
         if (bank_open[bank])
           fail($sformatf("ACT to open bank %0d", bank));
-        spacing($sformatf("tRP bank %0d", bank), bank_pre[bank], larger(lenient(t_rp, p_rp), bank_pre_need[bank]));
-        spacing("tRFC before ACT", last_ref, larger(lenient(t_rfc, p_rfc), ref_need));
-        spacing("tRRD_S", last_act, lenient(t_rrd_s, p_rrd_s));
-        spacing($sformatf("tRRD_L group %0d", group), group_act[group], lenient(t_rrd_l, p_rrd_l));
-        spacing("tFAW", act_history[0], lenient(t_faw, p_faw));
+        writes_in_force();
+        spacing($sformatf("tRP bank %0d", bank), bank_pre[bank], larger(low(P_RP), bank_pre_need[bank]));
+        spacing("tRFC before ACT", last_ref, larger(low(P_RFC), ref_need));
+        spacing("tRRD_S", last_act, larger(low(P_RRD_S), act_rrd_need));
+        spacing($sformatf("tRRD_L group %0d", group), group_act[group], larger(low(P_RRD_L), group_rrd_need[group]));
+        spacing("tFAW", act_history[0], larger(low(P_FAW), act_faw_need[0]));
+        bank_rcd_need[bank]   = low(P_RCD);
+        bank_ras_need[bank]   = low(P_RAS);
+        act_rrd_need          = low(P_RRD_S);
+        group_rrd_need[group] = low(P_RRD_L);
+        act_faw_need[0] = act_faw_need[1];
+        act_faw_need[1] = act_faw_need[2];
+        act_faw_need[2] = act_faw_need[3];
+        act_faw_need[3] = low(P_FAW);
         bank_open[bank] = 1;
         bank_row[bank]  = row;
         bank_act[bank]  = cycle;
@@ -390,7 +508,6 @@ module dmc_tb_ddr
         act_history[1] = act_history[2];
         act_history[2] = act_history[3];
         act_history[3] = cycle;
-        settling = 0;
         line = line_address(row, group, bank % 4, 0);
       end
 
@@ -402,21 +519,23 @@ module dmc_tb_ddr
           line = line_address(0, group, bank % 4, column);
         end else
           line = line_address(bank_row[bank], group, bank % 4, column);
-        spacing($sformatf("tRCD bank %0d", bank), bank_act[bank], lenient(t_rcd, p_rcd));
+        writes_in_force();
+        spacing($sformatf("tRCD bank %0d", bank), bank_act[bank], larger(low(P_RCD), bank_rcd_need[bank]));
         spacing("tCCD_S", last_col, 2);
-        spacing($sformatf("tCCD_L group %0d", group), group_col[group], lenient(t_ccd_l, p_ccd_l));
-        settling = 0;
+        spacing($sformatf("tCCD_L group %0d", group), group_col[group], larger(low(P_CCD_L), group_ccd_need[group]));
+        group_ccd_need[group] = low(P_CCD_L);
         if (kind == CMD_RD) begin
           read_t entry;
-          spacing("tWTR_S", last_wr, lenient(t_wtr_s, p_wtr_s));
-          spacing($sformatf("tWTR_L group %0d", group), group_wr[group], lenient(t_wtr_l, p_wtr_l));
+          spacing("tWTR_S", last_wr, larger(low(P_WTR_S), wr_wtr_need));
+          spacing($sformatf("tWTR_L group %0d", group), group_wr[group], larger(low(P_WTR_L), group_wtr_need[group]));
           column_reads++;
           if (rd_count.exists(int'(line)))
             rd_count[int'(line)]++;
           else
             rd_count[int'(line)] = 1;
           bank_rd[bank] = cycle;
-          bank_rd_need[bank] = lenient(t_rtp, p_rtp);
+          bank_rd_need[bank] = low(P_RTP);
+          rd_rtw_need = low(P_RTW);
           last_rd = cycle;
           rden_queue.push_back(cycle + longint'(rl));
           rden_queue.push_back(cycle + longint'(rl) + 1);
@@ -436,14 +555,16 @@ module dmc_tb_ddr
             note_read_hit();
         end else begin
           wdata_t first, second;
-          spacing("tRTW", last_rd, lenient(t_rtw, p_rtw));
+          spacing("tRTW", last_rd, larger(low(P_RTW), rd_rtw_need));
           column_writes++;
           if (wr_count.exists(int'(line)))
             wr_count[int'(line)]++;
           else
             wr_count[int'(line)] = 1;
           bank_wr[bank]   = cycle;
-          bank_wr_need[bank] = lenient(t_wr, p_wr);
+          bank_wr_need[bank] = low(P_WR);
+          wr_wtr_need = low(P_WTR_S);
+          group_wtr_need[group] = low(P_WTR_L);
           group_wr[group] = cycle;
           last_wr = cycle;
           wr_line[next_write] = int'(line);
@@ -468,16 +589,17 @@ module dmc_tb_ddr
       end
 
       CMD_PRE, CMD_PREA: begin
+        window_commands += int'(writes_pending());
         for (int b = 0; b < 32; b++) begin
           if (kind == CMD_PREA || b == bank) begin
             if (bank_open[b])
-              spacing($sformatf("tRAS bank %0d", b), bank_act[b], lenient(t_ras, p_ras));
+              spacing($sformatf("tRAS bank %0d", b), bank_act[b], larger(low(P_RAS), bank_ras_need[b]));
             // never in the cycle after a column command, whatever tRTP and tWR hold
-            spacing($sformatf("tRTP bank %0d", b), bank_rd[b], larger(2, larger(lenient(t_rtp, p_rtp), bank_rd_need[b])));
-            spacing($sformatf("tWR bank %0d", b), bank_wr[b], larger(2, larger(lenient(t_wr, p_wr), bank_wr_need[b])));
+            spacing($sformatf("tRTP bank %0d", b), bank_rd[b], larger(2, larger(low(P_RTP), bank_rd_need[b])));
+            spacing($sformatf("tWR bank %0d", b), bank_wr[b], larger(2, larger(low(P_WR), bank_wr_need[b])));
             if (bank_open[b]) begin
               bank_pre[b] = cycle;
-              bank_pre_need[b] = lenient(t_rp, p_rp);
+              bank_pre_need[b] = low(P_RP);
               if (!bank_used[b]) begin
                 bank_empty[b]++;
                 if (livelock_limit > 0 && bank_empty[b] == livelock_limit)
@@ -492,17 +614,26 @@ module dmc_tb_ddr
       end
 
       CMD_REF: begin
+        if (writes_pending()) begin
+          longint closed;
+          closed = NEVER;
+          for (int b = 0; b < 32; b++)
+            if (bank_pre[b] > closed)
+              closed = bank_pre[b];
+          window_commands++;
+          window_ref_rp = int'(cycle - closed);
+        end
         for (int b = 0; b < 32; b++) begin
           if (bank_open[b])
             fail($sformatf("REF with bank %0d open", b));
-          spacing($sformatf("tRP before REF bank %0d", b), bank_pre[b], larger(lenient(t_rp, p_rp), bank_pre_need[b]));
+          spacing($sformatf("tRP before REF bank %0d", b), bank_pre[b], larger(low(P_RP), bank_pre_need[b]));
         end
-        spacing("tRFC before REF", last_ref, larger(lenient(t_rfc, p_rfc), ref_need));
+        spacing("tRFC before REF", last_ref, larger(low(P_RFC), ref_need));
         if (cycle - refresh_start > longint'(refresh_limit))
           fail($sformatf("refresh interval %0d cycles, limit %0d", cycle - refresh_start, refresh_limit));
         refreshes++;
         last_ref = cycle;
-        ref_need = lenient(t_rfc, p_rfc);
+        ref_need = low(P_RFC);
         refresh_start = cycle;
         refresh_limit = t_refi + close_time();
         refresh_late_told = 0;
@@ -683,6 +814,9 @@ module dmc_tb_ddr
         dfi_init_complete = 0;
       since_reset = 0;
     end else begin
+      // a pulse seen at one falling edge only still resets the PHY
+      if (reset_low == 1 && judge)
+        reset_actions();
       reset_low = 0;
       since_reset++;
       // the first REF after a reset may also wait out the reset wait

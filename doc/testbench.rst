@@ -1,0 +1,354 @@
+.. ============================================================================
+.. testbench.rst : runs, models and known limits of the dmc testbench
+.. ============================================================================
+
+=============
+dmc testbench
+=============
+
+The self-checking testbench drives dmc at its ports only. It was written from
+'dmc specification' and 'dmc interface' by another author than the RTL's, and
+it reaches neither inside the design nor out of SystemVerilog.
+
+1 Files
+=======
+
+The bench is built from the files below, which design.json names in its
+``bench`` section.
+
+============================ ==================================================
+File                         Contents
+============================ ==================================================
+``tb/dmc_tb.sv``             top ``dmc_tb``: clocks and resets, the mesh source
+                             and mesh stop with credits and retries, the
+                             scoreboard, the clock controller model of
+                             section 3.2 and the tests
+``tb/dmc_tb_ddr.sv``         PHY and DDR5 model: command decode, every timing
+                             parameter against the history of section 3.1,
+                             write latency and data, read returns with
+                             injected errors, refresh interval
+``tb/dmc_tb_pkg.sv``         packet codes, register reset values, the SEC-DED
+                             code and the line patterns
+``tests/cases/*.hex``        error-code vectors and the busy-level trace,
+                             written by ``model/dmc_ref.py --write-cases``
+============================ ==================================================
+
+A run is selected by ``+test=NAME``. ``+part=NAME`` runs one case of a run
+alone, ``+seed=N`` changes the traffic, ``+verbose=1`` prints the steps and
+``+verbose=2`` every DFI command. ``+negative=timing`` is the negative run of
+section 4. The sign-off command builds the bench once and runs it once for
+each entry of design.json, and a run passes when its last line is
+``BENCH PASS``.
+
+2 Runs
+======
+
+2.1 Cases
+---------
+
+The bench holds twelve runs, the most that the sign-off command takes, so
+the cases added after the first sign-off are parts of the runs whose subject
+they share. The runs and their cases are listed below, with the parts that
+``+part`` selects in brackets.
+
+============== ================================================================
+Run            Cases
+============== ================================================================
+reset_nclk     ``nrst_n`` alone in mid-traffic with the mesh model resetting
+               its side, an access in the first cycle after the handshake, no
+               completed write lost, ``nrst_n`` with both queues full; a
+               second reset pulse swept across a restart handshake (model
+               finding 5.1, ``stale``, section 2.3)
+reset_mclk     ``mrst_n`` alone in mid-traffic, the same checks, precharge-all
+               before the first activate, then both resets
+chains         same-line read-modify-write chains across both queues, with
+               watermarks and mode switches, write-data lines released out of
+               order
+order          directed same-line and hit-bit cases, insertion in the cycle of
+               a row command or of the tail's issue, late write data; a row
+               opened for one queue holds nothing for the other (``hold``,
+               section 2.4)
+caps           class caps and retries, read-data credits withheld with caps
+               summing above 64 lines, a full 48-entry write queue
+ecc            single and double errors per beat, unequal valid bits
+refresh        capture pulses in each domain and a shift on ``scan_clk``
+               (``scan``, section 2.2); refresh under a row-hit stream,
+               refresh falling due in every column slot of a read and of a
+               write stream, ``test_mode`` stopping both domains
+               (``refresh``)
+busy           busy-level thresholds and hysteresis against the model's trace
+config         configuration packets and register reset values, timing writes
+               right behind a write whose data flits are late, two timing
+               writes in a row (``pair``, section 3.1)
+workload       sustained workload, ``FIGURE peak_mclk_per_line``, worst latency
+               against the age limit
+age            precharges forced around column commands (``close``), aged
+               pairs (``pair``)
+restart        ``mrst_n`` after a write at write latency 14 (``write``), inside
+               tWR and tRFC (``recovery``), registers kept (``registers``)
+============== ================================================================
+
+The runs took 16.6 s and 19.1 s of simulation in all on the RTL in runs
+bench-t1 and bench-t2 (13.6 s in run full, before the cases of this
+document), against the 40 s that the bench section of design.json allows.
+
+2.2 Shift and capture
+---------------------
+
+The ``scan`` part of the refresh run drives the test ports as 'dmc
+specification', section 7, describes, with ``scan_clk`` low whenever
+``scan_en`` changes. Its two steps are given below.
+
+========= =====================================================================
+Step      What is driven and checked
+========= =====================================================================
+capture   Both clocks are stopped by ``test_mode`` just after a WR and a RD at
+          latencies of 15 have left the DFI. ``scan_en`` rises and falls with
+          no ``scan_clk`` pulse and ``test_capture_mclk`` high. The mclk
+          domain must see two edges, at the places of section 3.2, where the
+          DDR5 model ticks: the write data and ``dfi_rddata_en`` must then
+          appear at the latencies counted in the edges the block saw, so a
+          missing or extra pulse shows at the DFI. The DFI outputs may change
+          on those two edges only, and the mesh outputs must hold. The read's
+          response is then stopped between its two read-data flits and
+          captured in the nclk domain: the second flit must come with the
+          first pulse, and the DFI outputs must hold.
+shift     Four reads have just been sent and the refresh interval is 48
+          cycles when both clocks stop. With ``scan_en`` high, 1,600 pulses
+          of ``scan_clk`` at 10 ns follow, with random ``scan_in``. The mesh
+          outputs and the DFI outputs must each change at least once, and
+          only in the nanosecond after a rising ``scan_clk`` edge. If
+          ``scan_out`` moves, each chain must pass ``scan_in`` to
+          ``scan_out`` at one fixed length and polarity. Both resets then
+          follow while the clocks are still stopped.
+========= =====================================================================
+
+The shift judges outputs only, because a shift means two things. On the RTL
+and on the synthesised netlist, which have no chains and tie ``scan_out``
+low, the registers compute on ``scan_clk``: the mclk domain issues REF
+commands and the nclk domain returns credits. On the final netlist the
+registers shift. In both views a controller that keeps ``scan_clk`` from its
+domain leaves that domain's outputs still, and that is what the step checks.
+The bench's mesh and DDR5 models do not follow a shift, and the run resets
+both domains after it. On the RTL the step printed::
+
+    shift of 1600 scan_clk pulses: mesh outputs moved with 4 of them,
+    DFI outputs with 152, scan_out held (no chains in this view)
+
+On the final netlist of run full, simulated as the gate-level check does
+(from all ones and from a random start), it printed::
+
+    shift of 1600 scan_clk pulses: mesh outputs moved with 1600 of them,
+    DFI outputs with 1600, scan_out moved
+    shift: every chain passes scan_in to scan_out, lengths 561 to 574
+
+Because the run toggles ``scan_clk``, design.json states its period,
+10.0 ns, where it stated null while no run toggled it.
+
+2.3 Second reset inside a restart handshake
+-------------------------------------------
+
+This is the test of 'dmc protocol models', section 5.1. An ``nrst_n`` of 8
+cycles starts a restart handshake. A second pulse follows, ``nrst_n`` for one
+``nclk`` cycle or ``mrst_n`` for one ``mclk`` cycle, and a read is sent in
+the first cycle after the handshake ends; it must be answered, and the run
+fails when a read waits 4,000 cycles. ``m_ack`` cannot be seen at the ports,
+so the second pulse is swept across the whole handshake one ``nclk`` cycle
+at a time, and some pulses land while ``m_ack`` is high. The handshake after
+the first pulse takes 14 ``nclk`` cycles, and 14 pulses of each kind landed
+inside it.
+
+2.4 Only an issuable hit holds a row
+------------------------------------
+
+A write opens a row of a closed bank and issues, and then a read to another
+row of that bank is sent. No read ever hit the open row, so the read must get
+its precharge as soon as tWR and the pick allow and must not wait for the age
+limit ('dmc specification', section 3.4; design review O4). The mirror case
+opens the row with a read and sends a write. Sixteen banks are tried. The
+bound is tWR + tRP + tRCD + ``rl`` + 64 ``mclk`` cycles plus 48 ``nclk``
+cycles, 180 ns at the reset values, against 1,138 ns for the age limit. The
+longest waits were 68 ns for a read and 61 ns for a write. The rule is
+stated in the specification and the protocol models; the reference model
+``model/dmc_ref.py`` has no function for it, so the bound is worked out in
+the bench from the timing registers.
+
+3 Models in the bench
+=====================
+
+3.1 Timing register history
+---------------------------
+
+The DDR5 model keeps the history of every timing write that it is told of:
+the value of every field after the write, the cycle in which it was told,
+and the index of the command from which it is in force. The rules are listed
+below.
+
+============================== ================================================
+Situation                      Value a command is judged against
+============================== ================================================
+no write pending               the newest value
+writes pending (told, no ACT,  the smallest value from the last entry in force
+RD or WR since)                to the newest pending one, for the refresh
+                               commands and precharges that alone can issue
+first ACT, RD or WR after      every pending write is in force from this
+pending writes                 command on, and it is judged against the newest
+                               value
+a pair of commands (tRCD,      the larger of the value the first command was
+tRP, tRAS, tRTP, tWR, tRRD,    judged under and the second command's own
+tFAW, tCCD_L, tWTR, tRTW,
+tRFC)
+a reset of both domains        the history restarts at the reset values
+============================== ================================================
+
+A write sent behind requests (``configure_after``) is told to the model when
+the last of their column commands has issued. The model kept only the value
+before the last write until this change, so after two writes in a row it
+judged a refresh command against the last two values only and not against
+the one still in force.
+
+The config run sends two writes to register 0x10 back to back, raising tRP
+from 15 to 40 and then to 30, a few cycles before refresh falls due with rows
+open. The block applies a timing write only 18 cycles after the last command
+other than REF, so the precharge-all and the REF behind it follow tRP 15. The
+case retries with the writes sent up to 23 cycles earlier until a REF lands
+between the writes and their first ACT, and fails if none does. Row misses
+then check tRP 30. The same pair is also sent to tWR behind a write whose
+data flits are late.
+
+3.2 Clock controller in capture mode
+------------------------------------
+
+The mesh and DDR5 models count only the clock edges that the block has seen.
+With ``test_mode`` high a domain sees no functional edge, except in capture.
+The bench reads section 7 of the specification as ``scan_en`` through a
+two-stage synchronizer and then the registered enable of a latch clock gate,
+so the gate passes the third and fourth rising edges after the first edge
+that samples ``scan_en`` low, when ``scan_en`` was high for three edges or
+more before. The models tick on those two edges. A controller that passes
+other edges, or another number, leaves the models a cycle off the block,
+which the DDR5 model's latency checks and the mesh model's flit pairing see.
+
+4 Checks seen to fail
+=====================
+
+Each check below was made to fail once on a bad input, and the committed
+bench passes. The results are listed below.
+
+=============================== =============================== ==============
+Check                           Bad input                       Result
+=============================== =============================== ==============
+timing history, two writes in   ``+negative=timing``: the block 26 errors,
+a row                           gets tRP 20 in the second write ``tRP bank 21:
+                                and the model is told 30        20 cycles,
+                                                                needs 30``
+old model against the two       config run with the model of    4 errors,
+writes in a row                 commit 7cfea0a (only the value  ``tRP before
+                                before the last write kept)     REF bank 8: 16
+                                                                cycles, needs
+                                                                30``, a false
+                                                                alarm
+shift                           mutant 12 (``u_mclk_occ``       ``DFI outputs
+                                ``test_mode`` stuck at 0 at the never moved in
+                                select gate)                    1600 scan_clk
+                                                                pulses``
+row held only by an issuable    mutant 27 (read queue           read answered
+hit                             ``fresh[31]`` inverted)         after 1,204 ns,
+                                                                bound 180 ns
+capture pulses                  the bench's controller model    ``mesh outputs
+                                moved one edge later, in a      changed after 1
+                                local copy                      nclk edges that
+                                                                were not
+                                                                capture
+                                                                pulses``
+=============================== =============================== ==============
+
+5 Mutants
+=========
+
+5.1 Survivors of run full
+-------------------------
+
+The last full sign-off run of the frozen RTL (run full, with this bench as
+it stood before the cases of this document) left the four survivors below. Two are caught by the cases of section 2, and two change no
+behaviour that a test at the ports can see.
+
+======================================= =========================================
+Mutant                                  Answer
+======================================= =========================================
+12: ``dmc_occ.v:66``, ``u_mclk_occ``    caught by the shift step of the refresh
+``test_mode`` stuck at 0 at pin A of    run (section 2.2)
+``u_select``
+27: ``dmc_queue.v:231``, read queue     caught by the ``hold`` part of the order
+``fresh[31]`` inverted                  run (section 2.4)
+94: ``dmc_sched.v:149``,                equivalent at the ports (section 5.2)
+``m_state_next == M_HALT`` stuck at 0
+in the logic of ``m_clear``
+6: ``dmc_wdp.v:165``, bit 0 of the      not reachable (section 5.3)
+constant 51 inverted in the line search
+of ``push_line``
+======================================= =========================================
+
+The mutants and coverage checks of ``signoff run signoff/dmc.toml --only
+lock,design,bench,mutants,coverage --out build/signoff/bench-t2`` on the bench
+of this document gave the figures below, against those of run full. Run
+bench-t1, before the ``+part`` selections of the reset_nclk and config runs
+were added, gave the same counts.
+
+=================================== ================= =================
+Figure                              full              bench-t2
+=================================== ================= =================
+mutants caught, all modules         27 of 30 (90.0%)  29 of 30 (96.7%)
+mutants caught, control             19 of 20 (95.0%), 19 of 20 (95.0%)
+                                    106 set aside
+lines covered                       942 of 949        947 of 949
+                                    (99.26%)          (99.79%)
+branches covered                    444 of 448        446 of 448
+                                    (99.11%)          (99.55%)
+RTL simulation, all runs            13.6 s            19.1 s
+=================================== ================= =================
+
+Mutant 106 (``u_nclk_occ`` capture start inverted), which run full set aside
+because it shows only when a clock gate's test pin rises, is now caught by
+the capture step. The lines and branches still not reached are
+``dmc_admit.v:157`` (the default of the handshake state case) and
+``dmc_egress.v:152``.
+
+5.2 The clear in HALT
+---------------------
+
+With the mutant, ``m_clear`` is low in HALT and high in ACK only. HALT is
+left only for ACK, and ``m_clear`` is registered from ``m_state_next``, so it
+is high in at least one cycle of ACK before ``m_run`` can rise in RUN. While
+in HALT, ``m_run`` is low: no record is popped from the insert FIFO, no entry
+is picked, no row or column command other than refresh issues, and so the
+queues, the insert stage, the record pipeline, the skid and the write-data
+path hold still, and ACK clears them as HALT would have. The pushes towards
+nclk that the mutant allows in HALT land in FIFOs whose nclk ends are held
+clear in REQ and REL, which overlap ACK, and ACK clears the mclk ends before
+the nclk side leaves REL. The registers that ``m_clear`` does not clear
+(bank state, refresh, mode) do not depend on what HALT holds, except that the
+mode may follow the frozen queue flags in HALT; that choice only sets which
+queue gets the first column pick after the handshake, an order that 'dmc
+interface', section 4, leaves free. The outputs of the reset_nclk,
+reset_mclk and restart runs, which hold 61 resets of either domain including
+the sweep of section 2.3, were hashed every cycle on the mutant and without
+it, and are the same cycle for cycle.
+
+5.3 Write-data line 51
+----------------------
+
+The mutant frees line 50 instead of line 51 when 51 is the lowest line
+waiting for the free FIFO. The nclk free list hands out the lowest free line
+other than the one being taken, and a line is held only by an accepted write,
+which also holds one of the 48 write-queue entries. The line goes back to the
+free list through the line FIFO one cycle or more before the entry's free
+record is pushed, so at most 48 lines are held while a new write is taken,
+and the line taken is at most 49 (50 with a cycle of skew between the two
+crossings). Line 51 is never used. A probe in a local copy of the bench saw
+line 48 as the highest taken in every run.
+
+6 Listed misses
+===============
+
+No case of this bench fails on the frozen RTL, so ``tb/pending`` has no row.
