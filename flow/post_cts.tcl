@@ -281,7 +281,40 @@ if {[info exists ::env(DMC_CTS_SNAPSHOT)]} {
   write_db $::env(DMC_CTS_SNAPSHOT)
 }
 
+# The DFI read inputs keep their hold for the delay chains before global
+# routing (hold_dfi.tcl), which run westwards from their registers. On the
+# tree of run tree-1 the shorter mclk insertion let this repair mend them
+# instead, with 3,736 buffers beside the north-east DFI pins (1,634 on
+# full-5), and the global route overflowed there by 6,205 edges.
+set dfi_nets {}
+foreach port {dfi_rddata dfi_rddata_valid dfi_init_complete} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^${port}(\\\[\[0-9\]+\\\])?\$" [$bterm getName]]} {
+      continue
+    }
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      lappend dfi_nets $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+  }
+}
+foreach net $dfi_nets {
+  $net setDoNotTouch 1
+}
+puts "post_cts: [llength $dfi_nets] DFI read input nets left to the delay chains"
+
 repair_timing_helper
+
+foreach net $dfi_nets {
+  $net setDoNotTouch 0
+}
 global_connect
 detailed_placement
 check_placement -verbose

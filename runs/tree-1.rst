@@ -109,3 +109,29 @@ The ``mclk`` domain did not move with its controller. Its latest sink lies
 16 stages from the port, two of them balancing delay buffers above the bank
 registers, and its port trunk, clock gate, multiplexer and root buffer take
 162 ps before the builder's tree starts.
+
+3 First global route of trial E
+===============================
+
+The global route of trial E (placement and tree of commit b56564a) ran 30
+extra iterations and stopped with congestion, as the router's report shows.
+
+::
+
+   M2    650039   320215   49.26%   5 / 1 /  943
+   M4    909568   402319   44.23%   6 / 1 / 1516
+   M6    676257   195294   28.88%   7 / 0 / 1678
+   Total                            20 / 15 / 6205
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowing edge lay in the north-east corner, beside the DFI
+read-data pins (x from 200 um, y from 100 um), and the nets through it were
+DFI inputs and their hold buffers. The post-tree hold repair had inserted
+14,688 buffers against 12,466 on full-5, 3,736 of them in that corner
+against 1,634. With the shorter ``mclk`` insertion the repair could mend
+most DFI input hold itself, with buffers beside the pins, where the delay
+chains of flow/hold_dfi.tcl would have run westwards from the registers.
+The post-tree repair now leaves the 650 DFI read input nets alone
+(``setDoNotTouch`` until it ends). It then inserted 10,149 hold buffers, 8
+of them in that corner, and left the DFI inputs at -267 ps of hold for the
+chains.
