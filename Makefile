@@ -80,5 +80,17 @@ signoff: $(MACRO_LIBS) | $(VT_RESULTS)/6_final.odb
 	DMC_FINAL=$(VT_RESULTS)/6_final.odb bash tests/run_own.sh $(OWN_LAYOUT) || status=1; \
 	exit $$status
 
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, LEF, netlists, SPEF and Liberty of the signed-off layout
+# (VIEWS_LAYOUT) and the SDC of each mode in build/views, then their checks
+# (flow.mk, section "Hand-off views")
+.PHONY: views
+
+views: $(VIEWS_FILES) $(VIEWS_DIR)/sdc_reasons.rpt $(VIEWS_DIR)/compare.rpt
+	cat $(VIEWS_DIR)/compare.rpt
+
 clean:
 	rm -rf build/*

@@ -137,12 +137,17 @@ pin-table: | $(FLOW_RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 
 VIEWS_LAYOUT  ?= $(VT_RESULTS)/6_final.odb
+VIEWS_GDS      = $(VIEWS_LAYOUT:.odb=.gds)
 VIEWS_DIR      = build/views
 VIEWS_MODES    = func shift capture
-VIEWS_CORNERS  = SS FF
+VIEWS_CORNERS  = SS TT FF
+VIEWS_PORT     = dfi_address[4]
+VIEWS_SPEF     = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/dmc_%.spef)
 VIEWS_LIBS     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_MODES:%=$(VIEWS_DIR)/dmc_$(corner)_%.lib))
 VIEWS_SDC      = $(VIEWS_MODES:%=constraints/%.sdc)
 VIEWS_SDC_ALL  = $(VIEWS_SDC) $(sort $(shell sed -n 's|^source \(constraints/[^ ]*\)|\1|p' $(VIEWS_SDC)))
+VIEWS_FILES    = $(VIEWS_DIR)/dmc.gds $(VIEWS_DIR)/dmc.lef $(VIEWS_DIR)/dmc.v $(VIEWS_DIR)/dmc_pg.v \
+                 $(VIEWS_SPEF) $(VIEWS_LIBS) $(VIEWS_SDC_ALL:%=$(VIEWS_DIR)/%)
 
 # A step that fails prints the end of its log. Warnings are shown always,
 # because several of them mean that a view is incomplete.
@@ -150,56 +155,99 @@ VIEWS_RUN      = DMC_LAYOUT=$(VIEWS_LAYOUT) DMC_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(F
                  openroad -no_init -threads 4 -exit
 VIEWS_LOG      = || { tail -20 $$log; exit 1; }; grep -h -i 'warning' $$log | sort | uniq -c || true
 
-.PHONY: views
+# Each openroad session of the views runs alone at 4 threads.
 .NOTPARALLEL: views
 
-# The Liberty models of a routed layout read its SPEF, so the SPEF comes
-# first. Each model is written in a session of its own.
-views: $(VIEWS_DIR)/dmc.lef $(VIEWS_DIR)/dmc.v $(VIEWS_DIR)/dmc.spef $(VIEWS_LIBS) $(VIEWS_SDC_ALL:%=$(VIEWS_DIR)/%)
+# The flow streams the GDS after the database, so an older GDS belongs to
+# an earlier layout.
+$(VIEWS_DIR)/dmc.gds: $(VIEWS_LAYOUT) $(VIEWS_GDS)
+	test $(VIEWS_GDS) -nt $(VIEWS_LAYOUT) || { echo "$(VIEWS_GDS) is older than $(VIEWS_LAYOUT)"; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_GDS) $@
 
-$(VIEWS_DIR)/dmc.lef $(VIEWS_DIR)/dmc.v &: $(VIEWS_LAYOUT) flow/views.tcl
+$(VIEWS_DIR)/dmc.lef $(VIEWS_DIR)/dmc.v $(VIEWS_DIR)/dmc_pg.v &: $(VIEWS_LAYOUT) flow/views.tcl
 	mkdir -p $(VIEWS_DIR)/logs
 	log=$(VIEWS_DIR)/logs/views.log; $(VIEWS_RUN) flow/views.tcl > $$log 2>&1 $(VIEWS_LOG)
 
-$(VIEWS_DIR)/dmc.spef: $(VIEWS_LAYOUT) flow/views_spef.tcl
+$(VIEWS_SPEF) &: $(VIEWS_LAYOUT) flow/views_spef.tcl
 	mkdir -p $(VIEWS_DIR)/logs
 	log=$(VIEWS_DIR)/logs/spef.log; $(VIEWS_RUN) flow/views_spef.tcl > $$log 2>&1 $(VIEWS_LOG)
 
-$(VIEWS_DIR)/dmc_%.lib: $(VIEWS_LAYOUT) flow/views_timing.tcl
+# The Liberty models of a routed layout read its SPEF, so the SPEF comes
+# first. Each model is written in a session of its own.
+$(VIEWS_DIR)/dmc_%.lib: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_SDC_ALL) flow/views_timing.tcl
 	mkdir -p $(VIEWS_DIR)/logs
-	log=$(VIEWS_DIR)/logs/timing_$*.log; corner_mode=$*; \
-	DMC_CORNER=$${corner_mode%%_*} DMC_MODE=$${corner_mode#*_} DMC_SPEF=$(VIEWS_DIR)/dmc.spef DMC_LIBERTY=$@ \
+	log=$(VIEWS_DIR)/logs/timing_$*.log; corner_mode=$*; corner=$${corner_mode%%_*}; \
+	DMC_CORNER=$$corner DMC_MODE=$${corner_mode#*_} DMC_SPEF=$(VIEWS_DIR)/dmc_$$corner.spef \
+	DMC_PORT='$(VIEWS_PORT)' DMC_LIBERTY=$@ \
 	  $(VIEWS_RUN) flow/views_timing.tcl > $$log 2>&1 $(VIEWS_LOG)
 
 $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $< $@
 
+# Every exception in the handed-off SDC needs a reason comment. The check
+# must also fail on a copy of crossings.sdc without the reset's reason.
+$(VIEWS_DIR)/sdc_reasons.rpt: $(VIEWS_SDC_ALL:%=$(VIEWS_DIR)/%) flow/views_sdc.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	log=$(VIEWS_DIR)/logs/sdc_reasons.log; \
+	tclsh flow/views_sdc.tcl $(VIEWS_SDC_ALL:%=$(VIEWS_DIR)/%) > $$log 2>&1 || { cat $$log; exit 1; }
+	sed '/^# nrst_n and mrst_n/,/section 4\.3\.$$/d' constraints/crossings.sdc > $(VIEWS_DIR)/logs/crossings_no_reason.sdc
+	if tclsh flow/views_sdc.tcl $(VIEWS_DIR)/logs/crossings_no_reason.sdc > $(VIEWS_DIR)/logs/sdc_reasons_negative.log 2>&1; then \
+	  echo "the reason check passed crossings.sdc without the reset's reason"; exit 1; \
+	fi
+	grep 'NO REASON .* set_max_delay' $(VIEWS_DIR)/logs/sdc_reasons_negative.log
+	cp $(VIEWS_DIR)/logs/sdc_reasons.log $@
+
+# Pins, cell counts, extraction and one clock-to-output against the
+# layout. The comparison must also fail on a copy of the views with the
+# first pin moved by 1 um and the first instance left out of the netlist.
+VIEWS_COMPARE  = DMC_LAYOUT=$(VIEWS_LAYOUT) DMC_FLOW_SPEF=$(VIEWS_LAYOUT:.odb=.spef) DMC_PORT='$(VIEWS_PORT)' \
+                 FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 4 -exit flow/views_compare.tcl
+VIEWS_BAD      = $(VIEWS_DIR)/logs/bad
+
+$(VIEWS_DIR)/compare.rpt: $(VIEWS_FILES) flow/views_compare.tcl
+	log=$(VIEWS_DIR)/logs/compare.log; DMC_VIEWS=$(VIEWS_DIR) $(VIEWS_COMPARE) > $$log 2>&1 $(VIEWS_LOG)
+	rm -rf $(VIEWS_BAD); mkdir -p $(VIEWS_BAD)/logs
+	for file in $(VIEWS_SPEF) $(VIEWS_LIBS) $(VIEWS_DIR)/dmc_pg.v $(VIEWS_DIR)/logs/timing_*.log; do \
+	  ln -s $(abspath $(VIEWS_DIR))/$${file#$(VIEWS_DIR)/} $(VIEWS_BAD)/$${file#$(VIEWS_DIR)/}; \
+	done
+	awk '!moved && $$1 == "RECT" { $$2 += 1; $$4 += 1; moved = 1 } { print }' $(VIEWS_DIR)/dmc.lef > $(VIEWS_BAD)/dmc.lef
+	sed '0,/^ [A-Za-z_][A-Za-z0-9_]* [^ ]* *(/{//d}' $(VIEWS_DIR)/dmc.v > $(VIEWS_BAD)/dmc.v
+	if DMC_VIEWS=$(VIEWS_BAD) $(VIEWS_COMPARE) > $(VIEWS_DIR)/logs/compare_negative.log 2>&1; then \
+	  echo "the comparison passed a moved pin and a missing instance"; exit 1; \
+	fi
+	grep -E '^FAIL +(lef_pin_shapes|netlist_cells) ' $(VIEWS_DIR)/logs/compare_negative.log
+	test $$(grep -c '^FAIL' $(VIEWS_DIR)/logs/compare_negative.log) -eq 2
+	grep -E '^(pass|FAIL) |physical-only' $(VIEWS_DIR)/logs/compare.log > $@
+
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
 
-# Slew, setup and hold repair on the routed and filled layout of the base
-# variant (flow/eco.tcl), from that layout's own extraction. ORFS then
-# reports and streams the result as the variant eco. Not part of `make
-# signoff`: on full-2 its detailed route stopped three times on pins without
-# an access point (DRT-1231), each stop starting the router's passes over
-# the whole block again, and it was stopped after 2 hours (runs/full-3.rst).
-ECO_SOURCE  = $(FLOW_WORK)/results/asap7/dmc/base
+# A change on the signed-off layout (flow/eco.tcl), timed from that layout's
+# own extraction. Only the changed cells move, and only their nets are
+# routed again while every other wire is held. ORFS then reports and streams
+# the result as the variant eco. At 4 threads the stage took 12 GB on eco-1,
+# so it fits beside a full route of the block.
+ECO_LAYOUT  = $(VT_RESULTS)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dmc/eco
-ECO_LOG     = $(FLOW_WORK)/logs/asap7/dmc/eco/6_eco.log
+ECO_CORES  ?= 4
+# The threshold-voltage swap below starts from the base variant
+ECO_SOURCE  = $(FLOW_WORK)/results/asap7/dmc/base
 
 .PHONY: eco
 
 eco: FLOW_VARIANT = eco
-eco: | $(ECO_SOURCE)/6_final.odb
-	rm -rf $(ECO_RESULTS) $(dir $(ECO_LOG)) $(FLOW_WORK)/objects/asap7/dmc/eco $(FLOW_WORK)/reports/asap7/dmc/eco
-	$(FLOW_MAKE) DMC_LAYOUT=$(ECO_SOURCE)/6_final.odb DMC_SPEF=$(ECO_SOURCE)/6_final.spef DMC_ECO_LOG=$(ECO_LOG) \
+eco: | $(ECO_LAYOUT)/6_final.odb
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/dmc/eco $(FLOW_WORK)/objects/asap7/dmc/eco $(FLOW_WORK)/reports/asap7/dmc/eco
+	$(FLOW_MAKE) NUM_CORES=$(ECO_CORES) DMC_LAYOUT=$(ECO_LAYOUT)/6_final.odb DMC_SPEF=$(ECO_LAYOUT)/6_final.spef \
 	  RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) NUM_CORES=$(ECO_CORES) do-6_report do-gds
 
-$(ECO_RESULTS)/6_final.odb: | $(ECO_SOURCE)/6_final.odb
+$(ECO_RESULTS)/6_final.odb: | $(ECO_LAYOUT)/6_final.odb
 	$(MAKE) -f flow.mk eco
 
 # ----------------------------------------------------------------------------

@@ -141,24 +141,184 @@ RTL freeze needs a new sign-off of all three modes.
 6 Hand-off views
 ================
 
-The views below are handed off for each release. The Makefile builds all of
-them from a clean checkout with the installed tools, and none is committed.
+The views are built from the signed-off layout, the routed database of the
+threshold-voltage variant, by ``make views`` into build/views
+(``VIEWS_LAYOUT`` names another layout). None is committed. Each view is written in an openroad session of its own, and a
+tool error stops the build. The build then checks the SDC's exception
+comments and compares the views with the layout (section 6.4). The figures
+in this section are from one build of the layout of run full-5 (commit
+fe74817).
 
-============ ==================================================================
-View         Contents
-============ ==================================================================
-GDS          layout of the block with its ten macros
-LEF          abstract with outline, pins, routing blockages and the M8 and M9
-             supply pins
-Liberty      timing of the block's ports at the slow and fast corners
-netlist      final Verilog netlist with the scan chains stitched
-SPEF         parasitics extracted from the routed block
-SDC          one constraint set per mode (``func``, ``shift``, ``capture``),
-             with a written reason for every exception
-============ ==================================================================
+6.1 Views
+---------
 
-The macros have a typical timing view only, so the Liberty arcs that pass
-through a macro are estimates.
+The views, how each is made and what it was compared with are listed
+below.
+
+====================== ========================== ============ ============================
+File                   Made by                    Corner, mode Compared with
+====================== ========================== ============ ============================
+``dmc.gds``            copy of the flow's final   all          database instance count,
+                       GDS of the layout                       once outside the build (6.4)
+``dmc.lef``            ``write_abstract_lef       all          outline, and layer and
+                       -bloat_occupied_layers``,               rectangle of every pin
+                       blockages kept on M1 to M7              shape, against the database
+``dmc.v``              ``write_verilog`` without  all          instance count against the
+                       taps, fill and decaps                   database cells with a signal
+                                                               pin
+``dmc_pg.v``           ``write_verilog            all          instance count against
+                       -include_pwr_gnd``, every               every database cell
+                       cell
+``dmc_C.spef``         ``extract_parasitics``     C in SS, TT, the flow's own extraction of
+                       with the kit's rules (6.2) FF           the layout, and sign-off's
+                                                               once outside the build, byte
+                                                               by byte apart from the date
+                                                               line
+``dmc_C_M.lib``        ``write_timing_model``,    C in SS, TT, clock-to-output of
+                       one session for each of    FF, M in     ``dfi_address[4]`` in the
+                       the 9 corners and modes    func, shift, func models against the same
+                       (6.3)                      capture      path in the model's session
+                                                               and at sign-off
+``constraints/*.sdc``  copy of ``func.sdc``,      func, shift, a reason comment next to
+                       ``shift.sdc``,             capture      every exception
+                       ``capture.sdc`` and the
+                       files that they source
+====================== ========================== ============ ============================
+
+The GDS holds the flow's filler and decap cells and no metal fill. The
+flow placed 59,700 filler cells (FILLER and FILLERxp5), 72,547 decap cells
+(DECAPx1 to DECAPx10) and 5,634 tap cells. The platform has no fill rules,
+so the flow's fill step copied the routed database unchanged. The kit has
+abstracts only for the register files, so their ten cells are empty in the
+GDS.
+
+The LEF gives the M4 and M5 signal pins on the edges, the VDD and VSS
+straps on M8 and M9 as supply pins, and one blockage over the block's
+extent on each of M1 to M7. It has no antenna figures. The mode files
+source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets
+(``at_mean_arrival``), which is not among the views.
+
+6.2 Corners
+-----------
+
+The corners of the Liberty models and SPEF files are given below.
+
+====== ============================== =========================================
+Corner Cell libraries                 Extraction
+====== ============================== =========================================
+SS     kit's SS NLDM, 0.63 V, 100 C   platform's OpenRCX rules, density model 0
+TT     kit's TT NLDM, 0.70 V, 25 C    the same extraction
+FF     kit's FF NLDM, 0.77 V, 0 C     the same extraction
+====== ============================== =========================================
+
+The register files have one view at 0.70 V and 25 C, which every corner
+reads. The kit's extraction rules hold a single density model and no
+process corners, so one extraction serves all three corners, as it does at
+sign-off. ``dmc_TT.spef`` and ``dmc_FF.spef`` are copies of
+``dmc_SS.spef``. The corners differ in the cells' timing only.
+
+6.3 Timing models
+-----------------
+
+Each model is written in a session that loads only its corner's
+libraries, the layout and the SPEF, and reads the mode's SDC with the
+changes below.
+
+- Every ``set_driving_cell`` is ignored. The tool counts the driving cell
+  of a clock port into every arc (about 25 ps), and the chip's own drivers
+  take the place of those on the data ports.
+- The generated clocks at the clock controllers' multiplexers are removed
+  and the port clocks are propagated through them, because a model has
+  arcs only to clocks on its ports.
+- In func mode ``test_mode`` is a false path instead of a case-analysis
+  0. At 0 it enables the kit's conditional clock-gate arc, which has a
+  fall only, and no rising clock edge would reach the registers.
+- The output loads are removed and the SPEF is read again before the
+  model is written. The tool sets the loads aside and adds the load along
+  each output table, but a load that was present when the SPEF was read
+  stays in the delay calculation. A build of the same layout without this
+  step counted the 5 fF load twice, and ``dfi_address[4]`` read 514.9 ps
+  at SS instead of 502.6 ps.
+
+The tool times the block without the SDC's derates (5% on cells and nets,
+10% on the register files), so the chip's timing must apply its own. Each
+output arc holds the latest path only, so hold at the chip level is
+judged with the late clock-to-output. On ``dfi_address[4]`` the FF model
+gives 303.0 ps where the block's earliest path takes 291.8 ps (277.2 ps
+with the early derate). The register files have a typical view only, so
+the arcs that pass through a macro are estimates.
+
+6.4 Comparisons
+---------------
+
+The build's own checks gave the results below.
+
+=========================== ======================= ===========================
+Check                       Views                   Database or reference
+=========================== ======================= ===========================
+outline                     233.28 by 156.87 um     equal
+pins                        1,428 (1,426 signal,    1,428, every one of the
+                            VDD, VSS), 1,496 shapes 1,496 shapes equal
+LEF blockages               M1 to M7                as required
+``dmc.v`` instances         102,753                 102,753 with a signal pin
+``dmc_pg.v`` instances      240,634                 240,634
+SPEF, each corner           192,172,984 bytes       the flow's extraction,
+                                                    equal apart from the date
+exceptions with a reason    24 of 24 in 7 files     none missing
+=========================== ======================= ===========================
+
+The clock-to-output of ``dfi_address[4]`` from mclk with 5 fF on the port
+is given below in ps. The model is read at 5.29 fF, the load and its own
+pin capacitance. The session's path is reported in the session that wrote
+the model, first without derates and then with them. Sign-off's path is
+from its report of the same layout (run full-5), with derates and the
+BUFx4 that drives mclk.
+
+====== ====== =============== ============ ============= ============= ==============
+Corner Model  Session, no     Session,     Session,      Sign-off,     Sign-off,
+              derates, late   late         early         late          early
+====== ====== =============== ============ ============= ============= ==============
+SS     502.6  502.9           528.0        452.2         555.6         476.4
+TT     374.0  374.3           393.0        339.9         409.7         354.7
+FF     303.0  303.4           318.6        277.2         329.8         287.2
+====== ====== =============== ============ ============= ============= ==============
+
+The model is within 0.5 ps of its session's path at every corner, which is
+the build's bound. Sign-off's late path at SS is 27.6 ps longer than the
+session's. Its mclk driver adds 53.0 ps, and its first clock buffer takes
+25.0 ps against 50.9 ps in the session, which times the mclk port with no
+driver.
+
+Both checks were also seen to fail. The reason check found the two
+exceptions of a copy of the crossing constraints without the reset's
+reason, and the comparison failed on a copy of the views with the first
+pin moved by 1 um and one instance removed from the netlist.
+
+Outside the build, KLayout counted 240,634 cell instances in the GDS's top
+cell, equal to the database, and found both register-file cells empty.
+Each of the nine models was read back by OpenSTA alone without a warning,
+with its 1,426 signal pins. The SPEF files equal sign-off's SS, TT and
+FF files of run full-5 apart from the date line.
+
+The build took 23 min 55 s at 4 threads. The models took 2 min 10 s to
+2 min 46 s each and 22 min 4 s in all, the SPEF 71 s, the LEF and both
+netlists 16 s, and the checks 24 s.
+
+6.5 Not compared
+----------------
+
+The following were not compared.
+
+- The GDS's shapes with the database, and its layers with the kit's
+  layer map.
+- The LEF's blockages with the layout's shapes, and its supply pins with
+  the chip grid.
+- The netlists with the RTL or with sign-off's netlist, beyond the
+  instance counts, and the supply connections of ``dmc_pg.v``.
+- In the Liberty models, every arc other than the clock-to-output of
+  ``dfi_address[4]`` in func mode. The input setup and hold arcs, the
+  clock-tree arcs and the shift and capture models were not compared.
+- The SDC copies with a chip-level read of them.
 
 7 Power
 =======

@@ -20,7 +20,13 @@ if {!$routed} {
   error "$::env(DMC_LAYOUT) is not routed, so no SPEF is written"
 }
 
-# The kit has one rule set, used for the slow and the fast corner alike.
+# The kit's rules hold one density model, so the SS, TT and FF views come
+# from one extraction, as at sign-off. TT and FF are copies of SS.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-write_spef $::env(DMC_VIEWS)/dmc.spef
+
+set views $::env(DMC_VIEWS)
+write_spef $views/dmc_SS.spef
+foreach corner {TT FF} {
+  file copy -force $views/dmc_SS.spef $views/dmc_$corner.spef
+}

@@ -28,6 +28,8 @@ read_db $::env(DMC_LAYOUT)
 
 # write_timing_model adds the driving cell of a clock port to every arc
 # (about 25 ps), so set_driving_cell is ignored while the mode is read.
+# The data ports lose theirs too, because the top's own drivers take
+# their place.
 rename set_driving_cell {}
 proc set_driving_cell {args} {
   puts "views: set_driving_cell ignored"
@@ -58,27 +60,11 @@ if {$mode eq "func"} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
+set spef $::env(DMC_SPEF)
+if {![file exists $spef]} {
+  error "$spef is missing: extract the routed layout first"
 }
-
-# A layout without routing is modelled from placement estimates, which
-# serve development only.
-if {$routed} {
-  set spef $::env(DMC_SPEF)
-  if {![file exists $spef]} {
-    error "$spef is missing: extract the routed layout first"
-  }
-  read_spef $spef
-} else {
-  puts "WARNING: $::env(DMC_LAYOUT) is not routed, so the model uses placement estimates"
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-}
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Model
@@ -86,6 +72,26 @@ if {$routed} {
 
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
+
+# Reference path for the model's clock-to-output
+set port [get_ports $::env(DMC_PORT)]
+report_checks -to $port -path_delay max -fields {slew cap} -digits 2
+report_checks -to $port -path_delay min -fields {slew cap} -digits 2
+
+# write_timing_model sets the derates aside while it times the block, so
+# the model carries none. The reference path is reported that way too.
+unset_timing_derate
+puts "views: without derates"
+report_checks -to $port -path_delay max -fields {slew cap} -digits 2
+report_checks -to $port -path_delay min -fields {slew cap} -digits 2
+
+# write_timing_model also sets the output loads aside and adds the load
+# along each output table. Once the SPEF is read, the delay calculator
+# keeps the load that it was read with, so the SDC's 5 fF would be counted
+# twice (12 ps at SS on dfi_address[4]). The loads are removed and the
+# SPEF read again before the model is written.
+set_load 0 [all_outputs]
+read_spef $spef
 
 set liberty $::env(DMC_LIBERTY)
 write_timing_model -library_name dmc_${corner}_${mode} -cell_name dmc $liberty
@@ -96,11 +102,15 @@ set channel [open $liberty]
 set text    [read $channel]
 close $channel
 
-regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+  error "$liberty has no nominal voltage"
+}
 regsub {(nom_voltage\s*:[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
 foreach {net type} {VDD primary_power VSS primary_ground} {
-  regsub "pin\\(\"$net\"\\) \\{\[^\}\]*\\}" $text \
-    "pg_pin(\"$net\") \{\n      voltage_name : $net;\n      pg_type : $type;\n    \}" text
+  if {![regsub "pin\\(\"$net\"\\) \\{\[^\}\]*\\}" $text \
+          "pg_pin(\"$net\") \{\n      voltage_name : $net;\n      pg_type : $type;\n    \}" text]} {
+    error "$liberty has no pin $net"
+  }
 }
 
 set channel [open $liberty w]
