@@ -1,30 +1,12 @@
 # ============================================================================
-# eco.tcl : slew, setup and hold repair on the routed layout
+# eco.tcl : routed ECO on the signed-off layout
 # ============================================================================
-
-# One round on the routed and filled database: timing from the layout's
-# own extraction (the flow's 6_final.spef, the same extraction rules and
-# via resistances that sign-off reads), slew repair, setup repair, hold
-# repair, legalisation of the new and resized cells only, and incremental
-# global and detailed routing of the nets they touch. The result is saved
-# as 6_1_fill.odb of the ECO variant, which ORFS then reports and streams.
-#
-# Settings, each with its reason:
-#   slew_margin  repair_design aims 10% under the 0.32 ns limit, since the
-#                rerouted wires of the edits are longer than estimated.
-#   setup_margin setup is repaired to +10 ps, for the same reason.
-#   hold_margin  hold at FF is repaired to +5 ps: the flow's SDC carries
-#                the 8 ps hold uncertainty of the specification already.
 
 set start [clock seconds]
 
 proc step {name} {
   puts [format "eco: %-28s %6d s" $name [expr {[clock seconds] - $::start}]]
 }
-
-set slew_margin  10
-set setup_margin 10
-set hold_margin  5
 
 # ----------------------------------------------------------------------------
 # Libraries, layout, constraints and parasitics
@@ -48,59 +30,28 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(DMC_SPEF)
 }
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 step "loaded"
 
 # ----------------------------------------------------------------------------
-# Timing summary
+# Timing before the change
 # ----------------------------------------------------------------------------
 
-proc worst_path {delay corner} {
+proc worst_slack {delay corner} {
   set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
-  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  return [get_property $path slack]
 }
 
-proc failing {delay corner} {
-  return [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
-                     -group_path_count 100000 -endpoint_path_count 1]]
-}
-
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
-      lappend pins $pin $slack
-    }
-  }
-  return $pins
-}
-
-proc timing_summary {label} {
-  lassign [worst_path max slow] setup setup_end
-  lassign [worst_path min fast] hold hold_end
-  set slew [llength [lsort -unique [dict keys [slew_violators]]]]
-  puts [format "eco: %-7s setup SS %8.1f ps (%d endpoints)  %s" $label $setup [failing max slow] $setup_end]
-  puts [format "eco: %-7s hold FF  %8.1f ps (%d endpoints)  %s" $label $hold [failing min fast] $hold_end]
-  puts [format "eco: %-7s slew violations %d" $label $slew]
-  report_tns -digits 1
-}
-
-timing_summary before
-report_check_types -max_slew -violators
-report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
-step "timed"
+puts [format "eco: before  setup SS %.1f ps, hold FF %.1f ps" [worst_slack max slow] [worst_slack min fast]]
+report_check_types -max_slew -corner slow
+report_check_types -max_slew -corner fast
 
 # ----------------------------------------------------------------------------
-# State before the edits
+# State before the change
 # ----------------------------------------------------------------------------
 
 remove_fillers
 
-# Each instance's master, location and orientation, and each net's pins,
-# without the fill cells, so that the nets to route again can be found
-# after the edits.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -124,97 +75,66 @@ foreach net [$block getNets] {
 }
 step "state saved"
 
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
-
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [file normalize [info script]]] grt_layers.tcl]
 global_route -start_incremental
 
-repair_design -slew_margin $slew_margin
-timing_summary design
-
-# Pins that repair_design leaves over the limit: their drivers are upsized
-# one drive step a pass, within the same function and threshold voltage.
-proc allowed {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {[regexp {^(.+)x([0-9]+)(p([0-9]+))?(f?)_(ASAP7_75t_[A-Z]+)$} $name -> stem whole - fraction - vt]} {
-      set drive [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
-      lappend family($stem/$vt) [list $drive $name]
-    }
-  }
-}
-
-# Scan flops are on the dont-use list themselves, so a family already on
-# it may still step up within itself.
-proc larger_master {name} {
-  set any [expr {![allowed $name]}]
-  if {![regexp {^(.+)x([0-9]+)(p([0-9]+))?(f?)_(ASAP7_75t_[A-Z]+)$} $name -> stem whole - fraction - vt]} {
-    return ""
-  }
-  set drive [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
-  foreach candidate [lsort -real -index 0 $::family($stem/$vt)] {
-    lassign $candidate size master
-    if {$size > $drive && ($any || [allowed $master])} {
-      return $master
-    }
-  }
-  return ""
-}
-
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set drivers [dict create]
-  foreach {pin slack} [slew_violators] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      set cell [get_cells -of_objects $driver]
-      dict set drivers [get_full_name $cell] $cell
-    }
-  }
-  set changed 0
-  dict for {name cell} $drivers {
-    set inst [sta::sta_to_db_inst $cell]
-    set master [larger_master [[$inst getMaster] getName]]
-    if {$master eq ""} {
-      puts "eco: no larger cell for $name ([[$inst getMaster] getName])"
-      continue
-    }
-    puts "eco: $name [[$inst getMaster] getName] -> $master"
-    replace_cell $cell $master
-    incr changed
-  }
-  puts "eco: slew pass $pass, [dict size $drivers] drivers, $changed upsized"
-  if {$changed == 0} {
-    break
-  }
-}
-step "slew repaired"
-
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-timing_summary setup
-step "setup repaired"
-
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-timing_summary hold
-step "hold repaired"
-
 # ----------------------------------------------------------------------------
-# Placement of the new and resized cells
+# Change: scan-enable split
 # ----------------------------------------------------------------------------
 
-# Unchanged cells are locked, so only new and resized cells move; their
-# status is given back afterwards.
+# The net of the worst slew pin at FF is split. Its loads are sliced along
+# the longer side of their bounding box, and each slice gets a buffer at its
+# centre. On the signed-off layout this is the scan enable of 65
+# u_rdp.capture_data registers, wire-limited at 318 ps against 320.
+sta::redirect_string_begin
+report_check_types -max_slew -corner fast
+set text [sta::redirect_string_end]
+if {![regexp -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $text -> worst_pin worst_slew]} {
+  error "eco: no worst slew pin in\n$text"
+}
+set target_net [get_nets -of_objects [get_pins $worst_pin]]
+set target_name [get_full_name $target_net]
+puts "eco: worst slew at FF $worst_slew ps on $worst_pin, net $target_name"
+
+set buffer_cell BUFx4f_ASAP7_75t_L
+set slice_size  13
+
+set loads {}
+foreach pin [get_pins -of_objects $target_net -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  lappend loads [list [get_full_name $pin] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+set loads [lsort -real -index $axis $loads]
+set slices [expr {([llength $loads] + $slice_size - 1) / $slice_size}]
+set per_slice [expr {([llength $loads] + $slices - 1) / $slices}]
+puts "eco: [llength $loads] loads in $slices slices"
+
+for {set index 0} {$index < $slices} {incr index} {
+  set slice [lrange $loads [expr {$index * $per_slice}] [expr {($index + 1) * $per_slice - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $slice {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  set location [list [expr {$sum_x / [llength $slice]}] [expr {$sum_y / [llength $slice]}]]
+  insert_buffer -buffer_cell $buffer_cell \
+    -load_pins [get_pins [lmap load $slice {lindex $load 0}]] \
+    -location $location -buffer_name eco_scan_en_$index -net_name eco_scan_en_$index
+  puts [format "eco: eco_scan_en_%d at (%.2f, %.2f), %d loads" $index {*}$location [llength $slice]]
+}
+step "changed"
+
+# ----------------------------------------------------------------------------
+# Placement of the changed cells
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that only new and resized cells move.
 set new_cells     {}
 set resized_cells {}
 set locked        {}
@@ -233,27 +153,23 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set removed_cells 0
-foreach name [array names before_inst] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed_cells
-  }
-}
-puts "eco: [llength $new_cells] cells added, [llength $resized_cells] resized, $removed_cells removed"
+puts "eco: [llength $new_cells] cells added, [llength $resized_cells] resized"
 
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach name [concat $new_cells $resized_cells] {
+  lassign [[$block findInst $name] getLocation] x y
+  puts [format "eco: %s placed at (%.3f, %.3f)" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 step "placed"
 
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
 
-# A net is routed again when it touches a cell that is new, resized or
-# moved, or when its pins differ from before the edits.
 set dirty [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -282,85 +198,308 @@ foreach net [$block getNets] {
 }
 set wires 0
 dict for {name net} $dirty {
-  puts "eco: route again $name"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr wires
   }
+  puts "eco: route again $name"
 }
 puts "eco: [dict size $dirty] nets to route again, $wires wires removed"
-step "nets cleared"
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
 
 global_route -end_incremental
 step "global routed"
 
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-                          -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+# ----------------------------------------------------------------------------
+# Wires held
+# ----------------------------------------------------------------------------
 
-# An ECO pass can stop on a pin without an access point (DRT-1231), kept
-# from the pass by the routes left around it. The wires of every net on the
-# pin's instance and on instances within 1 um of it are removed, and the
-# router runs again. Each stop is found in this run's own log.
-proc clear_around {iterm} {
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 1.0]
-  set box [[$iterm getInst] getBBox]
-  set cleared 0
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
-        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+# The router reads every net that keeps its wire as its own, and on this
+# block a routed ECO then costs a full first pass (37 GB at 4 threads and
+# 20% of pass 0 before it was stopped). Every other signal net is therefore
+# made special for the route, with its wire copied as special wires, which
+# the router only avoids and which pin access skips. The copies are removed
+# afterwards, and the nets' own wires are never changed.
+set decoder [odb::dbWireDecoder]
+
+proc hold_wire {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder $::decoder
+  $decoder begin [$net getWire]
+  set layer ""
+  set width 0
+  set previous {}
+  set last {}
+  set shapes 0
+  while {[set op [$decoder next]] != 12} {
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set previous {}
+      }
+      4 - 5 {
+        set point [$decoder getPoint]
+        if {[llength $point] == 2} {
+          lappend point [expr {$width / 2}]
+        }
+        if {[llength $previous] == 3} {
+          lassign $previous x1 y1 e1
+          lassign $point x2 y2 e2
+          if {$x1 > $x2 || $y1 > $y2} {
+            lassign [list $x2 $y2 $e2 $x1 $y1 $e1] x1 y1 e1 x2 y2 e2
+          }
+          set half [expr {$width / 2}]
+          if {$y1 == $y2} {
+            odb::dbSBox_create $swire $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] \
+              [expr {$x2 + $e2}] [expr {$y1 - $half + $width}] STRIPE $::odb::dbSBox_HORIZONTAL
+          } else {
+            odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] \
+              [expr {$x1 - $half + $width}] [expr {$y2 + $e2}] STRIPE $::odb::dbSBox_VERTICAL
+          }
+          incr shapes
+        }
+        set previous $point
+        set last $point
+      }
+      6 - 7 {
+        set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+        lassign [expr {[llength $previous] ? $previous : $last}] x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        set bottom [$via getBottomLayer]
+        set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+        set width [$layer getWidth]
+        set previous [list $x $y [expr {$width / 2}]]
+        incr shapes
+      }
+      8 {
+        # The decoder gives no patch offsets to Tcl: they are read from the
+        # wire's own data (opcode 14 and three operands).
+        if {![info exists patches]} {
+          set wire [$net getWire]
+          set patches {}
+          for {set index 0} {$index < [$wire length]} {incr index} {
+            if {([$wire getOpcode $index] & 0x1F) == 14} {
+              lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+            }
+          }
+        }
+        set patches [lassign $patches patch]
+        lassign $patch left low right high
+        lassign [expr {[llength $previous] ? $previous : $last}] x y
+        set direction [expr {$right - $left >= $high - $low ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+        odb::dbSBox_create $swire $layer [expr {$x + $left}] [expr {$y + $low}] \
+          [expr {$x + $right}] [expr {$y + $high}] STRIPE $direction
+        incr shapes
+      }
+      11 {
+        set width [[$decoder getRule] getWidth]
       }
     }
   }
-  return $cleared
-}
-
-set seen 0
-for {set attempt 1} {$attempt <= 6} {incr attempt} {
-  if {![catch {detailed_route {*}$route_arguments} message]} {
-    break
-  }
-  puts "eco: detailed_route stopped: $message"
-  if {$attempt == 6 || ![string match *1231* $message]} {
-    error $message
-  }
-  set log [open $::env(DMC_ECO_LOG)]
-  set lines [split [read $log] \n]
-  close $log
-  set stops [lsearch -all -inline [lrange $lines $seen end] {*DRT-1231*}]
-  set seen [llength $lines]
-  set cleared 0
-  foreach line $stops {
-    if {![regexp {Pin (\S+) does not} $line -> pin]} {
+  # A wire over a changed cell on M1 or M2 would block that cell's pins,
+  # which the router cannot reach past a held wire. Such a net is not held
+  # but routed again.
+  foreach box [$swire getWires] {
+    if {![$box isVia]} {
+      set layer [$box getTechLayer]
+    } elseif {[$box getTechVia] ne "NULL"} {
+      set layer [[$box getTechVia] getBottomLayer]
+    } else {
+      set layer [[$box getBlockVia] getBottomLayer]
+    }
+    if {[$layer getName] ni {M1 M2}} {
       continue
     }
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    foreach area $::keep_out {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        $net destroySWires
+        odb::dbWire_destroy [$net getWire]
+        return -1
+      }
     }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, not found"
+  }
+  $net setSpecial
+
+  # The router rewrites the wires of every net it reads, so the held wire
+  # is detached from its net for the route.
+  set ::held_wire($net) [$net getWire]
+  $::held_wire($net) detach
+
+  # The router checks every net's guide against its pins, so the guides of a
+  # held net are kept aside and given back after the route.
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set ::held_guides($net) $guides
+  $net clearGuides
+  return $shapes
+}
+
+set guide_box [odb::Rect]
+
+proc release_wire {net} {
+  $net destroySWires
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ::rewritten
+  }
+  $::held_wire($net) attach $net
+  foreach guide $::held_guides($net) {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+    $::guide_box init $x1 $y1 $x2 $y2
+    set new [odb::dbGuide_create $net $layer $via_layer $::guide_box $congested]
+    if {$jumper} {
+      $new setIsJumper 1
     }
-    incr cleared [clear_around [$inst findITerm $pin_name]]
-    puts "eco: cleared around $pin"
+    if {$connected} {
+      $new setIsConnectedToTerm 1
+    }
   }
-  if {$cleared == 0} {
-    error "no wire to clear for the DRT-1231 stops"
+}
+
+set keep_out {}
+foreach name [concat $new_cells $resized_cells] {
+  set box [[$block findInst $name] getBBox]
+  lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set held {}
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
   }
-  puts "eco: $cleared more nets to route"
+  set shapes [hold_wire $net]
+  if {$shapes < 0} {
+    puts "eco: route again [$net getName], over a changed cell"
+    dict set dirty [$net getName] $net
+    continue
+  }
+  incr held_shapes $shapes
+  set entries($net) [$held_wire($net) length]
+  lappend held $net
+}
+puts "eco: [llength $held] nets held, $held_shapes special shapes"
+step "wires held"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The signed-off layout carries the access points of its own route, and new
+# cells have none. With both kinds in the database the router crashed while
+# writing its result (signal 11 in dbITerm::setAccessPoint), so every access
+# point is cleared and found again for the pins that are routed.
+set masters [dict create]
+set slots 0
+foreach inst [$block getInsts] {
+  set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+  $inst setPinAccessIdx -1
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index 0} {$index < $slots} {incr index} {
+        $mpin clearPinAccess $index
+      }
+    }
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+                          -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 20 -verbose 1]
+
+# A net whose held wire blocks the changed ones is let go: its wire is
+# removed and the router runs again. Such a net is named by a violation
+# that the router cannot mend (held wires do not move), or by a pin without
+# an access point (DRT-1231), as on full-2.
+proc let_go {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  release_wire $net
+  odb::dbWire_destroy [$net getWire]
+  dict set ::dirty $name $net
+  puts "eco: wire of $name removed"
+  return 1
+}
+
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set failed [catch {tee -variable route_log [list detailed_route {*}$route_arguments]} message]
+  set names {}
+  if {$failed} {
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set pin [string map {\\ {}} $pin]
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [set net [[$inst findITerm $term_name] getNet]] ne "NULL"} {
+        lappend names [$net getName]
+      }
+    }
+  } else {
+    set counts [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
+    set violations [lindex $counts end]
+    if {$violations eq ""} {
+      error "eco: no violation count in the router's log"
+    }
+    puts "eco: route attempt $attempt, $violations violations"
+    if {$violations == 0} {
+      break
+    }
+    set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+      lappend names [string map {\\ {}} $name]
+    }
+    close $report
+  }
+  set released 0
+  foreach name [lsort -unique $names] {
+    incr released [let_go $name]
+  }
+  if {$attempt == 4 || $released == 0} {
+    error "eco: detailed route left [expr {$failed ? $message : "$violations violations"}]"
+  }
+  step "route attempt $attempt"
+}
+
+set open 0
+dict for {name net} $dirty {
+  if {[$net getWire] eq "NULL"} {
+    puts "eco: $name has no wire after the route"
+    incr open
+  }
+}
+if {$open} {
+  error "eco: $open of [dict size $dirty] nets routed again have no wire"
+}
+
+# Held nets get their own wires back, which must be as they were.
+set rewritten 0
+set kept    0
+set changed 0
+foreach net $held {
+  if {![$net isSpecial]} {
+    continue
+  }
+  release_wire $net
+  incr kept
+  if {[$net getWire] eq "NULL" || [[$net getWire] length] != $entries($net)} {
+    incr changed
+  }
+}
+puts "eco: $kept held nets given back, $changed of them changed, $rewritten router wires on them removed"
+if {$changed} {
+  error "eco: the route changed $changed wires it was to hold"
 }
 step "detailed routed"
 
@@ -372,23 +511,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
 step "written"
-
-# ----------------------------------------------------------------------------
-# Routed timing
-# ----------------------------------------------------------------------------
-
-# The same via resistances as the final report (final_rc.tcl) and the
-# platform's extraction rules.
-source $::env(PRE_FINAL_REPORT_TCL)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
-}
-timing_summary after
-report_check_types -max_slew -violators
-step "extracted"
