@@ -41,6 +41,8 @@ full-4b   520325f  sign-off     +14.8      0         +6.3     -        0     152
 full-5    8e81367  clock tree   +69.3      -         -140     -        -     -            -
 full-5    8e81367  global route +19.2      -         +14.7    0        -     -            -
 full-5    8e81367  sign-off     +14.8      0         +6.3     -        0     15247        84001
+full-6    761070d  clock tree   +73.8      -         -267     -        -     -            -
+full-6    761070d  global route +16.5      -         +14.5    0        -     -            -
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -73,6 +75,13 @@ from one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
 8e81367, which repeated full-4's layout (same DEF and netlist) and gave
 SIGNOFF PASS.
 
+The full-6 rows (runs/tree-1.rst) follow the full-4 rules. They are the
+fourth clock tree arrangement with the scan-enable tree, from synthesis of
+full-5 onwards, in a working copy at 761070d. Its clock tree row has hold
+after the post-tree repair, which leaves the DFI inputs to the chains.
+The routed ECO of run eco-1 is not in the table, because it changed one net
+of full-5's layout (runs/eco-1.rst).
+
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
 commit. The records below give the detail.
@@ -93,3 +102,7 @@ commit. The records below give the detail.
   tree, the threshold-voltage swap on the routed layout; SIGNOFF PASS
 * full-5.rst : ``make signoff`` as one command from a fresh clone of 8e81367; SIGNOFF PASS,
   the layout of full-4 repeated
+* tree-1.rst : where full-5's clock insertion went, six tree trials after the tree, the fourth
+  arrangement and the first global routes of full-6
+* eco-1.rst : routed ECO on full-5's signed-off layout, the capture_data scan enable split by
+  five buffers, untouched wires held for the route

@@ -135,3 +135,32 @@ The post-tree repair now leaves the 650 DFI read input nets alone
 (``setDoNotTouch`` until it ends). It then inserted 10,149 hold buffers, 8
 of them in that corner, and left the DFI inputs at -267 ps of hold for the
 chains.
+
+4 Global route of trial E
+=========================
+
+With the DFI inputs left to the chains, the delay chains took 2,579 cells
+(1,729 on full-5) and the global route of run full-6 (the placement and
+tree of trial E, commit 761070d) ended with no overflow after two extra
+iterations. The flow's own figures after the post-route repair were setup
++16.5 ps at SS and hold +14.5 ps (full-5: +19.2 and +14.7 ps).
+
+The clock figures at SS with global-route parasitics are listed below, with
+full-5's global-route database timed the same way.
+
+======== ========= ========= ========= =========
+Run      nclk func mclk func nclk shft mclk shft
+======== ========= ========= ========= =========
+full-5   501.9/67  444.2/109 -         -
+full-6   357.6/39  385.9/51  383.1/39  354.9/51
+======== ========= ========= ========= =========
+
+This estimate read 69.5 and 47.1 ps above full-5's routed extraction
+(432.4 and 397.1 ps), most on long branch wires. No domain met the
+routing condition of 315 ps at SS on either estimate, so the arrangement
+misses the aim of 350 ps with about 10% to spare. Carried over from
+full-5, the offsets give about 318 ps (``nclk``) and 339 ps (``mclk``) in
+``func`` and up to 343 ps in ``shift`` after routing, under 350 ps without
+the margin. Full-6 was routed all the same, because the scan-enable tree
+needs a routed layout for its sign-off and the routed figures of this tree
+decide the next step either way.
