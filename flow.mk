@@ -112,13 +112,20 @@ place-image: | $(FLOW_RESULTS)/3_place.odb
 	openroad -no_init -exit $(FLOW_CHECK)/image.tcl > $(FLOW_CHECK)/image.log
 	klayout -b -rd source=$(FLOW_CHECK)/image.def -rd png=$(FLOW_CHECK)/place.png -r flow/layout_image.py
 
-.PHONY: route-image
+.PHONY: route-image final-image
 
 # routing layers M2 to M7 of the signed-off GDS, variant vt
 # (runs/img/*_route.png)
 route-image: | $(VT_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_WORK)/check/vt
 	klayout -b -rd gds=$(VT_RESULTS)/6_final.gds -rd png=$(FLOW_WORK)/check/vt/route.png -r flow/gds_image.py
+
+# cells of the signed-off layout by kind, with the register files and clock
+# controllers named and the pins on the edges (runs/img/*_final.png)
+final-image: | $(VT_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_WORK)/check/vt
+	klayout -b -rd source=$(VT_RESULTS)/6_final.def -rd png=$(FLOW_WORK)/check/vt/final_place.png -rd pixels=1600 \
+	  -r flow/layout_image.py
 
 # ----------------------------------------------------------------------------
 # Published pin order

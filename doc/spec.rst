@@ -715,6 +715,18 @@ trial outline's core. The outline at RTL freeze allows 12% more for the
 tree, hold repair and routing repair, which gives a core of 228.96 by
 152.55 um for 52% after routing.
 
+10.5 Corrected estimate
+-----------------------
+
+At 48 entries synthesis gives 84,001 standard cells and the ten macros
+(runs full-4b and full-5), against the first estimate of 50,000. The flops
+match that estimate, 18,157 against 18,000, and the other cells are about
+twice it, 65,844 against 32,000. The netlist is flat, so only the flops
+keep the name of their unit, and the logic is not counted by unit. By
+flops, the scheduler holds 9,363 (both queues with their age matrices and
+the bank state), the ingress 3,069 and the read path 2,967. The corrected
+estimate is about 84,000 cells at 48 entries, 1.7 times the first.
+
 11 Test
 =======
 
@@ -762,32 +774,8 @@ interface' by another author than the RTL's. Its mesh sources honour retries
 and busy levels. Its PHY and DDR5 model checks each timing parameter, the
 write latency and the data. The scoreboard of each run checks the data and
 the ordering of 'dmc interface', section 4, and rejects a duplicate command
-or response. The runs are selected by the plusarg ``test`` as below.
-
-============== ================================================================
-Run            Cases
-============== ================================================================
-reset_nclk     ``nrst_n`` alone in mid-traffic, with the mesh model resetting
-               its side, an access in the first cycle after the handshake, no
-               completed write lost
-reset_mclk     ``mrst_n`` alone in mid-traffic, the same checks, precharge-all
-               before the first activate
-chains         same-line read-modify-write chains across both queues, with
-               watermarks and mode switches
-order          directed same-line and hit-bit cases, insertion in the cycle of
-               a row command or of the tail's issue
-caps           class caps and retries, read-data credits withheld with caps
-               summing above 64 lines, a full 48-entry write queue
-ecc            single and double errors per beat, unequal valid bits
-refresh        refresh under a row-hit stream, refresh falling due in every
-               column slot of a read and of a write stream (tRTP and tWR at
-               each precharge-all), ``test_mode`` stopping both domains
-busy           busy-level thresholds and hysteresis
-config         configuration packets and register reset values, timing
-               writes right behind a write whose data flits are late
-workload       sustained workload, ``FIGURE peak_mclk_per_line`` (at most
-               2.0), worst latency against the age limit, activity for power
-============== ================================================================
+or response. The twelve runs, selected by the plusarg ``test``, and their
+cases are listed in 'dmc testbench', section 2.1.
 
 12.3 Project scripts
 --------------------

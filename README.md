@@ -9,20 +9,36 @@ encoded per beat; read data is corrected, buffered and returned as 256-bit
 flits. The block is hardened flat in ASAP7 with ten two-clock register files
 and is timed in three modes: `func`, `shift` and `capture`.
 
-<img src="runs/img/full5_route.png" width="480" alt="dmc routed (run full-5)">
+<img src="runs/img/full5_final.png" width="900" alt="dmc signed-off layout, cells by kind (run full-5)">
 
-The design is **signed off**: run full-5 is one `make signoff
+The picture shows the cells of the signed-off layout (run full-5) by kind:
+register files in black with their names, scan flops dark blue, logic light
+blue, buffers green, plain flops and clock gates red, the two clock
+controllers ringed in magenta at the centre, and the pins in orange on the
+west (mesh), east (DFI) and north (scan and test) edges
+(`make -f flow.mk final-image`).
+
+The layout of run full-5 is **signed off**: one `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of commit 8e81367 with an empty
-build folder. In 4 h 15 min it rebuilt every result from the committed
-files (synthesis to GDS, routed with no router violation, a
-threshold-voltage swap of four cells on the routed layout, variant `vt`,
-no rerouting) and ran the whole sign-off in `func`, `shift` and `capture`
-at SS, TT and FF: SIGNOFF PASS with signoff/pending empty, with setup
-+14.8 ps at SS, hold +6.3 ps at FF, slew and clock slew met, DRC, LVS,
-equivalence, gate simulation, crossings and static IR drop (1.51% VDD,
-2.14% VSS) among them. It repeated run full-4b's layout (the same DEF and
-netlist) and figures. The clock trees miss the project's own insertion and
-mclk skew limits at SS (tests/pending). The pin order is published
+build folder rebuilt every result from the committed files in 4 h 15 min
+(synthesis to GDS, routed with no router violation, a threshold-voltage swap
+of four cells on the routed layout, variant `vt`) and ran the whole
+sign-off in `func`, `shift` and `capture` at SS, TT and FF: SIGNOFF PASS
+with signoff/pending empty, setup +14.8 ps at SS, hold +6.3 ps at FF, slew
+and clock slew met, DRC, LVS, equivalence, gate simulation, crossings and
+static IR drop (1.51% VDD, 2.14% VSS) among them. Its clock trees miss the
+project's own insertion and `mclk` skew limits at SS (tests/pending).
+
+The flow at this commit builds a **new layout that is not yet signed
+off**: a fourth clock tree arrangement (controllers between their pins and
+sinks, trunk repeaters, root drivers, register-file branches balanced by
+arrival) and a designed scan-enable tree (runs/tree-1.rst). Its run full-6
+reached global routing with no overflow, and its clock figures at SS on the
+global-route estimate are 358 and 386 ps of insertion in `func` and 39 and
+51 ps of skew, against 502 and 444 ps and 67 and 109 ps for full-5 on the
+same estimate. Detailed routing of full-6 was started, and its routed
+figures and sign-off are not in this commit. `make signoff` from this
+commit rebuilds full-6's layout, not full-5's. The pin order is published
 (section "RTL freeze").
 
 ## Targets and results
@@ -50,23 +66,30 @@ clock figures use placement parasitics after the tree.
 | Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-4b, scan check |
 | Skew, macro clock pins included | at most 80 ps per domain | nclk 70 ps (SS), 64 ps (FF); mclk 109 ps (SS), 78.5 ps (FF) | full-4b, clock check |
 | Insertion through each controller | at most 350 ps | up to 432 ps nclk, 397 ps mclk (SS, func); 295 and 266 ps (FF) | full-4b, clock check |
-| Cells | about 50,000 (locked ceiling 100,000, checked at 1.5 times) | 84,001 at synthesis (76,912 logic cells) | full-4b, sign-off |
+| Skew and insertion, fourth tree, before routing | as above | skew 39 ps nclk, 51 ps mclk; insertion 358 and 386 ps (func), 383 and 355 ps (shift), global-route estimate at SS, which read 70 and 47 ps above the routed figures on full-5 | full-6 at global route, 761070d |
+| Scan-enable slew | within 10% of 0.32 ns at every corner | 0.155 ns SS, 0.079 ns FF on the placement estimate (scan-enable tree); 0.2806 ns FF on full-5's layout after the routed ECO | full-5 placement with flow/scan_enable.tcl; eco-1, bbaa450 |
+| Cells | about 50,000 in the first estimate, corrected to about 84,000 at 48 entries (doc/spec.rst, section 10.5); locked ceiling 100,000, checked at 1.5 times | 84,001 at synthesis (76,912 logic cells) | full-4b, sign-off |
 | Utilization | 52% after routing | 51.9% | full-4b, layout check |
 | Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | full-4b, layout check |
 | SLVT share | at most 25% of cells | 14.4% of 102,743 cells | full-4b, layout check |
 | Peak throughput | 2.0 mclk per line | 2.0 | full-4b, sign-off |
-| Bench runs | all pass | 12 of 12 | full-4b, sign-off |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full-4b, sign-off |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | full-4b, sign-off |
+| Bench runs | all pass | 12 of 12 (with the shift, capture, hit-rule, timing-history and finding 5.1 cases) | bench-t2, bbaa450 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the other two listed as equivalent (doc/testbench.rst) | bench-t2, bbaa450 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | bench-t2, bbaa450 |
 | Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-4b, sign-off |
 | `make signoff` from a clean checkout | every result rebuilt, one command | SIGNOFF PASS, 27 checks passed (lock not applicable in the clone's folder; it passes from the working copy), own checks 7 pass and the listed clock miss; 15,313 s (detailed route 2 h 33 min) | full-5, 8e81367 |
-| CI from a clean checkout | well inside 180 min | 1,221 s (20 min), empty HOME | rehearsal of 5dbe8a5 |
+| CI from a clean checkout | well inside 180 min | 1,510 s (25 min), empty HOME | rehearsal of fe74817 |
+| Hand-off views | GDS, LEF, netlists, SPEF, Liberty, SDC from the Makefile | built by `make views` in 23 min 55 s, pins, instances and extraction equal to the layout | full-5 layout, 4dfda11 |
+| Routed ECO stage | finishes on the signed-off layout | 13 min 47 s, router 0 violations, 18 nets rerouted | eco-1, bbaa450 |
 
 The first full pass (run full-1, the frozen RTL) is recorded in
 runs/full-1.rst; runs/full-2.rst compares the two, and runs/full-3.rst
 records the pass of `make signoff` from a fresh clone and the routed ECO
-tried on full-2; runs/full-4.rst records the signed-off pass, and runs/full-5.rst its repetition by one
-`make signoff` from a fresh clone.
+tried on full-2. runs/full-4.rst records the signed-off pass, and
+runs/full-5.rst its repetition by one `make signoff` from a fresh clone.
+runs/tree-1.rst breaks full-5's clock insertion down stage by stage and
+records the trials of the fourth arrangement and the global routes of
+full-6, and runs/eco-1.rst the routed ECO on full-5's layout.
 
 Sign-off figures are written by `signoff run --record` into
 runs/signoff.csv, which the `record` check compares against.
@@ -103,43 +126,52 @@ clock-controller simulations, the constraints of the three modes, the
 crossing list, the flow to GDS with scan insertion, clock trees, hold
 repair, the DFI input delay chains, detailed routing, fill and the
 threshold-voltage swap on the routed layout, and the whole sign-off, which
-passes (run full-4b, SIGNOFF PASS, nothing pending). The hand-off views
-(`make -f flow.mk views`: LEF, netlist, SPEF and Liberty models at SS and
-FF in each mode, each model in a session of its own) were built from the
-signed-off layout of full-4b.
+passes (runs full-4b and full-5, SIGNOFF PASS, nothing pending). The
+hand-off views (`make views`: GDS, LEF, netlists with and without supply
+pins, SPEF and Liberty models at SS, TT and FF in each mode, each model in a
+session of its own, and the mode SDC) were built from the signed-off layout
+of full-5 and compared with it (doc/integration.rst, section 6).
 
 Open:
 
-- Clock insertion and skew, the project's own limits (tests/pending):
-  up to 432 ps of insertion at SS against 350, and mclk skew
-  109 ps against 80 (run full-4b); FF meets both. Sign-off's own clock
-  checks (tree, clock slew, port skew) pass.
-- The vt stage leaves 27 pin entries between 304 and 320 ps of slew on the
-  scan enable of u_rdp.capture_data, a wire-limited net of fanout 66 (worst
-  0.3185 ns at FF against 0.32): met, but with 1.5 ps to spare.
-- The routed ECO (flow/eco.tcl, `make -f flow.mk eco`) has never finished
-  its detailed route (runs/full-3.rst, section 3); `make signoff` does not
-  use it.
+- Sign-off of the new layout. Run full-6 (fourth clock tree, scan-enable
+  tree) reached global routing, and its detailed routing was started. Its
+  routed clock figures, the threshold-voltage swap, the whole sign-off and
+  the own checks have not run, so the signed-off layout is still full-5's,
+  built by the flow of commit fe74817.
+- Clock insertion and skew, the project's own limits (tests/pending): up to
+  432 ps of insertion at SS against 350, and `mclk` skew 109 ps against 80,
+  on full-5; FF meets both. The fourth arrangement gives 358 and 386 ps and
+  39 and 51 ps of skew on the global-route estimate (full-6), which read
+  47 to 70 ps above the routed figures on full-5, so it was routed without
+  the aim of 10% to spare (runs/tree-1.rst, section 4).
+- The scan-enable slew of full-5 (0.3185 ns at FF on the scan enable of
+  u_rdp.capture_data, fanout 66) is met with 1.5 ps to spare. The
+  scan-enable tree of flow/scan_enable.tcl removes it at the source from
+  full-6 on, and the routed ECO eco-1 shows the change on full-5's layout.
+- The routed ECO stage (`make -f flow.mk eco`) finished once on full-5's
+  layout (eco-1). Three edits made after that run (blocking nets listed
+  with the changed ones, a wire check on every rerouted net, the
+  `ECO_LAYOUT` name) have not run yet, and its DRT-1231 retry has never
+  been exercised.
+- The hand-off SDC of each mode sources the sign-off command's helper for
+  the port budgets (`at_mean_arrival`), so the copies in build/views do not
+  stand alone. The Liberty models carry no derates and one late table per
+  output arc (doc/integration.rst, section 6.3).
 - Routing is repeatable only at a fixed thread count: full-5 repeated
   full-4 exactly at 8 threads (12 for detailed routing). Other thread
   counts or tool versions can land on other paths near the limits.
 - A configuration write answered within about 25 ns before a reset of
   `mclk` alone can be lost, and the register keeps its old value (dmc
   interface, section 5).
-- The bench's DDR5 model keeps only the previous value of each timing
-  register, so after two writes in a row a refresh command issued before
-  the first write takes effect is judged against the newer values.
-- Cells are 1.67 times the plan's estimate at the smallest allowed
-  `ENTRIES`.
-- Three mutants survive within the bars: a write-data line search constant
-  that 48 entries cannot reach, the mclk controller's test_mode in shift
-  (the bench toggles no scan_clk), and a read-queue hit bit whose only
-  effect is a later precharge. A fourth, the HALT clear, has no
-  port-visible effect found.
-- The model's finding on clearing the restart handshake's level
-  synchronizers during either reset is covered only by the HALT to ACK
-  gating (doc/models.rst, section 5.1). The pipeline model counts one age
-  over both queues (doc/models.rst, section 2.4).
+- Two mutants survive the bench and are listed as equivalent with the
+  argument in doc/testbench.rst: the HALT clear, and a write-data line
+  search constant that 48 entries cannot reach.
+- Two coverage items are not reached (`dmc_admit.v` line 157, the default
+  of a state case, and `dmc_egress.v` line 152) and look unreachable; no
+  argument is written for them yet.
+- The pipeline model counts one age over both queues (doc/models.rst,
+  section 2.4).
 - In OpenSTA a clock gate whose test enable is held at 1 passes no rising
   edge, so mode SDC reports in OpenROAD leave the port-to-controller part of
   the tree out of the rising-edge latency. The own clock check makes the
@@ -162,8 +194,8 @@ It runs the own checks against tests/pending (reference model self-test,
 clock-controller pulse simulation, four-state simulation), the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
 global placement, the placement check with its negative case, and the early
-sign-off of the placed database. A clean run of commit 5dbe8a5 took 20 minutes. Other
-targets:
+sign-off of the placed database. A clean run of commit fe74817 took 25
+minutes. Other targets:
 
 | Target | Does |
 |---|---|
@@ -171,12 +203,13 @@ targets:
 | `make model` | both Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each from the previous stage's database |
 | `make signoff` | every stage to GDS where missing, the threshold-voltage swap (variant `vt`), the whole sign-off run of that layout, and the own layout checks (scan shift through all 32 chains, clock insertion and skew in every mode and corner, utilization, SLVT share, outline and pin sides, four-state and clock-controller simulations), each with a negative run |
-| `make -f flow.mk views` | LEF, netlist, SPEF and Liberty per corner and mode of the signed-off database (variant `vt`), each Liberty view in a session of its own |
+| `make views` | hand-off views of the signed-off layout (variant `vt`, or `VIEWS_LAYOUT`) in build/views: GDS, LEF, netlists with and without supply pins, SPEF at SS, TT and FF, a Liberty model per corner and mode each in a session of its own, the SDC of each mode, then the reason check on every exception and the comparisons with the layout, each seen to fail on a bad copy |
 | `make -f flow.mk pin-table` | the pin position table of doc/pinout.rst |
-| `make -f flow.mk route-image` | the routed layout picture (runs/img/full4_route.png) from the signed-off GDS (variant `vt`) |
+| `make -f flow.mk route-image` | the routed layout picture (runs/img/full5_route.png) from the signed-off GDS (variant `vt`) |
+| `make -f flow.mk final-image` | the cells of the signed-off layout by kind, with register files, clock controllers and pins marked (runs/img/full5_final.png) |
 | `make macro-libs` | sign-off copies of the register files' Liberty views with the placeholder internal energy set to 0 (flow/macro_lib.py), so each counts the specified 3.0 mW; `bench`, `early` and `signoff` build them |
 | `make -f flow.mk vt` | threshold-voltage swap on the routed database as variant `vt` (flow/eco_vt.tcl): cells on the paths that miss setup at SS go to their SLVT twin, which has the same outline and pins, so no cell moves and no wire changes; `make signoff` builds it and signs it off |
-| `make -f flow.mk eco` | slew, setup and hold repair on the routed database as variant `eco` (flow/eco.tcl); not part of `make signoff`, since on full-2 its detailed route restarted on pins without an access point and was stopped after 2 hours (runs/full-3.rst, section 3) |
+| `make -f flow.mk eco` | a change on the signed-off layout as variant `eco` (flow/eco.tcl): changed cells legalized with every other cell locked, only their nets routed again while every other wire is held, then the flow's report and GDS; not part of `make signoff` (run eco-1) |
 
 ## Layout of the repository
 
