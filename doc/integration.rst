@@ -83,8 +83,30 @@ Pin          Edge  Source                                 Frequency
 itself at its pin. The DFI ports are timed against ``mclk`` at the block's
 pin. The mesh and busy-level ports are timed from the mean ``nclk`` arrival,
 because the adjacent stop is on the same spine. Inside the block each clock
-passes an on-chip clock controller, and the insertion delay from the clock
-pin to every sink is at most 350 ps in each mode.
+passes an on-chip clock controller, whose multiplexer is the root of the
+domain's tree. From layout full-6 on, each clock enters through a BUFx16f
+at its pin, reaches its controller on a repeated trunk, and the
+multiplexer drives the tree through a BUFx24 ('dmc specification', section
+9.4). The specification allows 350 ps of insertion from the clock pin to
+every sink in each mode.
+
+The insertion at SS of each layout is given below, from the earliest to
+the latest sink of each domain in ``func``. The chip's clock plan must
+allow for the figures of the layout it receives.
+
+======== ===================================== ============ ============
+Layout   Tree                                  ``nclk``     ``mclk``
+======== ===================================== ============ ============
+full-5   controllers at the centre, register-  362 to 432   288 to 397
+         file pins on the nearest leaf         ps, routed   ps, routed
+full-6   fourth arrangement, controllers       318 to 358   335 to 386
+         between their pins and sinks          ps, global   ps, global
+                                               route        route
+======== ===================================== ============ ============
+
+Full-5 is the signed-off layout and misses the 350 ps limit (a listed
+miss). The full-6 figures are the global-route estimate, which read 47 to
+70 ps above the routed extraction on full-5.
 
 The resets at the boundary are listed below. Both are active low.
 

@@ -24,7 +24,10 @@ nclk_occ  shift  311.7 to 370.3     317.4 to 347.6     340.8 to 381.6
 mclk_occ  shift  294.9 to 343.4     295.5 to 330.9     234.4 to 335.1
 ========= ====== ================== ================== ==================
 
-The farthest ``mclk`` register (u_sched.u_rq, 397.1 ps in ``func``) is
+The stage tables of the nearest and farthest register and register-file
+pin of each domain, in ``func`` and ``shift``, are in runs/tree-1/ for
+full-5 (routed) and for full-6 at global route. The farthest ``mclk``
+register (u_sched.u_rq, 397.1 ps in ``func``) is
 reached through the stages below. Span is the half-perimeter of the pins of
 the net that a stage drives, and slew is at the stage's input.
 

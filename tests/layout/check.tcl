@@ -168,6 +168,76 @@ verdict [expr {[llength $misplaced] == 0}] \
   "pins on their edges: [dict get $sides west] west, [dict get $sides east] east, [dict get $sides north] north (misplaced [some $misplaced])"
 
 # ----------------------------------------------------------------------------
+# Published pin positions
+# ----------------------------------------------------------------------------
+
+# doc/pinout_table.rst gives each pin or run of bus bits with its edge,
+# layer and position. A single pin must sit at its position, and a run's
+# first and last bits at its two ends with the bits between in order.
+set table [open doc/pinout_table.rst]
+set published [dict create]
+while {[gets $table line] >= 0} {
+  if {![regexp {^(west|east|north|south)\s+``([^`]+)``\s+\S+\s+(\S+)\s+([0-9.]+)(?: to ([0-9.]+))?\s*$} \
+          $line -> edge pins layer from to]} {
+    continue
+  }
+  if {$to eq ""} {
+    set to $from
+  }
+  if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $pins -> bus last first]} {
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      set at [expr {$bit == $first ? $from : ($bit == $last ? $to : "")}]
+      dict set published "$bus\[$bit\]" [list $edge $layer $at $from $to [expr {$bit - $first}]]
+    }
+  } else {
+    dict set published $pins [list $edge $layer $from $from $to 0]
+  }
+}
+close $table
+
+set moved {}
+set previous [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $published $name]} {
+    lappend moved "$name (not published)"
+    continue
+  }
+  lassign [dict get $published $name] edge layer at from to index
+  set box [$bterm getBBox]
+  set pin_edge [expr {[$box xMin] <= [$die xMin] ? "west" : ([$box xMax] >= [$die xMax] ? "east" :
+                      ([$box yMax] >= [$die yMax] ? "north" : "south"))}]
+  set along [um [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]]
+  set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  set low  [expr {min($from, $to) - 0.0005}]
+  set high [expr {max($from, $to) + 0.0005}]
+  if {$pin_edge ne $edge || $pin_layer ne $layer || $along < $low || $along > $high || ($at ne "" && abs($along - $at) > 0.0005)} {
+    lappend moved [format "%s (%s %s %.3f, published %s %s %s)" $name $pin_edge $pin_layer $along $edge $layer \
+                     [expr {$at eq "" ? "$from to $to" : $at}]]
+  }
+  if {[regexp {^(.*)\[[0-9]+\]$} $name -> bus]} {
+    dict lappend previous "$bus $from" [list $index $along]
+  }
+}
+dict for {name entry} $published {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend moved "$name (published, not in the layout)"
+  }
+}
+dict for {run bits} $previous {
+  set ordered [lsort -integer -index 0 $bits]
+  set alongs [lmap bit $ordered {lindex $bit 1}]
+  if {$alongs ne [lsort -real -increasing $alongs] && $alongs ne [lsort -real -decreasing $alongs]} {
+    lappend moved "[lindex $run 0] (bits out of order)"
+  }
+}
+verdict [expr {[llength $moved] == 0 && [dict size $published] > 0}] \
+  "pins at their published positions: [dict size $published] in doc/pinout_table.rst (moved [some $moved])"
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

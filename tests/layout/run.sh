@@ -49,14 +49,15 @@ DMC_LAYOUT=$layout DMC_CHECK_DIR=$out timeout 600 openroad -no_init -exit tests/
 grep 'moved west' "$out/edit_copy.log"
 
 check "$out/layout.def" "$out/unedited.log"
-grep -q '^pass  SLVT' "$out/unedited.log" && ! grep -q 'dfi_cs_n\[0\] (not east)' "$out/unedited.log" \
+grep -q '^pass  SLVT' "$out/unedited.log" && ! grep -q 'dfi_cs_n\[0\] (' "$out/unedited.log" \
   || fail "the unedited DEF already fails SLVT or dfi_cs_n[0], see $out/unedited.log"
 
 check "$out/faulted.def" "$out/faulted.log"
 status=$?
 grep -E '^FAIL' "$out/faulted.log"
 if [ $status -ne 0 ] && grep -q '^FAIL  SLVT' "$out/faulted.log" \
-   && grep -q '^FAIL  pins on their edges.*dfi_cs_n\[0\] (not east)' "$out/faulted.log"; then
+   && grep -q '^FAIL  pins on their edges.*dfi_cs_n\[0\] (not east)' "$out/faulted.log" \
+   && grep -q '^FAIL  pins at their published positions.*dfi_cs_n\[0\]' "$out/faulted.log"; then
   echo "layout negative: the faulted DEF failed as expected"
   exit 0
 fi
