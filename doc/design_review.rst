@@ -202,16 +202,17 @@ with the change, against the figures of run full-5. The reviewer had no part
 in the change and worked insertion and skew in each mode and corner, the
 controllers' switching and hold at the DFI through it. The cases that held
 are listed below. Covers name the runs of runs/tree-1.rst (placement
-parasitics after the tree) and the routed run full-6, which is planned.
+parasitics after the tree) and the routed run full-6, whose sign-off is
+planned.
 
 ==== ================================ ======== ============================== =====================
 ID   Failing case                     Severity Fix                            Cover
 ==== ================================ ======== ============================== =====================
 C1   The draft gave no figures after  serious  The nclk controller moves      own clock check in
      the change, and nclk insertion            west, between its pin and its  every mode and corner
-     in shift (382 ps) and func                clock-gate tree, and each      (run full-6,
-     (421 ps) was not shown to                 mode's figures are measured    planned), trials of
-     reach 350 ps.                             before routing.                run tree-1
+     in shift (382 ps) and func                clock-gate tree, and each      (run full-6, routed:
+     (421 ps) was not shown to                 mode's figures are measured    two misses listed),
+     reach 350 ps.                             before routing.                trials of run tree-1
 C2   A buffer at the pin leaves the   serious  A BUFx16f repeater every 70 um tree-1 trial t5c
      trunk's own RC. The trunk                 on each trunk, one chain to    (trunk slew at most
      slew reached 97 ps at the mclk            each group of loads.           46 ps), sign-off
@@ -235,10 +236,10 @@ C5   A register-file branch could     serious  None needed. Sources are found tr
                                                                               multiplexer
 C7   The branch delay model was not   serious  Refitted on the first trial    own clock check skew
      fitted, and an error of 20 ps             (22 ps a BUFx12f, 0.002        with the register-file
-     or more puts a register-file              ps/um2 between buffers, a      pins (full-6,
-     pin outside the register range.           buffer at the pin).            planned), tree-1
+     or more puts a register-file              ps/um2 between buffers, a      pins (full-6, routed:
+     pin outside the register range.           buffer at the pin).            37.9 and 55.8 ps)
 C8   Long, wire-heavy branches keep   minor    None. Register-file pins sit   own clock check at FF
-     their wire delay at FF while              inside the register range at   (full-6, planned)
+     their wire delay at FF while              inside the register range at   (full-6, routed)
      the cells speed up, so a pin              FF as well (207 to 213 ps
      can land late at FF.                      against 197 to 235 ps, nclk,
                                                trial t5c).

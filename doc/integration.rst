@@ -99,14 +99,14 @@ Layout   Tree                                  ``nclk``     ``mclk``
 ======== ===================================== ============ ============
 full-5   controllers at the centre, register-  362 to 432   288 to 397
          file pins on the nearest leaf         ps, routed   ps, routed
-full-6   fourth arrangement, controllers       318 to 358   335 to 386
-         between their pins and sinks          ps, global   ps, global
-                                               route        route
+full-6   fourth arrangement, controllers       203 to 331   243 to 367
+         between their pins and sinks          ps, routed   ps, routed
 ======== ===================================== ============ ============
 
 Full-5 is the signed-off layout and misses the 350 ps limit (a listed
-miss). The full-6 figures are the global-route estimate, which read 47 to
-70 ps above the routed extraction on full-5.
+miss). Full-6 is routed but not yet signed off, and its ``mclk`` figure
+misses the limit by 16.6 ps. In ``shift`` its ``nclk`` insertion reaches
+353.3 ps.
 
 The resets at the boundary are listed below. Both are active low.
 

@@ -43,6 +43,7 @@ full-5    8e81367  global route +19.2      -         +14.7    0        -     -  
 full-5    8e81367  sign-off     +14.8      0         +6.3     -        0     15247        84001
 full-6    761070d  clock tree   +73.8      -         -267     -        -     -            -
 full-6    761070d  global route +16.5      -         +14.5    0        -     -            -
+full-6    761070d  detail route -          -         -        -        0     -            -
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated

@@ -167,3 +167,41 @@ full-5, the offsets give about 318 ps (``nclk``) and 339 ps (``mclk``) in
 the margin. Full-6 was routed all the same, because the scan-enable tree
 needs a routed layout for its sign-off and the routed figures of this tree
 decide the next step either way.
+
+5 Routed clock trees of full-6
+==============================
+
+Detailed routing of full-6 took 2 h 30 min at 12 threads (42.0 GB) and
+ended with no violation (36,529, 6,448, 4,934, 223, 56, 10, 5, 5, 0 over
+its passes). The own clock check (tests/clocks/tree.tcl) timed the routed
+base layout with the flow's extraction in each mode and corner. The
+figures are listed below in picoseconds, insertion as earliest to latest
+sink.
+
+======= ===== ================ ======== ================ ========
+Mode    Corner nclk insertion  nclk skew mclk insertion  mclk skew
+======= ===== ================ ======== ================ ========
+func    SS    203.0 to 331.0   37.9     243.1 to 366.6   55.8
+shift   SS    225.3 to 353.3   37.9     218.5 to 342.0   55.8
+capture SS    203.0 to 331.0   37.9     243.1 to 366.6   55.8
+func    FF    134.4 to 227.8   34.2     164.9 to 249.3   44.3
+shift   FF    155.7 to 249.1   34.2     151.0 to 235.5   44.3
+capture FF    134.4 to 227.8   34.2     164.9 to 249.3   44.3
+======= ===== ================ ======== ================ ========
+
+Against full-5 (432.4 and 397.1 ps, skew 70 and 109 ps at SS in
+``func``), both skews now meet 80 ps in every mode and corner, and
+``nclk`` insertion in ``func`` and ``capture`` meets 350 ps. Two figures
+still miss: ``mclk`` in ``func`` and ``capture`` by 16.6 ps, and ``nclk``
+in ``shift`` by 3.3 ps. Routing came 19 ps under the global-route
+estimate on ``mclk`` and 27 ps on ``nclk`` in ``func``, less than the 47 to
+70 ps that full-5's estimate had carried. The ``mclk`` miss lies below its
+controller, where the builder's tree takes about 200 ps through eight
+levels, two of them balancing delay buffers above the bank registers. The
+``nclk`` shift miss is the 150 um ``scan_clk`` trunk to the ``nclk``
+controller, which the controller's move west lengthened. Both stay listed
+in tests/pending with these figures.
+
+The routed layout of full-6 is pictured by kind of cell in
+runs/img/full6_final.png, with both controllers ringed: ``nclk``'s west of
+the read-request payload macros and ``mclk``'s east of the centre.

@@ -33,13 +33,15 @@ The flow at this commit builds a **new layout that is not yet signed
 off**: a fourth clock tree arrangement (controllers between their pins and
 sinks, trunk repeaters, root drivers, register-file branches balanced by
 arrival) and a designed scan-enable tree (runs/tree-1.rst). Its run full-6
-reached global routing with no overflow, and its clock figures at SS on the
-global-route estimate are 358 and 386 ps of insertion in `func` and 39 and
-51 ps of skew, against 502 and 444 ps and 67 and 109 ps for full-5 on the
-same estimate. Detailed routing of full-6 was started, and its routed
-figures and sign-off are not in this commit. `make signoff` from this
-commit rebuilds full-6's layout, not full-5's. The pin order is published
-(section "RTL freeze").
+is routed with no router violation. On the routed layout both clock skews
+meet 80 ps in every mode and corner (37.9 and 55.8 ps at SS, against 70 and
+109 ps on full-5), and insertion at SS falls to 331 ps on `nclk` and
+367 ps on `mclk` in `func` (full-5: 432 and 397 ps). Two figures still
+miss 350 ps: `mclk` in `func` and `capture` (366.6 ps) and `nclk` in
+`shift` (353.3 ps). The threshold-voltage swap and the sign-off of full-6
+had not finished at this commit. `make signoff` from this commit rebuilds
+full-6's layout, not full-5's. The pin order is published (section "RTL
+freeze").
 
 ## Targets and results
 
@@ -66,7 +68,8 @@ clock figures use placement parasitics after the tree.
 | Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-4b, scan check |
 | Skew, macro clock pins included | at most 80 ps per domain | nclk 70 ps (SS), 64 ps (FF); mclk 109 ps (SS), 78.5 ps (FF) | full-4b, clock check |
 | Insertion through each controller | at most 350 ps | up to 432 ps nclk, 397 ps mclk (SS, func); 295 and 266 ps (FF) | full-4b, clock check |
-| Skew and insertion, fourth tree, before routing | as above | skew 39 ps nclk, 51 ps mclk; insertion 358 and 386 ps (func), 383 and 355 ps (shift), global-route estimate at SS, which read 70 and 47 ps above the routed figures on full-5 | full-6 at global route, 761070d |
+| Skew, fourth tree | at most 80 ps per domain | nclk 37.9 ps, mclk 55.8 ps (SS, every mode); 34.2 and 44.3 ps (FF) | full-6 routed, flow extraction, 761070d |
+| Insertion, fourth tree | at most 350 ps | nclk 331.0 ps (func, capture), 353.3 ps (shift); mclk 366.6 ps (func, capture), 342.0 ps (shift), all at SS; FF at most 249.3 ps | full-6 routed, flow extraction, 761070d |
 | Scan-enable slew | within 10% of 0.32 ns at every corner | 0.155 ns SS, 0.079 ns FF on the placement estimate (scan-enable tree); 0.2806 ns FF on full-5's layout after the routed ECO | full-5 placement with flow/scan_enable.tcl; eco-1, bbaa450 |
 | Cells | about 50,000 in the first estimate, corrected to about 84,000 at 48 entries (doc/spec.rst, section 10.5); locked ceiling 100,000, checked at 1.5 times | 84,001 at synthesis (76,912 logic cells) | full-4b, sign-off |
 | Utilization | 52% after routing | 51.9% | full-4b, layout check |
@@ -135,16 +138,17 @@ of full-5 and compared with it (doc/integration.rst, section 6).
 Open:
 
 - Sign-off of the new layout. Run full-6 (fourth clock tree, scan-enable
-  tree) reached global routing, and its detailed routing was started. Its
-  routed clock figures, the threshold-voltage swap, the whole sign-off and
-  the own checks have not run, so the signed-off layout is still full-5's,
-  built by the flow of commit fe74817.
-- Clock insertion and skew, the project's own limits (tests/pending): up to
-  432 ps of insertion at SS against 350, and `mclk` skew 109 ps against 80,
-  on full-5; FF meets both. The fourth arrangement gives 358 and 386 ps and
-  39 and 51 ps of skew on the global-route estimate (full-6), which read
-  47 to 70 ps above the routed figures on full-5, so it was routed without
-  the aim of 10% to spare (runs/tree-1.rst, section 4).
+  tree) is routed with no router violation. Its threshold-voltage swap,
+  whole sign-off and own checks had not finished at this commit, so the
+  signed-off layout is still full-5's, built by the flow of commit
+  fe74817.
+- Clock insertion, the project's own limit (tests/pending): on full-6,
+  366.6 ps on `mclk` in `func` and `capture` and 353.3 ps on `nclk` in
+  `shift` at SS against 350 ps; every other insertion and both skews meet
+  (runs/tree-1.rst, section 5). The `mclk` miss lies in the builder's tree
+  below the controller (eight levels and two balancing delay buffers), the
+  `nclk` one in the 150 um `scan_clk` trunk to the moved controller. It was
+  routed without the aim of 10% to spare at global route.
 - The scan-enable slew of full-5 (0.3185 ns at FF on the scan enable of
   u_rdp.capture_data, fanout 66) is met with 1.5 ps to spare. The
   scan-enable tree of flow/scan_enable.tcl removes it at the source from
