@@ -205,3 +205,22 @@ in tests/pending with these figures.
 The routed layout of full-6 is pictured by kind of cell in
 runs/img/full6_final.png, with both controllers ringed: ``nclk``'s west of
 the read-request payload macros and ``mclk``'s east of the centre.
+
+6 Sign-off of full-6, first results
+===================================
+
+The threshold-voltage swap of full-6 took two cells to SLVT (setup -5.3 to
++26.9 ps at SS in the flow's view, hold +1.2 ps at FF) and one slew driver,
+and left 8 pin entries over the 0.32 ns slew limit. ``make signoff`` in the
+working copy then ran the whole sign-off. When this record was written,
+these checks had passed: lock, placement, size, structure, design, grid,
+bench, equiv, crossings, coverage, lvs, parasitics, corners, slack (63 of
+63, setup and hold met in every mode and corner), macros, gatesim, power,
+drc, ir, mutants, rtl and routing. One had failed::
+
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/FF: 8 pins over; worst _111440_/A 0.3249 ns (at most 0.32)
+
+The eight pins are logic inputs, not scan enables. They are the change that
+the routed ECO stage is to make on this layout. The remaining checks and the
+own checks had not finished, so full-6 is not signed off.

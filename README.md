@@ -38,8 +38,10 @@ meet 80 ps in every mode and corner (37.9 and 55.8 ps at SS, against 70 and
 109 ps on full-5), and insertion at SS falls to 331 ps on `nclk` and
 367 ps on `mclk` in `func` (full-5: 432 and 397 ps). Two figures still
 miss 350 ps: `mclk` in `func` and `capture` (366.6 ps) and `nclk` in
-`shift` (353.3 ps). The threshold-voltage swap and the sign-off of full-6
-had not finished at this commit. `make signoff` from this commit rebuilds
+`shift` (353.3 ps). Its sign-off, started in the working copy, had met
+setup and hold in every mode and corner and passed DRC, LVS, equivalence
+and IR drop when this commit was made, and had failed on slew: 8 logic pins
+at 0.3249 ns at FF against 0.32 ns (runs/tree-1.rst, section 6). `make signoff` from this commit rebuilds
 full-6's layout, not full-5's. The pin order is published (section "RTL
 freeze").
 
@@ -81,7 +83,7 @@ clock figures use placement parasitics after the tree.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | bench-t2, bbaa450 |
 | Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-4b, sign-off |
 | `make signoff` from a clean checkout | every result rebuilt, one command | SIGNOFF PASS, 27 checks passed (lock not applicable in the clone's folder; it passes from the working copy), own checks 7 pass and the listed clock miss; 15,313 s (detailed route 2 h 33 min) | full-5, 8e81367 |
-| CI from a clean checkout | well inside 180 min | 1,510 s (25 min), empty HOME | rehearsal of fe74817 |
+| CI from a clean checkout | well inside 180 min | 1,805 s (30 min), empty HOME | rehearsal of 6ed3320 |
 | Hand-off views | GDS, LEF, netlists, SPEF, Liberty, SDC from the Makefile | built by `make views` in 23 min 55 s, pins, instances and extraction equal to the layout | full-5 layout, 4dfda11 |
 | Routed ECO stage | finishes on the signed-off layout | 13 min 47 s, router 0 violations, 18 nets rerouted | eco-1, bbaa450 |
 
@@ -138,10 +140,11 @@ of full-5 and compared with it (doc/integration.rst, section 6).
 Open:
 
 - Sign-off of the new layout. Run full-6 (fourth clock tree, scan-enable
-  tree) is routed with no router violation. Its threshold-voltage swap,
-  whole sign-off and own checks had not finished at this commit, so the
-  signed-off layout is still full-5's, built by the flow of commit
-  fe74817.
+  tree) is routed with no router violation. Its sign-off fails on slew at
+  8 logic pins (0.3249 ns at FF against 0.32), which the routed ECO stage
+  is to mend, and its remaining checks and own checks had not finished at
+  this commit. The signed-off layout is still full-5's, built by the flow
+  of commit fe74817.
 - Clock insertion, the project's own limit (tests/pending): on full-6,
   366.6 ps on `mclk` in `func` and `capture` and 353.3 ps on `nclk` in
   `shift` at SS against 350 ps; every other insertion and both skews meet
@@ -198,7 +201,7 @@ It runs the own checks against tests/pending (reference model self-test,
 clock-controller pulse simulation, four-state simulation), the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
 global placement, the placement check with its negative case, and the early
-sign-off of the placed database. A clean run of commit fe74817 took 25
+sign-off of the placed database. A clean run of commit 6ed3320 took 30
 minutes. Other targets:
 
 | Target | Does |
