@@ -221,6 +221,12 @@ drc, ir, mutants, rtl and routing. One had failed::
    FAIL  electrical   16 of 19 items passed
          fail slew/func/FF: 8 pins over; worst _111440_/A 0.3249 ns (at most 0.32)
 
-The eight pins are logic inputs, not scan enables. They are the change that
-the routed ECO stage is to make on this layout. The remaining checks and the
-own checks had not finished, so full-6 is not signed off.
+The eight pins are logic inputs, not scan enables. The run ended with::
+
+   SIGNOFF FAIL dmc (not signed off): 27 passed; failed: clocks, electrical
+   FAIL  clocks       21 of 24 items passed
+         fail slew/func/TT: 60.035 ps (at most 60), u_sched.u_wq.g_entry[25].addr[4]$_DFF_P_/CLK
+
+So the clock slew misses by 0.035 ps at one register clock pin at TT,
+besides the eight data pins. Both are changes for the routed ECO stage on
+this layout. The own checks ran after it, and full-6 is not signed off.

@@ -38,10 +38,11 @@ meet 80 ps in every mode and corner (37.9 and 55.8 ps at SS, against 70 and
 109 ps on full-5), and insertion at SS falls to 331 ps on `nclk` and
 367 ps on `mclk` in `func` (full-5: 432 and 397 ps). Two figures still
 miss 350 ps: `mclk` in `func` and `capture` (366.6 ps) and `nclk` in
-`shift` (353.3 ps). Its sign-off, started in the working copy, had met
-setup and hold in every mode and corner and passed DRC, LVS, equivalence
-and IR drop when this commit was made, and had failed on slew: 8 logic pins
-at 0.3249 ns at FF against 0.32 ns (runs/tree-1.rst, section 6). `make signoff` from this commit rebuilds
+`shift` (353.3 ps). Its sign-off in the working copy met setup and hold
+in every mode and corner and passed 27 checks, DRC, LVS, equivalence and
+IR drop among them, and failed on slew: 8 logic pins at 0.3249 ns at FF
+against 0.32 ns, and one register clock pin at 60.035 ps at TT against 60
+(SIGNOFF FAIL, runs/tree-1.rst, section 6). `make signoff` from this commit rebuilds
 full-6's layout, not full-5's. The pin order is published (section "RTL
 freeze").
 
@@ -141,9 +142,9 @@ Open:
 
 - Sign-off of the new layout. Run full-6 (fourth clock tree, scan-enable
   tree) is routed with no router violation. Its sign-off fails on slew at
-  8 logic pins (0.3249 ns at FF against 0.32), which the routed ECO stage
-  is to mend, and its remaining checks and own checks had not finished at
-  this commit. The signed-off layout is still full-5's, built by the flow
+  8 logic pins (0.3249 ns at FF against 0.32) and on clock slew at one
+  register (60.035 ps at TT against 60), which the routed ECO stage is to
+  mend. The signed-off layout is still full-5's, built by the flow
   of commit fe74817.
 - Clock insertion, the project's own limit (tests/pending): on full-6,
   366.6 ps on `mclk` in `func` and `capture` and 353.3 ps on `nclk` in
