@@ -66,18 +66,18 @@ ci: test place place-own early
 
 # Every result is rebuilt from the committed files where it is missing:
 # flow to GDS, the threshold-voltage swap on the routed layout (variant vt,
-# flow/eco_vt.tcl), then the whole sign-off and the own layout checks of
-# that variant. Both run to the end, and either failing fails the target.
+# flow/eco_vt.tcl), the routed ECO on that (variant eco, flow/eco.tcl),
+# then the whole sign-off and the own layout checks of the eco variant. Both run to the end, and either failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
 OWN_LAYOUT := occ xcheck scan-shift scan-shift-negative clock-tree clock-tree-negative \
               layout-final layout-final-negative
 
-signoff: $(MACRO_LIBS) | $(VT_RESULTS)/6_final.odb
+signoff: $(MACRO_LIBS) | $(FINAL_RESULTS)/6_final.odb
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/full || status=1; \
-	DMC_FINAL=$(VT_RESULTS)/6_final.odb bash tests/run_own.sh $(OWN_LAYOUT) || status=1; \
+	DMC_FINAL=$(FINAL_RESULTS)/6_final.odb bash tests/run_own.sh $(OWN_LAYOUT) || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -89,7 +89,7 @@ signoff: $(MACRO_LIBS) | $(VT_RESULTS)/6_final.odb
 # (flow.mk, section "Hand-off views")
 .PHONY: views
 
-views: $(VIEWS_FILES) $(VIEWS_DIR)/sdc_reasons.rpt $(VIEWS_DIR)/compare.rpt
+views: $(VIEWS_FILES) $(VIEWS_DIR)/sdc_reasons.rpt $(VIEWS_DIR)/sdc_flat_negative.rpt $(VIEWS_DIR)/compare.rpt
 	cat $(VIEWS_DIR)/compare.rpt
 
 clean:

@@ -13,6 +13,8 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/dmc/$(FLOW_VARIANT)
 FLOW_CHECK     = $(FLOW_WORK)/check/$(FLOW_VARIANT)
 # The signed-off layout: the base variant after the threshold-voltage swap
 VT_RESULTS     = $(FLOW_WORK)/results/asap7/dmc/vt
+# The signed-off layout: the routed ECO's result on the vt variant
+FINAL_RESULTS  = $(FLOW_WORK)/results/asap7/dmc/eco
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
@@ -114,17 +116,17 @@ place-image: | $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: route-image final-image
 
-# routing layers M2 to M7 of the signed-off GDS, variant vt
+# routing layers M2 to M7 of the signed-off GDS, variant eco
 # (runs/img/*_route.png)
-route-image: | $(VT_RESULTS)/6_final.odb
-	mkdir -p $(FLOW_WORK)/check/vt
-	klayout -b -rd gds=$(VT_RESULTS)/6_final.gds -rd png=$(FLOW_WORK)/check/vt/route.png -r flow/gds_image.py
+route-image: | $(FINAL_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_WORK)/check/eco
+	klayout -b -rd gds=$(FINAL_RESULTS)/6_final.gds -rd png=$(FLOW_WORK)/check/eco/route.png -r flow/gds_image.py
 
 # cells of the signed-off layout by kind, with the register files and clock
 # controllers named and the pins on the edges (runs/img/*_final.png)
-final-image: | $(VT_RESULTS)/6_final.odb
-	mkdir -p $(FLOW_WORK)/check/vt
-	klayout -b -rd source=$(VT_RESULTS)/6_final.def -rd png=$(FLOW_WORK)/check/vt/final_place.png -rd pixels=1600 \
+final-image: | $(FINAL_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_WORK)/check/eco
+	klayout -b -rd source=$(FINAL_RESULTS)/6_final.def -rd png=$(FLOW_WORK)/check/eco/final_place.png -rd pixels=1600 \
 	  -r flow/layout_image.py
 
 # ----------------------------------------------------------------------------
@@ -143,7 +145,7 @@ pin-table: | $(FLOW_RESULTS)/3_place.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS_LAYOUT  ?= $(VT_RESULTS)/6_final.odb
+VIEWS_LAYOUT  ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_GDS      = $(VIEWS_LAYOUT:.odb=.gds)
 VIEWS_DIR      = build/views
 VIEWS_MODES    = func shift capture
@@ -153,8 +155,9 @@ VIEWS_SPEF     = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/dmc_%.spef)
 VIEWS_LIBS     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_MODES:%=$(VIEWS_DIR)/dmc_$(corner)_%.lib))
 VIEWS_SDC      = $(VIEWS_MODES:%=constraints/%.sdc)
 VIEWS_SDC_ALL  = $(VIEWS_SDC) $(sort $(shell sed -n 's|^source \(constraints/[^ ]*\)|\1|p' $(VIEWS_SDC)))
+VIEWS_SDC_FLAT = $(VIEWS_MODES:%=$(VIEWS_DIR)/constraints/dmc_%.sdc)
 VIEWS_FILES    = $(VIEWS_DIR)/dmc.gds $(VIEWS_DIR)/dmc.lef $(VIEWS_DIR)/dmc.v $(VIEWS_DIR)/dmc_pg.v \
-                 $(VIEWS_SPEF) $(VIEWS_LIBS) $(VIEWS_SDC_ALL:%=$(VIEWS_DIR)/%)
+                 $(VIEWS_SPEF) $(VIEWS_LIBS) $(VIEWS_SDC_FLAT)
 
 # A step that fails prints the end of its log. Warnings are shown always,
 # because several of them mean that a view is incomplete.
@@ -189,16 +192,40 @@ $(VIEWS_DIR)/dmc_%.lib: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_SDC_ALL) flow/view
 	DMC_PORT='$(VIEWS_PORT)' DMC_LIBERTY=$@ \
 	  $(VIEWS_RUN) flow/views_timing.tcl > $$log 2>&1 $(VIEWS_LOG)
 
-$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)/constraints
-	cp $< $@
+# One stand-alone SDC per mode (flow/views_sdc_flat.tcl): the mode's files
+# in one, with the sign-off helper's reference pins written out for this
+# layout. The port timing under it must equal that under the mode's
+# own SDC (flow/views_sdc_check.tcl), or the file is removed.
+$(VIEWS_DIR)/constraints/dmc_%.sdc: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_SDC_ALL) flow/views_sdc_flat.tcl flow/views_sdc_check.tcl
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/constraints
+	log=$(VIEWS_DIR)/logs/sdc_flat_$*.log; DMC_MODE=$* $(VIEWS_RUN) flow/views_sdc_flat.tcl > $$log 2>&1 $(VIEWS_LOG)
+	for kind in own flat; do \
+	  sdc=$$([ $$kind = own ] && echo constraints/$*.sdc || echo $@); log=$(VIEWS_DIR)/logs/sdc_check_$*_$$kind.log; \
+	  DMC_SDC=$$sdc $(VIEWS_RUN) flow/views_sdc_check.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; rm -f $@; exit 1; }; \
+	  grep '^ports\? ' $$log > $(VIEWS_DIR)/logs/sdc_check_$*_$$kind.txt; \
+	done
+	test $$(grep -c . $(VIEWS_DIR)/logs/sdc_check_$*_own.txt) -eq 6 || { rm -f $@; exit 1; }
+	diff $(VIEWS_DIR)/logs/sdc_check_$*_own.txt $(VIEWS_DIR)/logs/sdc_check_$*_flat.txt || { rm -f $@; exit 1; }
+
+# The comparison must fail on a copy of the func file whose mesh budgets
+# lost their reference pin.
+$(VIEWS_DIR)/sdc_flat_negative.rpt: $(VIEWS_DIR)/constraints/dmc_func.sdc
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(VIEWS_DIR)/logs/dmc_func_no_reference.sdc
+	! cmp -s $< $(VIEWS_DIR)/logs/dmc_func_no_reference.sdc
+	log=$(VIEWS_DIR)/logs/sdc_check_func_negative.log; \
+	DMC_SDC=$(VIEWS_DIR)/logs/dmc_func_no_reference.sdc $(VIEWS_RUN) flow/views_sdc_check.tcl > $$log 2>&1 $(VIEWS_LOG); \
+	grep '^ports\? ' $$log > $(VIEWS_DIR)/logs/sdc_check_func_negative.txt
+	if diff $(VIEWS_DIR)/logs/sdc_check_func_own.txt $(VIEWS_DIR)/logs/sdc_check_func_negative.txt > $@; then \
+	  echo "the SDC comparison passed a copy without the reference pin"; rm -f $@; exit 1; \
+	fi
 
 # Every exception in the handed-off SDC needs a reason comment. The check
 # must also fail on a copy of crossings.sdc without the reset's reason.
-$(VIEWS_DIR)/sdc_reasons.rpt: $(VIEWS_SDC_ALL:%=$(VIEWS_DIR)/%) flow/views_sdc.tcl
+$(VIEWS_DIR)/sdc_reasons.rpt: $(VIEWS_SDC_FLAT) flow/views_sdc.tcl
 	mkdir -p $(VIEWS_DIR)/logs
 	log=$(VIEWS_DIR)/logs/sdc_reasons.log; \
-	tclsh flow/views_sdc.tcl $(VIEWS_SDC_ALL:%=$(VIEWS_DIR)/%) > $$log 2>&1 || { cat $$log; exit 1; }
+	tclsh flow/views_sdc.tcl $(VIEWS_SDC_FLAT) > $$log 2>&1 || { cat $$log; exit 1; }
 	sed '/^# nrst_n and mrst_n/,/section 4\.3\.$$/d' constraints/crossings.sdc > $(VIEWS_DIR)/logs/crossings_no_reason.sdc
 	if tclsh flow/views_sdc.tcl $(VIEWS_DIR)/logs/crossings_no_reason.sdc > $(VIEWS_DIR)/logs/sdc_reasons_negative.log 2>&1; then \
 	  echo "the reason check passed crossings.sdc without the reset's reason"; exit 1; \
@@ -232,11 +259,15 @@ $(VIEWS_DIR)/compare.rpt: $(VIEWS_FILES) flow/views_compare.tcl
 # Routed ECO
 # ----------------------------------------------------------------------------
 
-# A change on the signed-off layout (flow/eco.tcl), timed from that layout's
-# own extraction. Only the changed cells move, and only their nets are
-# routed again while every other wire is held. ORFS then reports and streams
-# the result as the variant eco. At 4 threads the stage took 12 GB on eco-1,
-# so it fits beside a full route of the block.
+# The last stage of the layout (flow/eco.tcl) on the vt variant, timed from
+# that layout's own extraction at SS, TT and FF: every net with a pin within
+# 10% of the slew limits is changed (logic nets split by buffers at their
+# loads, a wire-limited clock net's driver moved to its sinks). Only the
+# changed cells move, and only their nets are routed again while every other
+# wire is held. ORFS then reports and streams the result as the variant
+# eco, which `make signoff` signs off. With nothing to change the layout
+# passes through. At 4 threads the stage took 12 GB on eco-1 and 22 GB on
+# eco-2.
 ECO_LAYOUT  = $(VT_RESULTS)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dmc/eco
 ECO_CORES  ?= 4

@@ -12,11 +12,34 @@ proc step {name} {
 # Libraries, layout, constraints and parasitics
 # ----------------------------------------------------------------------------
 
-define_corners {*}$::env(CORNERS)
+# The flow's corners (slow, fast) and typical, at which the specification
+# holds the clock slew. The typical Liberty files are the slow ones' TT
+# twins in the kit; a corner-free file (the register files) is read as is.
+proc typical_lib {lib} {
+  set name [string map {_SS_ _TT_} [file tail $lib]]
+  if {$name eq [file tail $lib]} {
+    return $lib
+  }
+  foreach candidate [list [file join [file dirname $lib] $name] \
+                          [file join $::env(PLATFORM_DIR) lib NLDM $name] \
+                          [file join $::env(PLATFORM_DIR) lib NLDM $name.gz] \
+                          [file join $::env(PLATFORM_DIR) lib NLDM [string map {.lib.gz .lib} $name]]] {
+    if {[file exists $candidate]} {
+      return $candidate
+    }
+  }
+  error "eco: no TT twin of $lib"
+}
+
+set eco_corners [concat $::env(CORNERS) typical]
+define_corners {*}$eco_corners
 foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner typical [typical_lib $lib]
 }
 read_db $::env(DMC_LAYOUT)
 set block [ord::get_db_block]
@@ -27,7 +50,7 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-foreach corner $::env(CORNERS) {
+foreach corner $eco_corners {
   read_spef -corner $corner $::env(DMC_SPEF)
 }
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -80,53 +103,210 @@ source [file join [file dirname [file normalize [info script]]] grt_layers.tcl]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Change: scan-enable split
+# Change: nets near the slew limits
 # ----------------------------------------------------------------------------
 
-# The net of the worst slew pin at FF is split. Its loads are sliced along
-# the longer side of their bounding box, and each slice gets a buffer at its
-# centre. On the signed-off layout this is the scan enable of 65
-# u_rdp.capture_data registers, wire-limited at 318 ps against 320.
-sta::redirect_string_begin
-report_check_types -max_slew -corner fast
-set text [sta::redirect_string_end]
-if {![regexp -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $text -> worst_pin worst_slew]} {
-  error "eco: no worst slew pin in\n$text"
+# The specification limits the slew to 320 ps at every pin and to 60 ps at
+# every clock pin, the latter at TT. The stage changes every net that has a
+# pin within 10% of either limit in this view, so that the layout keeps a
+# margin against sign-off's own extraction. The limits below are set only in
+# this session, after its SDC was written, and in the Liberty time unit (ps).
+set slew_limit       320.0
+set clock_slew_limit  60.0
+set margin            0.9
+set logic_limit [expr {$margin * $slew_limit}]
+set clock_limit [expr {$margin * $clock_slew_limit}]
+set_max_transition $logic_limit [current_design]
+
+# Pins over the limits at one corner, as {pin limit slew} triples. The worst
+# pin of the corner is read as well, so that a report the parser does not
+# understand stops the stage instead of reading as no pin over.
+proc over_limit {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -corner $corner
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $text -> worst_pin - - - state]} {
+    error "eco: no worst slew pin at $corner in\n$text"
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -corner $corner -violators -format end
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      if {abs($limit - [set_limit]) > 0.01} {
+        error "eco: limit $limit on $pin is not the [set_limit] set (time unit?)"
+      }
+      lappend pins $pin $limit $slew
+    }
+  }
+  if {$state eq "VIOLATED" && [llength $pins] == 0} {
+    error "eco: $worst_pin is over its limit at $corner, but no violator was read"
+  }
+  puts "eco: $corner, [expr {[llength $pins] / 3}] pins over the limits"
+  return $pins
 }
-set target_net [get_nets -of_objects [get_pins $worst_pin]]
-set target_name [get_full_name $target_net]
-puts "eco: worst slew at FF $worst_slew ps on $worst_pin, net $target_name"
 
-set buffer_cell BUFx4f_ASAP7_75t_L
-set slice_size  13
-
-set loads {}
-foreach pin [get_pins -of_objects $target_net -filter "direction == input"] {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [[$iterm getInst] getLocation] x y
-  lappend loads [list [get_full_name $pin] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+# The logic limit applies at every corner. The clock limit is then set on
+# the whole design at TT, and of the pins over it only the clock pins of
+# registers and register files count, as in the specification; the tree's
+# own buffer inputs are not held to it.
+set limit_now $logic_limit
+proc set_limit {} {
+  return $::limit_now
 }
-set xs [lsort -real [lmap load $loads {lindex $load 1}]]
-set ys [lsort -real [lmap load $loads {lindex $load 2}]]
-set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-set loads [lsort -real -index $axis $loads]
-set slices [expr {([llength $loads] + $slice_size - 1) / $slice_size}]
-set per_slice [expr {([llength $loads] + $slices - 1) / $slices}]
-puts "eco: [llength $loads] loads in $slices slices"
+set logic_nets [dict create]
+foreach corner $eco_corners {
+  foreach {name limit slew} [over_limit $corner] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: left as it is: port $name, $slew ps at $corner"
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    puts [format "eco: %s %.1f ps at %s (limit %.0f), net %s" $name $slew $corner $limit $net]
+    dict set logic_nets $net 1
+  }
+}
 
-for {set index 0} {$index < $slices} {incr index} {
-  set slice [lrange $loads [expr {$index * $per_slice}] [expr {($index + 1) * $per_slice - 1}]]
+set limit_now $clock_limit
+set_max_transition $clock_limit [current_design]
+set sink_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set sink_pins [get_full_name $pin] 1
+}
+set clock_nets [dict create]
+set clock_pins 0
+foreach {name limit slew} [over_limit typical] {
+  if {![dict exists $sink_pins $name]} {
+    continue
+  }
+  set pin [get_pins $name]
+  incr clock_pins
+  set net [get_full_name [get_nets -of_objects $pin]]
+  puts [format "eco: clock pin %s %.1f ps at typical (limit %.0f), net %s" $name $slew $limit $net]
+  dict set clock_nets $net 1
+}
+puts "eco: $clock_pins register clock pins over $clock_limit ps at typical, on [dict size $clock_nets] nets"
+set_max_transition $slew_limit [current_design]
+
+proc load_locations {net} {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set box [$inst getBBox]
+    lappend loads [list [get_full_name $pin] [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] [$inst getName]]
+  }
+  return $loads
+}
+
+proc centre {loads} {
   set sum_x 0.0
   set sum_y 0.0
-  foreach load $slice {
+  foreach load $loads {
     set sum_x [expr {$sum_x + [lindex $load 1]}]
     set sum_y [expr {$sum_y + [lindex $load 2]}]
   }
-  set location [list [expr {$sum_x / [llength $slice]}] [expr {$sum_y / [llength $slice]}]]
-  insert_buffer -buffer_cell $buffer_cell \
-    -load_pins [get_pins [lmap load $slice {lindex $load 0}]] \
-    -location $location -buffer_name eco_scan_en_$index -net_name eco_scan_en_$index
-  puts [format "eco: eco_scan_en_%d at (%.2f, %.2f), %d loads" $index {*}$location [llength $slice]]
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# A logic net is split: its loads are sorted along the longer side of their
+# bounding box and cut into slices of at most 13, and each slice gets a
+# buffer at its centre, so that the driver sees only buffer inputs and each
+# buffer a short wire. A net whose worst path has less than 40 ps of setup
+# slack at SS is left as it is, since the buffer adds a stage.
+set buffer_cell   BUFx4f_ASAP7_75t_L
+set slice_size    13
+set slack_needed  40.0
+set split_index   0
+dict for {name -} $logic_nets {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    puts "eco: left as it is: net $name has no driving cell pin"
+    continue
+  }
+  set slack [get_property $driver slack_max]
+  if {[string is double -strict $slack] && $slack < $slack_needed} {
+    puts [format "eco: left as it is: net %s, setup slack %.1f ps through %s" $name $slack [get_full_name $driver]]
+    continue
+  }
+  set loads [load_locations $net]
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set slices [expr {([llength $loads] + $slice_size - 1) / $slice_size}]
+  set per_slice [expr {([llength $loads] + $slices - 1) / $slices}]
+  puts "eco: net $name, driver [get_full_name $driver], [llength $loads] loads in $slices slices, setup slack $slack ps"
+  for {set index 0} {$index < $slices} {incr index} {
+    set slice [lrange $loads [expr {$index * $per_slice}] [expr {($index + 1) * $per_slice - 1}]]
+    set location [centre $slice]
+    insert_buffer -buffer_cell $buffer_cell \
+      -load_pins [get_pins [lmap load $slice {lindex $load 0}]] \
+      -location $location -buffer_name eco_slew_$split_index -net_name eco_slew_$split_index
+    puts [format "eco: eco_slew_%d at (%.2f, %.2f), %d loads" $split_index {*}$location [llength $slice]]
+    incr split_index
+  }
+}
+
+# A clock net is wire-limited where its driver stands away from its sinks
+# (on full-6 a gated-clock buffer 25 to 35 um from the nine registers it
+# drives). Its driving buffer, with any balancing load the clock-tree
+# builder hung on the same net (clkload*), moves to the centre of the other
+# sinks. The tree keeps its levels and cells. A driver that is not a buffer
+# or inverter, a clock controller's cell, or a driver already within 5 um of
+# that centre is left as it is.
+set moved_cells {}
+dict for {name -} $clock_nets {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    puts "eco: left as it is: clock net $name has no driving cell pin"
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)} $master] || [regexp {clk_occ} [$inst getName]]} {
+    puts "eco: left as it is: clock net $name, driver [$inst getName] ($master)"
+    continue
+  }
+  set sinks {}
+  set dummies {}
+  foreach load [load_locations $net] {
+    if {[string match clkload* [lindex $load 3]]} {
+      lappend dummies [[ord::get_db_block] findInst [lindex $load 3]]
+    } else {
+      lappend sinks $load
+    }
+  }
+  lassign [centre $sinks] x y
+  set box [$inst getBBox]
+  set from_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set from_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {hypot($x - $from_x, $y - $from_y) < 5.0} {
+    puts [format "eco: left as it is: clock net %s, driver within 5 um of its sinks' centre" $name]
+    continue
+  }
+  foreach cell [concat [list $inst] $dummies] {
+    set box [$cell getBBox]
+    $cell setLocation [expr {[ord::microns_to_dbu $x] - ([$box xMax] - [$box xMin]) / 2}] \
+                      [expr {[ord::microns_to_dbu $y] - ([$box yMax] - [$box yMin]) / 2}]
+    $cell setPlacementStatus PLACED
+    lappend moved_cells [$cell getName]
+  }
+  puts [format "eco: clock net %s: %s (%s) and %d balancing loads from (%.2f, %.2f) to (%.2f, %.2f), %d sinks" \
+          $name [$inst getName] $master [llength $dummies] $from_x $from_y $x $y [llength $sinks]]
+}
+
+if {$split_index == 0 && [llength $moved_cells] == 0} {
+  puts "eco: nothing to change, the layout is written as it was read"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  step "written"
+  exit
 }
 step "changed"
 
@@ -134,12 +314,16 @@ step "changed"
 # Placement of the changed cells
 # ----------------------------------------------------------------------------
 
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new, resized and moved cells
+# move.
 set new_cells     {}
 set resized_cells {}
 set locked        {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$name in $moved_cells} {
+    continue
+  }
   if {![info exists before_inst($name)]} {
     lappend new_cells $name
     continue
@@ -153,14 +337,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-puts "eco: [llength $new_cells] cells added, [llength $resized_cells] resized"
+puts "eco: [llength $new_cells] cells added, [llength $resized_cells] resized, [llength $moved_cells] moved"
 
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-foreach name [concat $new_cells $resized_cells] {
+foreach name [concat $new_cells $resized_cells $moved_cells] {
   lassign [[$block findInst $name] getLocation] x y
   puts [format "eco: %s placed at (%.3f, %.3f)" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
@@ -363,7 +547,7 @@ proc release_wire {net} {
 }
 
 set keep_out {}
-foreach name [concat $new_cells $resized_cells] {
+foreach name [concat $new_cells $resized_cells $moved_cells] {
   set box [[$block findInst $name] getBBox]
   lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

@@ -12,8 +12,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/dmc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/dmc/vt/6_final.odb"
-gds   = "build/flow/results/asap7/dmc/vt/6_final.gds"
+odb   = "build/flow/results/asap7/dmc/eco/6_final.odb"
+gds   = "build/flow/results/asap7/dmc/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

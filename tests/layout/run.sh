@@ -11,7 +11,7 @@ if [ "${1:-}" = "--negative" ]; then
   negative=1
   shift
 fi
-layout=${1:-${DMC_FINAL:-build/flow/results/asap7/dmc/vt/6_final.odb}}
+layout=${1:-${DMC_FINAL:-build/flow/results/asap7/dmc/eco/6_final.odb}}
 out=${DMC_TEST_OUT:-build/tests/layout}
 mkdir -p "$out"
 
