@@ -167,7 +167,7 @@ The views are built from the signed-off layout, the routed database of the
 threshold-voltage variant, by ``make views`` into build/views
 (``VIEWS_LAYOUT`` names another layout). None is committed. Each view is written in an openroad session of its own, and a
 tool error stops the build. The build then checks the SDC's exception
-comments and compares the views with the layout (section 6.4). The figures
+comments and compares the views with the layout (section 6.5). The figures
 in this section are from one build of the layout of run full-5 (commit
 fe74817).
 
@@ -181,7 +181,7 @@ below.
 File                   Made by                    Corner, mode Compared with
 ====================== ========================== ============ ============================
 ``dmc.gds``            copy of the flow's final   all          database instance count,
-                       GDS of the layout                       once outside the build (6.4)
+                       GDS of the layout                       once outside the build (6.5)
 ``dmc.lef``            ``write_abstract_lef       all          outline, and layer and
                        -bloat_occupied_layers``,               rectangle of every pin
                        blockages kept on M1 to M7              shape, against the database
@@ -201,10 +201,12 @@ File                   Made by                    Corner, mode Compared with
                        the 9 corners and modes    func, shift, func models against the same
                        (6.3)                      capture      path in the model's session
                                                                and at sign-off
-``constraints/*.sdc``  copy of ``func.sdc``,      func, shift, a reason comment next to
-                       ``shift.sdc``,             capture      every exception
-                       ``capture.sdc`` and the
-                       files that they source
+``constraints/         one stand-alone file per   func, shift, port timing in all corners
+dmc_M.sdc``            mode                       capture      under the file against the
+                       (flow/views_sdc_flat.tcl,               mode's own SDC (equal
+                       6.4); a reason comment                  prints), and a reason
+                       next to every exception                 comment next to every
+                                                               exception
 ====================== ========================== ============ ============================
 
 The GDS holds the flow's filler and decap cells and no metal fill. The
@@ -216,9 +218,7 @@ GDS.
 
 The LEF gives the M4 and M5 signal pins on the edges, the VDD and VSS
 straps on M8 and M9 as supply pins, and one blockage over the block's
-extent on each of M1 to M7. It has no antenna figures. The mode files
-source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets
-(``at_mean_arrival``), which is not among the views.
+extent on each of M1 to M7. It has no antenna figures.
 
 6.2 Corners
 -----------
@@ -270,7 +270,32 @@ gives 303.0 ps where the block's earliest path takes 291.8 ps (277.2 ps
 with the early derate). The register files have a typical view only, so
 the arcs that pass through a macro are estimates.
 
-6.4 Comparisons
+6.4 Stand-alone SDC
+-------------------
+
+The mode files in constraints/ source the sign-off command's helper
+``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` places the mesh
+budgets (and in shift the scan ports' budgets) against the register clock
+pin nearest the mean arrival of the built tree. The handed-off file of
+each mode, ``constraints/dmc_M.sdc``, stands alone: flow/views_sdc_flat.tcl
+times the layout with its SPEF at SS, TT and FF, reads the mode's SDC,
+writes every ``source constraints/...`` in place, leaves the helper out,
+and replaces each ``at_mean_arrival`` call with the words it returned
+(``-clock`` and ``-reference_pin`` with the pin's name). The file's head
+names the layout and the reference pin of each clock, so a new layout needs
+a new file.
+
+flow/views_sdc_check.tcl then times the same layout and corners once under
+the mode's own SDC and once under the stand-alone file, and prints the worst
+setup and hold slack and the path count of all inputs and all outputs, and
+the setup slack of ``mesh_req_valid`` and ``mesh_rsp_valid``. The build
+fails, and removes the file, unless the two prints are equal. It must also
+fail on a copy of the func file without its reference pins
+(``sdc_flat_negative.rpt``). The helper's choice depends on the corners
+loaded: with SS alone it chose another pin on full-6 and the mesh hold
+slacks moved by up to 1.7 ps, which is why both sessions load all three.
+
+6.5 Comparisons
 ---------------
 
 The build's own checks gave the results below.
@@ -326,7 +351,7 @@ The build took 23 min 55 s at 4 threads. The models took 2 min 10 s to
 2 min 46 s each and 22 min 4 s in all, the SPEF 71 s, the LEF and both
 netlists 16 s, and the checks 24 s.
 
-6.5 Not compared
+6.6 Not compared
 ----------------
 
 The following were not compared.
@@ -340,7 +365,8 @@ The following were not compared.
 - In the Liberty models, every arc other than the clock-to-output of
   ``dfi_address[4]`` in func mode. The input setup and hold arcs, the
   clock-tree arcs and the shift and capture models were not compared.
-- The SDC copies with a chip-level read of them.
+- The stand-alone SDC files with a chip-level read of them, and their
+  timing beyond the port figures of section 6.4.
 
 7 Power
 =======

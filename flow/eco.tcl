@@ -252,13 +252,17 @@ dict for {name -} $logic_nets {
 }
 
 # A clock net is wire-limited where its driver stands away from its sinks
-# (on full-6 a gated-clock buffer 25 to 35 um from the nine registers it
-# drives). Its driving buffer, with any balancing load the clock-tree
-# builder hung on the same net (clkload*), moves to the centre of the other
-# sinks. The tree keeps its levels and cells. A driver that is not a buffer
-# or inverter, a clock controller's cell, or a driver already within 5 um of
-# that centre is left as it is.
+# (on full-6 a gated-clock buffer that the tree builder placed 25 to 35 um
+# from the nine registers it drives, beside a balancing load). Its register
+# sinks get a buffer of the driver's own cell at their centre, so that the
+# long wire ends at one buffer input and the sinks hang on a short net. The
+# driver keeps its place and its balancing loads (clkload*). Moving the
+# driver instead (tried on eco-2) rerouted the net above it across the
+# block and left spacing and short violations against held wires on M4 and
+# M6. A driver that is not a buffer or inverter, a clock controller's cell,
+# or a driver within 5 um of that centre is left as it is.
 set moved_cells {}
+set clock_index 0
 dict for {name -} $clock_nets {
   set net [get_nets $name]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -273,11 +277,8 @@ dict for {name -} $clock_nets {
     continue
   }
   set sinks {}
-  set dummies {}
   foreach load [load_locations $net] {
-    if {[string match clkload* [lindex $load 3]]} {
-      lappend dummies [[ord::get_db_block] findInst [lindex $load 3]]
-    } else {
+    if {![string match clkload* [lindex $load 3]]} {
       lappend sinks $load
     }
   }
@@ -289,18 +290,16 @@ dict for {name -} $clock_nets {
     puts [format "eco: left as it is: clock net %s, driver within 5 um of its sinks' centre" $name]
     continue
   }
-  foreach cell [concat [list $inst] $dummies] {
-    set box [$cell getBBox]
-    $cell setLocation [expr {[ord::microns_to_dbu $x] - ([$box xMax] - [$box xMin]) / 2}] \
-                      [expr {[ord::microns_to_dbu $y] - ([$box yMax] - [$box yMin]) / 2}]
-    $cell setPlacementStatus PLACED
-    lappend moved_cells [$cell getName]
-  }
-  puts [format "eco: clock net %s: %s (%s) and %d balancing loads from (%.2f, %.2f) to (%.2f, %.2f), %d sinks" \
-          $name [$inst getName] $master [llength $dummies] $from_x $from_y $x $y [llength $sinks]]
+  set buffer_master [regsub {^INV} $master BUF]
+  insert_buffer -buffer_cell $buffer_master \
+    -load_pins [get_pins [lmap load $sinks {lindex $load 0}]] \
+    -location [list $x $y] -buffer_name eco_clock_$clock_index -net_name eco_clock_$clock_index
+  puts [format "eco: clock net %s: eco_clock_%d (%s) at (%.2f, %.2f) for %d sinks, driver %s at (%.2f, %.2f)" \
+          $name $clock_index $buffer_master $x $y [llength $sinks] [$inst getName] $from_x $from_y]
+  incr clock_index
 }
 
-if {$split_index == 0 && [llength $moved_cells] == 0} {
+if {$split_index == 0 && $clock_index == 0} {
   puts "eco: nothing to change, the layout is written as it was read"
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -613,11 +612,34 @@ proc let_go {name} {
   }
   release_wire $net
   odb::dbWire_destroy [$net getWire]
+  $net clearGuides
   dict set ::dirty $name $net
+  lappend ::let_go_nets $net
   puts "eco: wire of $name removed"
   return 1
 }
 
+# A net let go has neither wire nor guides; the router stops on a net whose
+# given-back guides no longer match it (DRT-0218, run eco-2). The global
+# router routes it again: one of its pins is disconnected and connected
+# again inside an incremental global route, which marks the net as changed.
+proc guide_again {} {
+  global_route -start_incremental
+  foreach net $::let_go_nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  foreach net $::let_go_nets {
+    if {[llength [$net getGuides]] == 0} {
+      error "eco: [$net getName] has no guides after the global route"
+    }
+  }
+  set ::let_go_nets {}
+}
+
+set let_go_nets {}
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
   set failed [catch {tee -variable route_log [list detailed_route {*}$route_arguments]} message]
   set names {}
@@ -653,6 +675,7 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   if {$attempt == 4 || $released == 0} {
     error "eco: detailed route left [expr {$failed ? $message : "$violations violations"}]"
   }
+  guide_again
   step "route attempt $attempt"
 }
 
