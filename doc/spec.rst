@@ -590,8 +590,13 @@ Each then gets a branch of BUFx12f stages, one beside a tree buffer above
 every clock gate, one at the pin and one every 50 um between, from the tree
 buffer whose arrival plus the branch's delay comes closest to the median
 register arrival of the domain. The macro clock pins are thereby balanced
-with the registers. The tree limits below hold at the slow corner in each
-of the three modes.
+with the registers. On the routed layout, the last stage (the routed ECO)
+gives any clock net with a register clock pin over 54 ps at TT, 10% under
+the 60 ps clock slew limit, a buffer of its driver's cell at the centre of
+its register sinks; on full-6 that was the gated clock of write-queue entry
+25, whose driver the builder had placed 25 to 35 um from its nine registers
+(runs/eco-2.rst). The tree limits below hold at the slow corner in each of
+the three modes.
 
 ============================================ ==================================
 Figure                                       Limit

@@ -107,3 +107,6 @@ commit. The records below give the detail.
   arrangement and the first global routes of full-6
 * eco-1.rst : routed ECO on full-5's signed-off layout, the capture_data scan enable split by
   five buffers, untouched wires held for the route
+* eco-2.rst : routed ECO as the layout's last stage on full-6: two logic nets split and a
+  gated clock's sinks given a buffer (eco-3, 0 router violations, slew and clock slew mended);
+  the clock driver moved instead (eco-2) stopped after its route
