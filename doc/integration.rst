@@ -103,10 +103,11 @@ full-6   fourth arrangement, controllers       203 to 331   243 to 367
          between their pins and sinks          ps, routed   ps, routed
 ======== ===================================== ============ ============
 
-Full-5 is the signed-off layout and misses the 350 ps limit (a listed
-miss). Full-6 is routed but not yet signed off, and its ``mclk`` figure
-misses the limit by 16.6 ps. In ``shift`` its ``nclk`` insertion reaches
-353.3 ps.
+Full-6 with the routed ECO is the layout of release 1.0, signed off
+(runs/release-1.0.rst). Its ``mclk`` figure misses the project's 350 ps by
+16.6 ps and in ``shift`` its ``nclk`` insertion reaches 353.3 ps (a listed
+miss); both skews meet 80 ps. The ECO added one buffer on the gated clock
+of write-queue entry 25 at its nine registers (runs/eco-2.rst).
 
 The resets at the boundary are listed below. Both are active low.
 
@@ -164,12 +165,14 @@ RTL freeze needs a new sign-off of all three modes.
 ================
 
 The views are built from the signed-off layout, the routed database of the
-threshold-voltage variant, by ``make views`` into build/views
+ECO variant, by ``make views`` into build/views
 (``VIEWS_LAYOUT`` names another layout). None is committed. Each view is written in an openroad session of its own, and a
 tool error stops the build. The build then checks the SDC's exception
 comments and compares the views with the layout (section 6.5). The figures
-in this section are from one build of the layout of run full-5 (commit
-fe74817).
+of sections 6.1 to 6.3 and 6.5 are from one build of the layout of run
+full-5 (commit fe74817); the build of release 1.0 passed every
+comparison for its own layout (runs/release-1.0.rst, section 5),
+and section 6.4 is from that build.
 
 6.1 Views
 ---------

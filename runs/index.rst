@@ -44,6 +44,8 @@ full-5    8e81367  sign-off     +14.8      0         +6.3     -        0     152
 full-6    761070d  clock tree   +73.8      -         -267     -        -     -            -
 full-6    761070d  global route +16.5      -         +14.5    0        -     -            -
 full-6    761070d  detail route -          -         -        -        0     -            -
+full-6    2d208b0  sign-off     +26.9      0         +1.2     -        0     15178        84001
+release   40aa9fa  sign-off     +27.0      0         +1.2     -        0     15179        84001
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -83,6 +85,11 @@ after the post-tree repair, which leaves the DFI inputs to the chains.
 The routed ECO of run eco-1 is not in the table, because it changed one net
 of full-5's layout (runs/eco-1.rst).
 
+The full-6 sign-off row is the vt variant's (SIGNOFF FAIL on slew and
+clock slew, runs/tree-1.rst section 6). The release row is one
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 40aa9fa, whose
+layout equals full-6's with the routed ECO of run eco-3 (runs/release-1.0.rst).
+
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
 commit. The records below give the detail.
@@ -107,6 +114,8 @@ commit. The records below give the detail.
   arrangement and the first global routes of full-6
 * eco-1.rst : routed ECO on full-5's signed-off layout, the capture_data scan enable split by
   five buffers, untouched wires held for the route
+* release-1.0.rst : ``make signoff`` and ``make views`` from a fresh clone of 40aa9fa, the
+  full-6 layout with the routed ECO; SIGNOFF PASS
 * eco-2.rst : routed ECO as the layout's last stage on full-6: two logic nets split and a
   gated clock's sinks given a buffer (eco-3, 0 router violations, slew and clock slew mended);
   the clock driver moved instead (eco-2) stopped after its route
