@@ -61,31 +61,68 @@ module dmc_egress (
   wire rsp_open = (rsp_credits != 4'd0) & !read_second;
   wire free_write = free_rdata[34];
 
+  // Write completions wait here, so that the record that frees their queue
+  // entry leaves the free FIFO as soon as it arrives.
+  reg  [27:0] completion_data [0:15];
+  reg  [4:0]  completion_wptr;
+  reg  [4:0]  completion_rptr;
+  wire        completion_empty = completion_wptr == completion_rptr;
+  wire        completion_full  = (completion_wptr[3:0] == completion_rptr[3:0]) & (completion_wptr[4] != completion_rptr[4]);
+  wire [27:0] completion_head  = completion_data[completion_rptr[3:0]];
+
   // A completion that waited behind an admission response takes the next
-  // slot. A steady stream of retries would otherwise hold the head of the
-  // free FIFO, and with it every queue entry, for good.
+  // slot. A steady stream of retries would otherwise hold completions for
+  // good.
   reg  completion_turn;
-  wire completion_waiting = n_run & !free_rempty & free_write;
+  wire completion_waiting = n_run & !completion_empty;
   wire completion_first = completion_turn & completion_waiting;
 
-  // Admission sees only the registered turn, so no path runs from the free
-  // FIFO's mclk-written head into admission and the ingress clock gates.
-  wire send_admission = adm_rsp_valid & rsp_open & !completion_turn;
-  wire send_completion = completion_waiting & (!adm_rsp_valid | completion_first) & rsp_open;
+  // A read that lost the slot to an admission response or a completion
+  // takes the next one, for the same reason.
+  reg  read_turn;
+  wire read_ready = n_run & !rdesc_rempty & !read_first & (rdat_credits >= 4'd2) & !line_pending & !rline_wfull;
+
+  // Admission sees only the registered turns, so no path runs from the
+  // crossing FIFOs' mclk-written heads into admission and the ingress
+  // clock gates.
+  wire send_admission = adm_rsp_valid & rsp_open & !completion_turn & !read_turn;
+  wire send_completion = completion_waiting & (!adm_rsp_valid | completion_first) & rsp_open & !read_turn;
   wire slot_taken = send_admission | send_completion;
 
   wire rsp_spare = slot_taken ? (rsp_credits >= 4'd2) : (rsp_credits != 4'd0);
-  wire read_start = n_run & !rdesc_rempty & !read_first & rsp_spare & (rdat_credits >= 4'd2) & !line_pending & !rline_wfull;
+  wire read_start = read_ready & rsp_spare;
 
-  assign adm_rsp_ready = rsp_open & !completion_turn;
-  assign free_rpop = n_run & !free_rempty & (!free_write | send_completion);
+  assign adm_rsp_ready = rsp_open & !completion_turn & !read_turn;
+  assign free_rpop = n_run & !free_rempty & (!free_write | !completion_full);
   assign egress_idle = !read_first & !read_second & !read_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       completion_turn <= 1'b0;
+      read_turn <= 1'b0;
     end else begin
       completion_turn <= completion_waiting & (send_admission | completion_turn & !send_completion);
+      read_turn <= read_ready & !read_start & (slot_taken | read_turn);
+    end
+  end
+
+  // ==========================================================================
+  // Completion queue
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!rst_n || n_clear) begin
+      completion_wptr <= 5'd0;
+      completion_rptr <= 5'd0;
+    end else begin
+      completion_wptr <= completion_wptr + {4'd0, free_rpop & free_write};
+      completion_rptr <= completion_rptr + {4'd0, send_completion};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (free_rpop & free_write) begin
+      completion_data[completion_wptr[3:0]] <= free_rdata[33:6];
     end
   end
 
@@ -195,7 +232,7 @@ module dmc_egress (
     end else if (!send_completion) begin
       mesh_rsp_flit <= {2'd0, adm_rsp_source, adm_rsp_tag, adm_rsp_class, adm_rsp_type};
     end else begin
-      mesh_rsp_flit <= {2'd0, free_rdata[31:22], free_rdata[21:6], free_rdata[33:32], RSP_WRITE};
+      mesh_rsp_flit <= {2'd0, completion_head[25:16], completion_head[15:0], completion_head[27:26], RSP_WRITE};
     end
   end
 

@@ -462,7 +462,8 @@ module dmc_sched (
   wire        wq_aged_col_ok = write_soon[wq_aged_bank];
 
   // Reads need a free read-data line after the read already picked, and
-  // room under their class's line cap.
+  // room under their class's line cap. A cap of 0 acts as 1, because a read
+  // that could never issue would hold its bank and the timing records.
   reg  [6:0]  line_count;
   reg  [27:0] line_inflight;
   wire        presumed_read = rq_grant_col;
@@ -472,7 +473,7 @@ module dmc_sched (
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_class_ok
       wire [6:0] after = line_inflight[7*c +: 7] + {6'd0, presumed_read & (rq_grant_class == c)};
-      assign class_ok[c] = (lines_after != 7'd0) & (after < line_cap[7*c +: 7]);
+      assign class_ok[c] = (lines_after != 7'd0) & ((after < line_cap[7*c +: 7]) | (after == 7'd0));
     end
   endgenerate
 
@@ -961,12 +962,12 @@ module dmc_sched (
         phase0 = {9'd0, 5'b10011};
       end
       CMD_RD: begin
-        phase0 = {3'b000, cmd_bank, 1'b0, 5'b11101};
-        phase1 = {6'd0, cmd_column, 1'b0};
+        phase0 = {3'b000, cmd_bank, 1'b1, 5'b11101};
+        phase1 = {3'b000, 1'b1, 1'b0, cmd_column, 2'b00};
       end
       default: begin
-        phase0 = {3'b000, cmd_bank, 1'b0, 5'b01101};
-        phase1 = {6'd0, cmd_column, 1'b0};
+        phase0 = {3'b000, cmd_bank, 1'b1, 5'b01101};
+        phase1 = {2'b00, 1'b1, 1'b1, 1'b0, cmd_column, 2'b00};
       end
     endcase
   end
