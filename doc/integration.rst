@@ -204,8 +204,8 @@ File                   Made by                    Corner, mode Compared with
                        the 9 corners and modes    func, shift, func models against the same
                        (6.3)                      capture      path in the model's session
                                                                and at sign-off
-``constraints/         one stand-alone file per   func, shift, port timing in all corners
-dmc_M.sdc``            mode                       capture      under the file against the
+``dmc_M.sdc`` in       one stand-alone file per   func, shift, port timing in all corners
+``constraints/``       mode                       capture      under the file against the
                        (flow/views_sdc_flat.tcl,               mode's own SDC (equal
                        6.4); a reason comment                  prints), and a reason
                        next to every exception                 comment next to every

@@ -83,8 +83,10 @@ behaviour of the block is undefined.
 
 The mesh stop is the receiver of the response and read-data channels. The
 block holds no credit after ``nrst_n`` and counts the pulses on
-``mesh_rsp_credit`` and ``mesh_rdat_credit``. It holds at most 15 credits on
-each channel; the mesh stop must not grant more.
+``mesh_rsp_credit`` and ``mesh_rdat_credit`` from the third rising ``nclk``
+edge after ``nrst_n`` rises. The mesh stop must not grant earlier. The block
+holds at most 15 credits on each channel, and the mesh stop must not grant
+more.
 
 2.2 Request flit
 ----------------
@@ -97,7 +99,8 @@ Bits       Field   Meaning
 ========== ======= ===========================================================
 [1:0]      opcode  0 read, 1 write, 2 configuration, 3 reserved
 [3:2]      class   traffic class 0 to 3
-[19:4]     tag     returned unchanged in the response
+[19:4]     tag     returned unchanged in the response; the block does
+                   not use the tag, so tags may repeat
 [29:20]    source  returned unchanged in the response
 [59:30]    address line address (read, write)
 [37:30]    index   register index (configuration)
@@ -170,9 +173,11 @@ A request of class c is refused when any of these holds:
 * it is a write and no write-data line is free (64 lines).
 
 A refused request is answered with a retry response and has no other effect.
-A write's two data flits are consumed in either case. The block stalls the
-request, and does not decide, while it has no response credit for a retry or
-while the write's data flits have not arrived.
+A write's two data flits are consumed in either case. A request that would be
+refused waits, undecided, while the block holds no response credit for its
+retry. An accepted read or write needs no response credit, and a
+configuration request waits for one. A write also waits, undecided, until its
+data flits have arrived.
 
 An accepted read is answered by exactly one read response. An accepted write
 is answered by exactly one write completion, sent after the write's column
@@ -180,10 +185,14 @@ command has issued at the DFI. A configuration request is never refused; it
 takes effect as section 5 describes and is answered by one configuration
 completion.
 
-A request counts against its class's cap from its acceptance until the
-``nclk`` side learns that its column command has issued, which is the
-crossing latency (at most 8 ``nclk`` cycles) after the command leaves the DFI.
-A request refused in that window was correctly refused. The source paces its reissue of a refused request from the
+A request counts against its class's cap from its acceptance. A read counts
+until the crossing latency (at most 8 ``nclk`` cycles) after its RD leaves the
+DFI, and a write until the crossing latency after its second data cycle (t +
+``wl`` + 1) has left the pins. A request refused in that window was
+correctly refused. A queue entry is free again when its request stops
+counting against its class. Up to 16 write completions can wait for response
+credits without extending any window. While 16 wait, the window of every
+later request lasts until one of them is sent. The source paces its reissue of a refused request from the
 busy level of section 6.
 
 4 Ordering
@@ -208,7 +217,8 @@ the response channel                 order of responses free; at most one
                                      data flits follow its response in
                                      order with no other read's data between
 credits                              a response is sent only with a credit;
-                                     refusals stall while no credit is held
+                                     refusals and configuration requests
+                                     wait while no credit is held
 a retry and a later accepted         independent; the retried request is a
 request of the same source           new request when reissued
 configuration and requests           a timing register takes effect on mclk
@@ -222,15 +232,19 @@ response within a bounded time while response credits are granted, because
 an entry that stays the oldest of its queue for the age limit forces its own
 row command or mode switch. The aged entries of the two queues are served one
 at a time in the order they aged, the read first when both age in the same
-cycle.
+cycle. Once an entry is served, its column command issues within one refresh
+(tRP + tRFC), one mode switch (tRTW or tWTR_L) and two closings and openings
+of its bank (tRAS or tWR, then tRP and tRCD), while a read-data line is free
+for a read. On the response channel, a read response or a write completion
+that loses a response credit to another response type takes the next one.
 
 5 Configuration registers
 =========================
 
 A configuration request writes the 32-bit ``data`` field to the register
 named by ``index``. Unused bits are ignored and an unlisted index writes
-nothing. The caps, thresholds and watermarks act on the ``nclk`` side at
-once. The DDR5 timing registers and the mclk-side registers travel to the
+nothing. Every field takes any value of its width unless the table gives a
+range. The caps and thresholds act on the ``nclk`` side at once. The DDR5 timing registers and the mclk-side registers travel to the
 mclk side in order with requests and take effect there. All times are in
 ``mclk`` cycles. The nclk-side registers take the reset values below after
 ``nrst_n``. The mclk-side registers take them only when ``nrst_n`` and
@@ -238,12 +252,15 @@ mclk side in order with requests and take effect there. All times are in
 either domain alone. A write to an mclk-side register is answered when it is
 admitted, before it takes effect. A reset of either domain before it takes
 effect can lose the write, and the register then keeps its previous value.
+Two resets count as alone when one rises at least three ``mclk`` cycles
+before the other falls. Closer pulses may reset the mclk-side registers.
 
 ============ ======= =========== ================================= ==========
 Index        Side    Bits        Field                             Reset
 ============ ======= =========== ================================= ==========
 0x00 + c     nclk    [6:0]       queue cap of class c              32
-0x00 + c     mclk    [14:8]      read-line cap of class c          16
+0x00 + c     mclk    [14:8]      read-line cap of class c, 0 acts  16
+                                 as 1
 0x04         nclk    [6:0]       busy threshold 1                  16
 0x04         nclk    [14:8]      busy threshold 2                  32
 0x04         nclk    [22:16]     busy threshold 3                  48
@@ -276,8 +293,9 @@ spacing. tWR and tWTR count from the write's column command, so they include
 the write latency and the burst. A write latency below 3 acts as 3.
 
 Every register can be written at any time. The watermarks, the age limit
-and the read-line caps take effect about 25 ns after admission and can apply
-to requests already queued. A write to a timing register (0x10 to 0x14)
+and the read-line caps take effect about 25 ns after admission, or, behind an
+earlier timing-register write, once that write has taken effect. They can
+apply to requests already queued. A write to a timing register (0x10 to 0x14)
 takes effect only when every request accepted before it has issued its
 column command, every read has returned its data and 18 cycles have passed
 since the last command other than REF. A write to 0x13 also waits until
@@ -315,7 +333,9 @@ admitting and scheduling, finishes the DRAM bursts it has issued and absorbs
 the read data it has requested. Then both domains clear both ends of every
 crossing and rebuild every free list. Until the handshake ends no ingress
 credit is returned, no request is admitted and every busy level reads 3. The
-same handshake runs after a reset of both domains.
+same handshake runs after a reset of both domains. The handshake does not
+wait for ``dfi_init_complete``, so requests are admitted and queued while it
+is low.
 
 A reset loses every request that the block has accepted and not yet
 answered, without a response; its source recovers by its own time-out. A
@@ -329,7 +349,7 @@ handshake.
 
 The ``mclk`` side keeps its bank state and refresh across a reset of the
 ``nclk`` domain alone. After its own reset it waits for ``dfi_init_complete``
-and for 511 cycles from the end of the reset, issues a precharge-all and then
+and for 511 cycles after ``mrst_n`` rises, issues a precharge-all and then
 schedules normally. The wait covers tRFC, tWR, tRTP and tRAS of commands
 issued before the reset at their largest programmable values, because the
 DRAM is not reset with the block. Refresh runs whenever ``dfi_init_complete``
@@ -349,36 +369,42 @@ address bits of phases 0 and 1, a one-cycle command those of phase 0 only.
 Bits not listed below are 0, and phases 2 and 3 always carry 0 with chip
 select high.
 
-============ ============== =================================================
-Command      Phase 0 CA     Phase 1 CA
-============ ============== =================================================
-ACT          [1:0]=00,      [13:0]=row[17:4]
+============ ================ ===============================================
+Command      Phase 0 CA       Phase 1 CA
+============ ================ ===============================================
+ACT          [1:0]=00,        [13:0]=row[17:4]
              [5:2]=row[3:0],
              [7:6]=bank,
              [10:8]=group
-RD           [4:0]=11101,   [7:1]=column, [0]=0
+RD           [4:0]=11101,     [8:2]=column,
+             [5]=1 (BL16),    [10]=1 (no auto-precharge)
              [7:6]=bank,
              [10:8]=group
-WR           [4:0]=01101,   [7:1]=column, [0]=0
+WR           [4:0]=01101,     [8:2]=column,
+             [5]=1 (BL16),    [10]=1 (no auto-precharge),
+             [7:6]=bank,      [11]=1 (full write)
+             [10:8]=group
+PRE          [4:0]=11011,     none
              [7:6]=bank,
              [10:8]=group
-PRE          [4:0]=11011,   none
-             [7:6]=bank,
-             [10:8]=group
-PREA         [4:0]=01011    none
-REF          [4:0]=10011    none
-============ ============== =================================================
+PREA         [4:0]=01011      none
+REF          [4:0]=10011      none
+============ ================ ===============================================
 
-Commands issue only while ``dfi_init_complete`` is high. Column commands are
-spaced by at least two cycles, and every command obeys the timing registers
-of section 5: tRCD from ACT to a column command of the bank, tRP from PRE or
-PREA to ACT or REF, tRAS from ACT to PRE of the bank, tRTP from RD and tWR
-from WR to PRE of the bank, tRRD_S between any two ACTs and tRRD_L within a
-bank group, at most four ACTs in any tFAW cycles, tCCD_L between column
-commands within a bank group, tWTR_S from WR to RD (tWTR_L within a bank
-group), tRTW from RD to WR, and tRFC from REF to the next ACT or REF. A REF is issued only with every bank precharged,
-and the interval between REF commands is at most tREFI plus the time to
-close the banks (tRAS, tRTP or tWR, then tRP).
+The column of a line is C10:C4 of the DDR5 command truth table, with C3 and
+C2 at 0. Commands issue only while ``dfi_init_complete`` is high. A command
+can still leave in the first cycle after ``dfi_init_complete`` falls, because
+the pin is registered. Column commands are spaced by at least two cycles, and
+every command obeys the timing registers of section 5: tRCD from ACT to a
+column command of the bank, tRP from PRE or PREA to ACT or REF, tRAS from ACT
+to PRE of the bank, tRTP from RD and tWR from WR to PRE of the bank, tRRD_S
+between any two ACTs and tRRD_L within a bank group, at most four ACTs in any
+tFAW cycles, tCCD_L between column commands within a bank group, tWTR_S from
+WR to RD (tWTR_L within a bank group), tRTW from RD to WR, and tRFC from REF
+to the next ACT or REF. Within a bank group both the _S and the _L value
+apply. A REF is issued only with every bank precharged, and the interval
+between REF commands is at most tREFI plus the time to close the banks
+(tRAS, tRTP or tWR, then tRP).
 
 8.2 Write data
 --------------
@@ -387,8 +413,8 @@ A line leaves as 16 beats over two cycles. For a WR command in cycle t,
 ``dfi_wrdata_en`` is ``1111`` and ``dfi_wrdata`` carries bytes 0 to 31 of the
 line in cycle t + ``wl`` and bytes 32 to 63 in cycle t + ``wl`` + 1. Beat k
 of a cycle (k = 0 to 7) is ``dfi_wrdata[40k+39:40k]`` = {check[7:0],
-data[31:0]}, where data are bytes 4k to 4k+3 of that half line and check is
-the code of section 8.4. ``dfi_wrdata_en`` is ``0000`` in every other cycle.
+data[31:0]}, where ``data[8j+7:8j]`` is byte 4k + j of that half line and
+check is the code of section 8.4. ``dfi_wrdata_en`` is ``0000`` in every other cycle.
 At the shortest write latency (``wl`` = 3) the last beat reaches the pins four
 cycles after the command, within the PHY's bound of five.
 
@@ -396,13 +422,15 @@ cycles after the command, within the PHY's bound of five.
 -------------
 
 For a RD command in cycle t, ``dfi_rddata_en`` is ``1111`` in cycles t +
-``rl`` and t + ``rl`` + 1. The PHY returns each read's data in two cycles
-with ``dfi_rddata_valid`` set, bytes 0 to 31 first, in the order of the RD
-commands, at any later time. The beats use the layout of section 8.2. The
+``rl`` and t + ``rl`` + 1, and ``0000`` in every other cycle. The PHY returns
+each read's data in two cycles with ``dfi_rddata_valid`` set, bytes 0 to 31
+first, in the order of the RD commands, at any later time. The two data
+cycles of a read may be separated by idle cycles. The beats use the layout of section 8.2. The
 block takes a data cycle when any bit of ``dfi_rddata_valid`` is set, and
 flags the read uncorrectable when the four bits differ. Data that arrives
-while no read is outstanding, such as data of a read issued before a reset of
-the ``mclk`` domain, is ignored.
+while no read is outstanding is ignored. Data of a read issued before a reset
+of the ``mclk`` domain must arrive within 500 cycles of that read's first
+``dfi_rddata_en`` cycle, and is then ignored.
 
 8.4 Error code
 --------------

@@ -177,7 +177,8 @@ either       other        the served aged entry is of the other mode
 
 A blocked entry raises the priority of the mode of its chain's head, which is
 the one entry of the chain that is not blocked. A chain can then never wait
-on a watermark or on itself.
+on a watermark or on itself. After the mode changes, up to two column
+commands of the old mode that were already picked still issue.
 
 3.5 Age limit
 -------------
@@ -206,9 +207,11 @@ the other queue.
 3.6 Refresh
 -----------
 
-Refresh is all-bank at the programmed tREFI (3510 cycles after reset, which
-is 3.9 us). When it falls due, column picks stop, and a precharge-all
-follows once the timers of all banks allow it. The refresh command follows
+Refresh is all-bank. It falls due 8 cycles before tREFI (3510 cycles after
+reset, which is 3.9 us) has passed since the last REF, to cover the pick
+pipeline, so an idle block refreshes about every tREFI - 6 cycles. When it
+falls due, column picks stop, and a precharge-all follows, if any bank is
+open, once the timers of all banks allow it. The refresh command follows
 after tRP, and no activate or refresh follows within tRFC. At the reset
 values the refresh holds the banks for 266 of each 3510 cycles, which is
 7.6% of the time. Refresh continues in all states of the restart handshake
@@ -233,10 +236,18 @@ of the ``mclk`` domain can never lose a write that the source has seen
 completed. This holds for every write latency from 3 to 15, and a programmed
 latency below 3 acts as 3 for the data and the record alike. The records
 wait in an 8-entry skid, and a column command issues only while its record
-is sure to fit. On the ``nclk`` side a write completion that has waited
-behind an admission response takes the next response slot, so a steady
-stream of retries cannot hold completions back and stop the
-scheduler.
+is sure to fit. On the ``nclk`` side egress pops every free record as it
+arrives, which ends the request's class count and frees its entry, and puts
+a write's completion into a 16-entry completion queue. The completion waits
+there for a response slot, so it holds neither its entry nor the records
+behind it. Only when 16 completions wait do the records stay in the crossing
+FIFO.
+
+Egress gives the response slot to an admission response, a completion or a
+read response. A completion that lost the slot to an admission response, and
+a read that lost it to either, take the next slot (``completion_turn`` and
+``read_turn``, both registered). A steady stream of retries or completions
+therefore cannot hold a response back.
 
 The write latency is derived below for the shortest programmed write latency
 (``wl`` = 3), with the write command at the pins in cycle t.
@@ -418,7 +429,8 @@ Mode        Case analysis               Clocks timed          Cross-domain
 =========== =========================== ===================== =================
 
 Each controller (``dmc_occ``) is a clock gate on the functional clock
-followed by a clock multiplexer that selects ``scan_clk``. Both are
+followed by a clock multiplexer that selects ``scan_clk``. Both domains are
+reset after test mode, before functional operation. Both are
 instantiated kit cells behind a wrapper, so synthesis cannot restructure
 them. The controller's own registers are not on scan chains. Its behaviour
 in each mode is given below.
@@ -496,8 +508,9 @@ that a reset of ``mclk`` alone has happened. A configuration request is
 answered when it is admitted, before its record is applied on ``mclk``. A
 reset of either domain in that interval loses the write, and the register
 keeps its previous value. The interval is at most about 25 ns for the
-watermarks and read-line caps. A timing record also waits for the requests
-ahead of it (section 3.1).
+watermarks and read-line caps, or, behind an earlier timing-register write,
+lasts until that write has taken effect. A timing record also waits for the
+requests ahead of it (section 3.1).
 
 The bank timers restart at a reset of ``mclk`` while the DRAM can still be
 inside the tRFC, tWR, tRTP or tRAS of a command issued before it. The

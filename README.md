@@ -167,9 +167,10 @@ Open:
 - Routing is repeatable only at a fixed thread count: full-5 repeated
   full-4 exactly at 8 threads (12 for detailed routing). Other thread
   counts or tool versions can land on other paths near the limits.
-- A configuration write answered within about 25 ns before a reset of
-  `mclk` alone can be lost, and the register keeps its old value (dmc
-  interface, section 5).
+- A configuration write of an mclk-side register answered within about
+  25 ns before a reset of `mclk` alone, or before an earlier
+  timing-register write has taken effect, can be lost, and the register
+  keeps its old value (dmc interface, section 5).
 - Two mutants survive the bench and are listed as equivalent with the
   argument in doc/testbench.rst: the HALT clear, and a write-data line
   search constant that 48 entries cannot reach.
