@@ -71,7 +71,7 @@ ci: test place place-own early
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
-OWN_LAYOUT := occ xcheck scan-shift scan-shift-negative clock-tree clock-tree-negative \
+OWN_LAYOUT := occ xcheck scan-shift scan-shift-negative clock-tree clock-insertion clock-tree-negative \
               layout-final layout-final-negative
 
 signoff: $(MACRO_LIBS) | $(FINAL_RESULTS)/6_final.odb

@@ -2,15 +2,25 @@
 # ----------------------------------------------------------------------------
 # run.sh : clock tree checks in every mode and corner
 # ----------------------------------------------------------------------------
-# Usage: tests/clocks/run.sh [--negative] [LAYOUT]   (default DMC_FINAL)
+# Usage: tests/clocks/run.sh [--part tree|insertion | --negative] [LAYOUT]
+#   (default part tree, default layout DMC_FINAL)
+# Part tree judges the sinks and the skew of every tree, part insertion the
+# insertion, each in every mode and corner, so that either can be listed
+# in tests/pending without the other.
 set -u
 cd "$(dirname "$0")/../.."
 
-negative=0
-if [ "${1:-}" = "--negative" ]; then
-  negative=1
-  shift
-fi
+part=tree
+case "${1:-}" in
+  --negative)
+    part=negative
+    shift
+    ;;
+  --part)
+    part=${2:-}
+    shift 2
+    ;;
+esac
 layout=${1:-${DMC_FINAL:-build/flow/results/asap7/dmc/eco/6_final.odb}}
 out=${DMC_TEST_OUT:-build/tests/clocks}
 mkdir -p "$out"
@@ -20,6 +30,10 @@ fail() {
   exit 1
 }
 
+case $part in
+  tree|insertion|negative) ;;
+  *) fail "unknown part '$part'" ;;
+esac
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 command -v openroad > /dev/null || fail "openroad not found"
 [ -f "$layout" ] || fail "no layout at $layout"
@@ -29,26 +43,73 @@ check() {
     openroad -no_init -threads 4 -exit tests/clocks/tree.tcl > "$4" 2>&1
 }
 
+# A log judges its kinds only when tree.tcl reached its end and gave one
+# verdict of each kind for each of the two trees.
+judge() {
+  local log=$1 mode=$2 corner=$3 kinds=$4 kind count
+  if ! grep -q "^clock tree check $mode $corner: done" "$log"; then
+    echo "clock tree: $mode $corner did not finish, see $log"
+    return 1
+  fi
+  for kind in $kinds; do
+    count=$(grep -cE "^(pass|FAIL)  $kind: " "$log")
+    if [ "$count" -ne 2 ]; then
+      echo "clock tree: $mode $corner gave $count $kind verdicts for 2 trees, see $log"
+      return 1
+    fi
+    if grep -qE "^FAIL  $kind: " "$log"; then
+      grep -E "^FAIL  $kind: " "$log" | sed "s/^/$mode $corner /"
+      return 1
+    fi
+  done
+  return 0
+}
+
 # ----------------------------------------------------------------------------
 # Modes and corners
 # ----------------------------------------------------------------------------
 
-if [ $negative -eq 0 ]; then
+# The six runs are shared by both parts. Their logs are used again only
+# for the same layout file (by SHA-1) and only when all six finished.
+if [ $part != negative ]; then
+  digest=$(sha1sum "$layout" | cut -d' ' -f1)
+  stamp=$out/layout.sha1
+  reuse=0
+  if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest $layout" ]; then
+    reuse=1
+    for corner in SS FF; do
+      for mode in func shift capture; do
+        grep -q "^clock tree check $mode $corner: done" "$out/${mode}_$corner.log" 2>/dev/null || reuse=0
+      done
+    done
+  fi
+  if [ $reuse -eq 0 ]; then
+    rm -f "$stamp"
+    for corner in SS FF; do
+      for mode in func shift capture; do
+        check "$layout" $mode $corner "$out/${mode}_$corner.log"
+      done
+    done
+    echo "$digest $layout" > "$stamp"
+  else
+    echo "clock tree: logs of this layout ($digest) used again"
+  fi
+
+  if [ $part = tree ]; then
+    kinds="sinks skew"
+  else
+    kinds="insertion"
+  fi
   failed=0
   for corner in SS FF; do
     for mode in func shift capture; do
       log=$out/${mode}_$corner.log
-      check "$layout" $mode $corner "$log"
-      status=$?
-      grep -E '^(parasitics|FAIL|figure)' "$log"
-      if [ $status -ne 0 ] || ! grep -q "^clock tree check $mode $corner: all passed" "$log"; then
-        echo "clock tree: $mode $corner failed (exit $status), see $log"
-        failed=$((failed + 1))
-      fi
+      grep -E '^(parasitics|figure)' "$log"
+      judge "$log" $mode $corner "$kinds" || failed=$((failed + 1))
     done
   done
-  [ $failed -eq 0 ] || fail "$failed of 6 runs"
-  echo "clock tree: all 6 runs passed"
+  [ $failed -eq 0 ] || fail "$part: $failed of 6 runs"
+  echo "clock tree $part: all 6 runs passed"
   exit 0
 fi
 
@@ -77,7 +138,7 @@ skew_of() {
 original=$(skew_of "$out/original.log")
 delayed=$(skew_of "$out/slow_pin.log")
 echo "nclk_occ skew: ${original:-none} ps as built, ${delayed:-none} ps with the delayed pin"
-if [ $status -ne 0 ] && grep -q '^FAIL  nclk_occ skew' "$out/slow_pin.log" \
+if [ $status -ne 0 ] && ! judge "$out/slow_pin.log" func SS "sinks skew" && grep -q '^FAIL  skew: nclk_occ skew' "$out/slow_pin.log" \
    && [ -n "$original" ] && [ -n "$delayed" ] && awk -v a="$original" -v b="$delayed" 'BEGIN { exit !(b > a) }'; then
   echo "clock tree negative: the delayed u_wdb0.u_ram/wclk failed as expected"
   exit 0

@@ -10,11 +10,13 @@ set insertion_limit 350.0
 
 set failures 0
 
-proc verdict {ok message} {
+# Each verdict names its kind (sinks, insertion or skew), so the caller
+# can judge the kinds apart.
+proc verdict {kind ok message} {
   if {$ok} {
-    puts "pass  $message"
+    puts "pass  $kind: $message"
   } else {
-    puts "FAIL  $message"
+    puts "FAIL  $kind: $message"
     incr ::failures
   }
 }
@@ -182,13 +184,15 @@ foreach {domain root} $domains {
   set arrivals [lsort -real -index 0 $arrivals]
   set balanced [lsort -real -index 0 $balanced]
 
-  verdict [expr {[llength $sinks] > 0 && [llength $missing] == 0}] \
+  verdict sinks [expr {[llength $sinks] > 0 && [llength $missing] == 0}] \
     "$domain: [llength $sinks] sinks ([dict get $counts flop] flops, [dict get $counts gate] clock gates,\
  [dict get $counts macro] macro pins), [llength $missing] without a rising clock edge [lrange $missing 0 2]"
   if {[llength $others]} {
     puts "note  $domain also reaches [llength $others] other pins: [lrange $others 0 4]"
   }
   if {[llength $balanced] == 0} {
+    verdict insertion 0 "$domain: no sink with a rising clock edge"
+    verdict skew 0 "$domain: no register or macro clock pin with a rising clock edge"
     continue
   }
 
@@ -207,9 +211,9 @@ foreach {domain root} $domains {
   set first  [lindex $arrivals 0 0]
   set last   [lindex $arrivals end 0]
   set skew   [expr {[lindex $balanced end 0] - [lindex $balanced 0 0]}]
-  verdict [expr {$last <= $insertion_limit}] \
+  verdict insertion [expr {$last <= $insertion_limit}] \
     [format "%s insertion %.1f to %.1f ps from the clock port, at most %.0f" $domain $first $last $insertion_limit]
-  verdict [expr {$skew <= $skew_limit}] \
+  verdict skew [expr {$skew <= $skew_limit}] \
     [format "%s skew %.1f ps over registers and macro clock pins, at most %.0f" $domain $skew $skew_limit]
   lappend table [format "figure %s %s %s sinks %d insertion %.1f %.1f skew %.1f" \
     $mode $corner $domain [llength $arrivals] $first $last $skew]
@@ -222,6 +226,7 @@ foreach {domain root} $domains {
 foreach line $table {
   puts $line
 }
+puts "clock tree check $mode $corner: done"
 if {$failures} {
   puts "clock tree check $mode $corner: $failures failed"
   exit 1
