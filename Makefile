@@ -58,7 +58,18 @@ early: $(MACRO_LIBS) | $(FLOW_RESULTS)/3_place.odb
 place-own: | $(FLOW_RESULTS)/3_place.odb
 	bash tests/run_own.sh floorplan floorplan-negative
 
-ci: test place place-own early
+# The quick tests run beside the flow, whose placement takes most of the
+# time, and print their log once both have ended. The placement check and
+# the early sign-off then share the placed database.
+ci: $(MACRO_LIBS)
+	mkdir -p build
+	$(MAKE) --no-print-directory test > build/ci-test.log 2>&1 & test_pid=$$!; \
+	$(MAKE) --no-print-directory place && $(MAKE) --no-print-directory -j2 place-own early; \
+	flow_status=$$?; \
+	wait $$test_pid; test_status=$$?; \
+	cat build/ci-test.log; \
+	echo "ci: quick tests exit $$test_status, flow, placement check and early sign-off exit $$flow_status"; \
+	[ $$test_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
 # ============================================================================
 # Full sign-off

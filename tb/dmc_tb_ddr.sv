@@ -467,7 +467,7 @@ module dmc_tb_ddr
         if (ca0[13:11] != 0)
           fail($sformatf("ACT with CA0 bits [13:11] set: %h", ca0));
       CMD_RD, CMD_WR:
-        if (ca0[13:11] != 0 || ca0[5] != 0 || ca1[0] != 0 || ca1[13:8] != 0)
+        if (ca0[13:11] != 0 || ca0[5] != 1 || ca1[1:0] != 0 || ca1[13:12] != 0 || ca1[10] != 1 || ca1[9] != 0 || ca1[11] != (kind == CMD_WR))
           fail($sformatf("column command with stray CA bits: %h %h", ca0, ca1));
       CMD_PRE:
         if (ca0[13:11] != 0 || ca0[5] != 0 || ca1 != 0)
@@ -513,7 +513,7 @@ module dmc_tb_ddr
 
       CMD_RD, CMD_WR: begin
         int column;
-        column = int'(ca1[7:1]);
+        column = int'(ca1[8:2]);
         if (!bank_open[bank]) begin
           fail($sformatf("%s to closed bank %0d", kind == CMD_RD ? "RD" : "WR", bank));
           line = line_address(0, group, bank % 4, column);
