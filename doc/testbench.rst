@@ -64,19 +64,25 @@ reset_mclk     ``mrst_n`` alone in mid-traffic, the same checks, precharge-all
 chains         same-line read-modify-write chains across both queues, with
                watermarks and mode switches, write-data lines released out of
                order
-order          directed same-line and hit-bit cases, insertion in the cycle of
-               a row command or of the tail's issue, late write data; a row
-               opened for one queue holds nothing for the other (``hold``,
-               section 2.4)
-caps           class caps and retries, read-data credits withheld with caps
-               summing above 64 lines, a full 48-entry write queue
+order          exact CA of RD and WR (``encoding``, section 2.5); directed
+               same-line and hit-bit cases, insertion in the cycle of a row
+               command or of the tail's issue, late write data; a row opened
+               for one queue holds nothing for the other (``hold``, section
+               2.4)
+caps           read responses among retries and write completions with one
+               response credit (``starve``, section 2.6); a read-line cap of
+               0 (``zero``, section 2.8); class caps and retries, read-data
+               credits withheld with caps summing above 64 lines, a full
+               48-entry write queue
 ecc            single and double errors per beat, unequal valid bits
 refresh        capture pulses in each domain and a shift on ``scan_clk``
                (``scan``, section 2.2); refresh under a row-hit stream,
                refresh falling due in every column slot of a read and of a
                write stream, ``test_mode`` stopping both domains
                (``refresh``)
-busy           busy-level thresholds and hysteresis against the model's trace
+busy           class counts while a write completion waits for a response
+               credit (``count``, section 2.7); busy-level thresholds and
+               hysteresis against the model's trace
 config         configuration packets and register reset values, timing writes
                right behind a write whose data flits are late, two timing
                writes in a row (``pair``, section 3.1)
@@ -91,6 +97,11 @@ restart        ``mrst_n`` after a write at write latency 14 (``write``), inside
 The runs took 16.6 s and 19.1 s of simulation in all on the RTL in runs
 bench-t1 and bench-t2 (13.6 s in run full, before the cases of this
 document), against the 40 s that the bench section of design.json allows.
+With the parts of sections 2.5 to 2.8 the twelve runs simulate 393 us on
+the RTL of commit 8d2b025, against 390 us for the bench before them. Built
+as the sign-off command builds them, they took 12.3 s of CPU time against
+11.9 s, each the least of three runs alternated on one machine (Verilator
+5.046).
 
 2.2 Shift and capture
 ---------------------
@@ -172,6 +183,132 @@ longest waits were 68 ns for a read and 61 ns for a write. The rule is
 stated in the specification and the protocol models; the reference model
 ``model/dmc_ref.py`` has no function for it, so the bound is worked out in
 the bench from the timing registers.
+
+2.5 Column command encoding
+---------------------------
+
+The DDR5 model decodes RD and WR by the command truth table of JESD79-5,
+section 4.1. A line is one BL16 burst, so its column is C10:C4 on CA8:CA2 of
+the second cycle, and C3 and C2 are 0. The model fails a RD or WR with any
+of the fields below wrong, and reports all of them in one line:
+
+* BL* low (CA5 of the first cycle), the burst length of MR0 instead of BL16,
+* C3 or C2 set (CA1, CA0 of the second cycle),
+* AP low (CA10), auto-precharge,
+* WR_Partial low (CA11) on a WR, a partial write that the DRAM serves by
+  read-modify-write,
+* a bit set that the command table of 'dmc interface', section 8.1, leaves
+  at 0.
+
+A bank closed by auto-precharge is closed for the model, so a later column
+command to it without an ACT fails as well. These checks apply in every
+run.
+
+The ``encoding`` part sends one read and then one write of a line at each
+of three addresses, each request alone in the block, and compares the CA of
+its RD and WR with the values below. Together the three addresses set every
+bank group, bank and column bit.
+
+=============================== ==================== ====================
+Bank group, bank, column        RD, phase 0, phase 1 WR, phase 0, phase 1
+=============================== ==================== ====================
+2, 0, 16                        0x023d, 0x0440       0x022d, 0x0c40
+5, 3, 127                       0x05fd, 0x05fc       0x05ed, 0x0dfc
+7, 1, 106                       0x077d, 0x05a8       0x076d, 0x0da8
+=============================== ==================== ====================
+
+2.6 Read responses among other responses
+----------------------------------------
+
+In the ``starve`` part the mesh stop keeps at most one response credit
+outstanding and grants the next in the cycle after a response flit arrives.
+Read-data credits are granted freely. In the first step class 0 has a queue
+cap of 0, six reads and three writes of class 1 go to nine banks, and the
+mesh stop then sends a read or write of class 0 in every cycle in which it
+holds a request credit. Each of these is refused. In the second step the
+cap is restored and writes of class 1 are sent in every cycle with a request
+credit while fewer than 28 of them are unanswered, which keeps the class
+below its cap of 32. Six reads of class 0 follow 200 ``nclk`` cycles after a
+REF. A refresh stops the writes for tRFC and lets a held-back response out,
+so the reads are placed where no REF falls within the bound. A refused write
+of the stream fails the part.
+
+Each read must be answered within the bound that 'dmc interface', section
+4, gives for an entry that ages and is served: the age limit, tRP + tRFC,
+the larger of tRTW and tWTR_L, two closings and openings of the bank (the
+larger of tRAS and tWR, then tRP and tRCD) and ``rl``, plus 64 ``mclk``
+cycles of pick and issue and 48 ``nclk`` cycles of crossings and response.
+At the reset values this is 1,708 ns.
+
+2.7 Class counts behind a waiting completion
+--------------------------------------------
+
+The ``count`` part sets register 0x04 to 0x00030201 (thresholds 1, 2 and 3,
+no hysteresis), so each busy level equals its class's count. Read-data
+credits are withheld and the mesh stop grants a single response credit. Two
+writes of class 2 go to two banks, the first completion takes the credit and
+the second waits. The level of class 2 must read 0 within 10 ``nclk`` cycles
+after the end of the second data cycle (t + ``wl`` + 1) of the later write.
+The waiting completion is then let out, one more credit is granted, two
+writes of class 3 leave one completion waiting and a read of class 2
+follows. The level of class 2 must read 0 within 10 ``nclk`` cycles after
+the end of the ``mclk`` cycle of its RD.
+
+'dmc interface' gives the crossing latency as at most 8 ``nclk`` cycles and
+is silent about the register in front of ``busy_level``, so the bench allows
+2 more cycles, one for that register and one for sampling at the falling
+edge. The level must still be nonzero one ``mclk`` cycle before the end of
+the data cycle or RD, so that the count existed.
+
+2.8 Read-line cap of 0
+----------------------
+
+Every register can be written at any time, and a read-line cap of 0 acts as
+1. In the first step of the ``zero`` part the age limit is 100 cycles
+(register 0x05 = 0x00641028), class 2 has a read-line cap of 0, and class 3
+a queue cap of 64 so that none of its requests is refused. One read of class
+2 is followed by 20 reads and 20 writes of class 3 over 32 banks. In the
+second step the cap of class 2 is 0 again, and its read is followed by a
+write of register 0x14 with the value it holds, a write that raises the
+read-line cap of class 2 to 16, and one write of class 3. Every request of
+each step must be answered within 3 us of being sent, and no more than one
+read line of class 2 may be in flight. The interface gives no figure for a
+queue of 41 requests, so 3 us is used, somewhat less than twice the bound of
+section 2.6.
+
+The busy run parked its writes behind a class 3 read at a read-line cap of
+0. That read now issues, so the run holds the one read line of class 3 with
+an earlier read whose data waits for a read-data credit. On the mended RTL
+the old arrangement let the parked writes issue, and the step at occupancy
+50 still passed because the hysteresis of 4 kept level 3.
+
+2.9 Results on the released RTL
+-------------------------------
+
+The four parts fail on the released RTL (commit 262046f) and pass on the RTL
+of commit 8d2b025. On the released RTL every RD and WR already fails the
+DDR5 model, and ``zero`` and ``count`` stop at 40 errors before their own
+checks. Their own checks were therefore also run on a local copy of the
+released RTL with only the CA encoding of 8d2b025 in ``dmc_sched.v`` (the
+CA copy). The results of each part run alone are listed below.
+
+========== =================================== ==============================
+Part       Released RTL                        RTL of 8d2b025
+========== =================================== ==============================
+encoding   RD ``021d 0020`` and WR ``020d      the CA of section 2.5
+           0020`` at bank group 2, bank 0,
+           column 16
+starve     0 of 6 reads within 1,708 ns under  6 of 6 within 82 ns under
+           620 retries, and on the CA copy 2   retries, 6 of 6 within 235 ns
+           of 6 under 1,212 completions        under 1,278 completions
+count      stops at 40 errors, and on the CA   level 0 after 5.9 ns (write)
+           copy level 1 for 1,000 ns after     and 6.6 ns (read), bound
+           the write and after the RD, bound   9.1 ns
+           9.1 ns
+zero       stops at 40 errors, and on the CA   41 of 41 within 186 ns, 4 of
+           copy 19 of 41 and 2 of 4 answered   4 within 169 ns
+           within 3 us
+========== =================================== ==============================
 
 3 Models in the bench
 =====================
@@ -312,7 +449,9 @@ Mutant 106 (``u_nclk_occ`` capture start inverted), which run full set aside
 because it shows only when a clock gate's test pin rises, is now caught by
 the capture step. The lines and branches still not reached are
 ``dmc_admit.v:157`` (the default of the handshake state case) and
-``dmc_egress.v:152``.
+``dmc_egress.v:189`` (the implicit else that holds ``line_pending`` while the
+line FIFO is full, which a read that starts only with room in that FIFO
+never meets).
 
 5.2 The clear in HALT
 ---------------------

@@ -1,8 +1,8 @@
 // =============================================================================
 // dmc_tb.sv : self-checking top-level testbench of dmc
 // Usage: +test=reset_nclk|reset_mclk|chains|caps|ecc|order|refresh|busy|config|workload|age|restart
-//        [+part=close|pair|write|recovery|registers (age, restart)|scan|refresh (refresh)|hold (order)
-//        |stale (reset_nclk)|pair (config)]
+//        [+part=close|pair|write|recovery|registers (age, restart)|scan|refresh (refresh)|encoding|hold (order)
+//        |stale (reset_nclk)|pair (config)|starve|zero (caps)|count (busy)]
 //        [+negative=timing (config)] [+seed=N] [+mclk_ns=1.111] [+verbose=1]
 // =============================================================================
 
@@ -295,6 +295,7 @@ module dmc_tb;
   bit     rdat_withhold   = 0;
   int     rsp_budget      = 0;
   int     rdat_budget     = 0;
+  bit     rsp_single      = 0;     // one response credit outstanding at most
   int     credit_gap_pct  = 0;
   bit     auto_reissue    = 1;
   int     reissue_base    = 16;
@@ -332,6 +333,7 @@ module dmc_tb;
   int     responses       = 0;
   int     response_flits  = 0;
   int     retries         = 0;
+  int     completions     = 0;
 
   // Read-data lines the bench knows to be in use, per class
   bit     track_lines     = 0;
@@ -343,6 +345,10 @@ module dmc_tb;
   int     forbid_line [int unsigned];
   int     act_seen [32];
   longint column_at [int unsigned];
+
+  // RD and WR commands kept for the encoding part
+  bit     column_watch    = 0;
+  event_t column_log [$];
 
   // Column commands around the first precharge of one watched bank
   int     watch_bank      = -1;
@@ -525,6 +531,7 @@ module dmc_tb;
         if (rq_op[s] != OP_WRITE)
           fail($sformatf("write completion for opcode %0d tag %h", rq_op[s], rq_tag[s]));
         rq_state[s] = ST_DONE;
+        completions++;
         answered(s, kind);
         done_writes[int'(rq_addr[s])] = done_writes.exists(int'(rq_addr[s])) ? done_writes[int'(rq_addr[s])] + 1 : 1;
         if (!u_ddr.wr_count.exists(int'(rq_addr[s])) ||
@@ -669,6 +676,8 @@ module dmc_tb;
       if (entry.kind == 8'(CMD_RD) || entry.kind == 8'(CMD_WR)) begin
         int commands, requests;
         column_at[line] = longint'(entry.at);
+        if (column_watch)
+          column_log.push_back(entry);
         if (entry.kind == 8'(CMD_RD)) begin
           commands = u_ddr.rd_count.exists(line) ? u_ddr.rd_count[line] : 0;
           requests = sent_reads.exists(line) ? sent_reads[line] : 0;
@@ -807,6 +816,7 @@ module dmc_tb;
     end
 
     generate_traffic();
+    flood_traffic();
     register_arrivals();
     if (table_full && !stall_told) begin
       fail($sformatf("request table full after %0d retries, %0d open", retries, open_count));
@@ -894,7 +904,8 @@ module dmc_tb;
     mesh_rsp_credit  = 0;
     mesh_rdat_credit = 0;
     if (egress_open) begin
-      if (rsp_held < 15 && (!rsp_withhold || rsp_budget > 0) && roll(100) >= credit_gap_pct) begin
+      if (rsp_held < 15 && (!rsp_withhold || rsp_budget > 0) && !(rsp_single && rsp_held > 0) &&
+          roll(100) >= credit_gap_pct) begin
         mesh_rsp_credit = 1;
         rsp_held++;
         if (rsp_withhold)
@@ -1468,6 +1479,36 @@ module dmc_tb;
       @(negedge nclk);
   endtask
 
+  // Floods of the starve part, one request in every cycle with a request
+  // credit: class 0 requests refused at a queue cap of 0, or class 1 writes
+  // while fewer than flood_limit of them are unanswered.
+  localparam int FLOOD_NONE    = 0;
+  localparam int FLOOD_REFUSED = 1;
+  localparam int FLOOD_WRITES  = 2;
+
+  int flood_mode  = FLOOD_NONE;
+  int flood_sent  = 0;
+  int flood_limit = 28;
+  int flood_open [$];
+
+  function automatic void flood_traffic();
+    if (flood_mode == FLOOD_NONE || req_fifo.size() + arrivals.size() > 0 || req_credits <= req_reserve)
+      return;
+    if (flood_mode == FLOOD_REFUSED) begin
+      void'(enqueue(roll(2) == 0 ? OP_READ : OP_WRITE, 0,
+                    bank_line(flood_sent % 32, 5300 + flood_sent / 4096, (flood_sent / 32) % 128), 0, -1));
+      flood_sent++;
+      return;
+    end
+    for (int k = flood_open.size() - 1; k >= 0; k--)
+      if (rq_state[flood_open[k]] > ST_SENT)
+        flood_open.delete(k);
+    if (flood_open.size() < flood_limit) begin
+      flood_open.push_back(write(1, bank_line(8 + flood_sent % 16, 5600, (flood_sent / 16) % 128)));
+      flood_sent++;
+    end
+  endfunction
+
   // ===========================================================================
   // Final checks
   // ===========================================================================
@@ -1596,6 +1637,79 @@ module dmc_tb;
     end
     cycles(20);
   endtask
+
+  // Wait of an entry that ages and is served ('dmc interface', section 4):
+  // the age limit, one refresh, one mode switch, two closings and openings of
+  // its bank and the read latency, with 64 mclk cycles of pick and issue and
+  // 48 nclk cycles of crossings and response.
+  function automatic real served_bound_ns(int age_limit);
+    int total;
+    total = age_limit + u_ddr.t_rp + u_ddr.t_rfc + u_ddr.larger(u_ddr.t_rtw, u_ddr.t_wtr_l) +
+            2 * (u_ddr.larger(u_ddr.t_ras, u_ddr.t_wr) + u_ddr.t_rp + u_ddr.t_rcd) + u_ddr.rl + 64;
+    return real'(total) * mclk_ns + 48.0 * nclk_ns;
+  endfunction
+
+  // Waits until every request of the list is answered or bound_ns has passed
+  // since the last was sent, then fails each one answered late or never.
+  // Gives a summary of the answers in time.
+  task automatic answer_within(int list [$], real bound_ns, string what, output string summary);
+    longint last_sent;
+    bit     open;
+    real    worst_ns;
+    int     in_time, late;
+    worst_ns = 0.0;
+    in_time  = 0;
+    late     = 0;
+    for (int waited = 0; waited < int'(bound_ns / nclk_ns) + 200; waited++) begin
+      open      = 0;
+      last_sent = 0;
+      foreach (list[k]) begin
+        open |= rq_state[list[k]] <= ST_SENT;
+        if (rq_sent[list[k]] > last_sent)
+          last_sent = rq_sent[list[k]];
+      end
+      if (!open || (last_sent > 0 && real'(ncycle - last_sent) * nclk_ns > bound_ns))
+        break;
+      cycles(1);
+    end
+    foreach (list[k]) begin
+      int  s;
+      real waited_ns;
+      s = list[k];
+      if (rq_state[s] == ST_QUEUED) begin
+        fail($sformatf("%s: %0s of class %0d to line %h never sent", what, op_name(s), rq_class[s], rq_addr[s]));
+        continue;
+      end
+      if (rq_state[s] == ST_SENT) begin
+        fail($sformatf("%s: %0s of class %0d to line %h unanswered %.0f ns after it was sent, bound %.0f ns",
+                       what, op_name(s), rq_class[s], rq_addr[s], real'(ncycle - rq_sent[s]) * nclk_ns, bound_ns));
+        continue;
+      end
+      if (rq_state[s] == ST_RETRIED)
+        fail($sformatf("%s: %0s of class %0d to line %h refused", what, op_name(s), rq_class[s], rq_addr[s]));
+      waited_ns = real'(rq_answer[s] - rq_sent[s]) * nclk_ns;
+      if (waited_ns > worst_ns)
+        worst_ns = waited_ns;
+      if (waited_ns > bound_ns) begin
+        fail($sformatf("%s: %0s of class %0d to line %h answered after %.0f ns, bound %.0f ns",
+                       what, op_name(s), rq_class[s], rq_addr[s], waited_ns, bound_ns));
+        late++;
+      end else
+        in_time++;
+    end
+    summary = $sformatf("%0d of %0d answered within the bound of %.0f ns", in_time, list.size(), bound_ns);
+    if (in_time + late > 0)
+      summary = {summary, $sformatf(", the longest after %.0f ns", worst_ns)};
+  endtask
+
+  function automatic string op_name(int s);
+    case (int'(rq_op[s]))
+      OP_READ:  return "read";
+      OP_WRITE: return "write";
+      OP_CONFIG: return "configuration";
+      default:  return "reserved request";
+    endcase
+  endfunction
 
   task automatic send_first_access(logic [29:0] old_line, logic [29:0] new_line);
     void'(read(0, old_line));
@@ -2019,6 +2133,21 @@ module dmc_tb;
     power_on();
     track_lines = 1;
 
+    if (wanted("starve")) begin
+      case_begin();
+      starve_case();
+      case_end("read responses under a stream of other responses");
+    end
+    if (wanted("zero")) begin
+      case_begin();
+      zero_cap_case();
+      case_end("read-line cap of 0");
+    end
+    if (part != "") begin
+      final_checks(1);
+      return;
+    end
+
     note("queue cap of 10 reached exactly");
     set_register(REG_CLASS + 1, 32'h0000_020A);
     line_cap[1] = 2;
@@ -2235,6 +2364,107 @@ module dmc_tb;
     final_checks(1);
   endtask
 
+  // The mesh stop keeps one response credit outstanding and grants read-data
+  // credits freely. Six reads must be answered within the served bound while
+  // the other response types take every slot they can: first retries of a
+  // class at queue cap 0 sent in every cycle with a request credit, then
+  // completions of a stream of accepted writes.
+  task automatic starve_case();
+    int    reads [$];
+    int    retries_before, completions_before;
+    real   bound_ns;
+    string summary;
+    note("read responses under a stream of retries, then of write completions");
+    set_register(REG_CLASS + 0, 32'h0000_1000);
+    rsp_single = 1;
+    while (rsp_held > 1)
+      wait_answer(configure(REG_BUSY, RESET_BUSY), "configuration that spends response credits");
+    bound_ns     = served_bound_ns(1024);
+    auto_reissue = 0;
+
+    retries_before     = retries;
+    completions_before = completions;
+    for (int k = 0; k < 9; k++)
+      if (k < 6)
+        reads.push_back(read(1, bank_line(k, 5500, k)));
+      else
+        void'(write(1, bank_line(k, 5500, k)));
+    flood_mode = FLOOD_REFUSED;
+    answer_within(reads, bound_ns, "read of class 1 under retries of class 0", summary);
+    flood_mode = FLOOD_NONE;
+    $display("reads of class 1 under retries of class 0 at queue cap 0: %s, with %0d retries and %0d write completions",
+             summary, retries - retries_before, completions - completions_before);
+    wait_idle("refused requests of the retry stream");
+    auto_reissue = 1;
+
+    set_register(REG_CLASS + 0, RESET_CLASS);
+    reads.delete();
+    retries_before     = retries;
+    completions_before = completions;
+    flood_mode = FLOOD_WRITES;
+
+    // A refresh stops the writes for tRFC and can let a held-back read out,
+    // so the reads follow a REF and no other falls within the bound.
+    begin
+      int refs;
+      refs = u_ddr.refreshes;
+      while (u_ddr.refreshes == refs)
+        cycles(1);
+    end
+    cycles(200);
+    for (int k = 0; k < 6; k++)
+      reads.push_back(read(0, bank_line(k, 5501, k)));
+    answer_within(reads, bound_ns, "read of class 0 under write completions of class 1", summary);
+    flood_mode = FLOOD_NONE;
+    $display("reads of class 0 under write completions of class 1: %s, with %0d write completions", summary,
+             completions - completions_before);
+    if (retries != retries_before)
+      fail($sformatf("stream of class 1 writes below its cap: %0d refused", retries - retries_before));
+    rsp_single = 0;
+    wait_idle("stream of accepted writes");
+  endtask
+
+  // A read-line cap of 0 acts as 1, so a read of that class issues and
+  // nothing waits behind it: with a short age limit under 40 requests of
+  // another class, and with a timing write and the raised cap behind it.
+  task automatic zero_cap_case();
+    int    list [$];
+    real   bound_ns;
+    string summary;
+    note("read-line cap of 0 under an age limit of 100 cycles");
+    bound_ns = 3000.0;
+    set_register(REG_WATERMARK, 32'h0064_1028);
+    set_register(REG_CLASS + 2, 32'h0000_0020);
+    // queue cap 64, so none of the 40 is refused
+    set_register(REG_CLASS + 3, 32'h0000_1040);
+    line_cap[2] = 1;
+    list.push_back(tracked_read(2, bank_line(12, 5700, 0)));
+    for (int k = 0; k < 40; k++) begin
+      logic [29:0] line;
+      line = bank_line((5 * k) % 32, 5701 + k % 3, k);
+      list.push_back(k % 2 == 0 ? tracked_read(3, line) : write(3, line));
+    end
+    answer_within(list, bound_ns, "read-line cap 0 of class 2, age limit 100", summary);
+    $display("read of class 2 at read-line cap 0 and 40 requests of class 3, age limit 100: %s", summary);
+    set_register(REG_CLASS + 2, RESET_CLASS);
+    set_register(REG_CLASS + 3, RESET_CLASS);
+    set_register(REG_WATERMARK, RESET_WATERMARK);
+    wait_idle("requests behind a read at read-line cap 0");
+
+    note("read-line cap of 0 ahead of a timing write");
+    set_register(REG_CLASS + 2, 32'h0000_0020);
+    list.delete();
+    list.push_back(tracked_read(2, bank_line(13, 5710, 1)));
+    list.push_back(configure(REG_LATENCY, RESET_LATENCY));
+    list.push_back(configure(REG_CLASS + 2, RESET_CLASS));
+    list.push_back(write(3, bank_line(14, 5711, 2)));
+    answer_within(list, bound_ns, "read-line cap 0 of class 2 ahead of a timing write", summary);
+    $display("read of class 2 at read-line cap 0, a timing write, the cap raised to 16 and a write of class 3: %s",
+             summary);
+    line_cap[2] = 16;
+    wait_idle("requests behind a timing write");
+  endtask
+
   // ---------------------------------------------------------------------------
   // ecc: single and double errors, mismatched valids
   // ---------------------------------------------------------------------------
@@ -2330,12 +2560,17 @@ module dmc_tb;
   task automatic test_order();
     power_on();
 
+    if (wanted("encoding")) begin
+      case_begin();
+      encoding_case();
+      case_end("column command encoding");
+    end
     if (wanted("hold")) begin
       case_begin();
       hold_case();
       case_end("row held only by an issuable hit");
     end
-    if (part == "hold") begin
+    if (part != "") begin
       final_checks(1);
       return;
     end
@@ -2418,6 +2653,47 @@ module dmc_tb;
     $display("row miss behind a row opened for the other queue: longest wait %.0f ns for a read, %.0f ns for a write",
              worst[0], worst[1]);
     wait_idle("rows opened for the other queue");
+  endtask
+
+  // One RD and one WR of a line at three addresses, each alone in the block,
+  // against the CA that the DDR5 truth table gives. Together the three set
+  // every bank group, bank and column bit at least once.
+  task automatic encoding_case();
+    int group  [3] = '{2, 5, 7};
+    int bank   [3] = '{0, 3, 1};
+    int column [3] = '{16, 127, 106};
+    note("exact CA of RD and WR");
+    column_watch = 1;
+    foreach (group[k]) begin
+      logic [29:0] line;
+      string       shown;
+      line  = line_address(5200 + k, group[k], bank[k], column[k]);
+      shown = "";
+      for (int op = OP_READ; op <= OP_WRITE; op++) begin
+        int          kind;
+        string       name;
+        logic [27:0] expect_ca, seen_ca;
+        kind      = op == OP_READ ? CMD_RD : CMD_WR;
+        name      = op == OP_READ ? "RD" : "WR";
+        expect_ca = column_ca(kind, group[k], bank[k], column[k]);
+        column_log.delete();
+        wait_answer(enqueue(op, k % 4, line, k % 4, -1), $sformatf("%s of the encoding part", name));
+        cycles(8);
+        if (column_log.size() != 1 || int'(column_log[0].kind) != kind) begin
+          fail($sformatf("%s to bank group %0d, bank %0d, column %0d: %0d column commands seen, 1 %s expected",
+                         name, group[k], bank[k], column[k], column_log.size(), name));
+          continue;
+        end
+        seen_ca = column_log[0].ca;
+        if (seen_ca != expect_ca)
+          fail($sformatf("%s to bank group %0d, bank %0d, column %0d: CA %h %h, expected %h %h", name, group[k],
+                         bank[k], column[k], seen_ca[13:0], seen_ca[27:14], expect_ca[13:0], expect_ca[27:14]));
+        shown = {shown, $sformatf(" %s %h %h", name, seen_ca[13:0], seen_ca[27:14])};
+      end
+      $display("bank group %0d, bank %0d, column %0d:%s", group[k], bank[k], column[k], shown);
+    end
+    column_watch = 0;
+    column_log.delete();
   endtask
 
   // Holds back one flit of write s, or the request itself, by delay cycles
@@ -2616,7 +2892,7 @@ module dmc_tb;
   logic [43:0] busy_steps [32];
 
   task automatic test_busy();
-    int occupancy, sent, steps, parked;
+    int occupancy, sent, steps, parked, holder;
     logic [29:0] anchor_line;
     for (int k = 0; k < 32; k++)
       busy_steps[k] = '1;
@@ -2630,12 +2906,27 @@ module dmc_tb;
     end
 
     power_on();
+    if (wanted("count")) begin
+      case_begin();
+      count_case();
+      case_end("class counts while a completion waits");
+    end
+    if (part != "") begin
+      final_checks(1);
+      return;
+    end
+
+    // Class 3 holds its one read line with a read whose data waits for a
+    // read-data credit, so a later class 3 read stays queued. A read-line cap
+    // of 0 would not do, because it acts as 1.
     set_register(REG_CLASS + 2, 32'h0000_0840);
+    set_register(REG_CLASS + 3, 32'h0000_0120);
     drain_rdat_credits();
     sent = rd_seen;
     for (int k = 0; k < 8; k++)
       void'(read(2, bank_line(k, 1700, k)));
-    wait_rd(sent + 8);
+    holder = read(3, bank_line(29, 1700, 8));
+    wait_rd(sent + 9);
     cycles(100);
     occupancy   = 0;
     sent        = 8;
@@ -2659,9 +2950,11 @@ module dmc_tb;
           sent++;
         end
         // Above the read queue's size the rest are writes chained behind a
-        // class 3 read with a read-line cap of 0, which never issues.
+        // class 3 read that waits for the line of the holding read.
         if (value > reads) begin
-          void'(configure(REG_CLASS + 3, 32'h0000_0020));
+          if (rq_state[holder] == ST_DONE)
+            fail($sformatf("busy step %0d: class 3 holds no read line, the writes cannot be parked", k));
+          void'(configure(REG_CLASS + 3, 32'h0000_0120));
           void'(read(3, anchor_line));
           for (int n = reads; n < value; n++)
             void'(write(2, anchor_line));
@@ -2709,7 +3002,7 @@ module dmc_tb;
         note($sformatf("busy step %0d: level %0d", k, level));
     end
 
-    busy_hysteresis();
+    busy_hysteresis(holder);
 
     rdat_withhold = 0;
     wait_idle("busy trace");
@@ -2729,7 +3022,7 @@ module dmc_tb;
            int'(count >= int'(busy[22:16]));
   endfunction
 
-  task automatic busy_hysteresis();
+  task automatic busy_hysteresis(int holder);
     logic [31:0] plan [] = '{32'h0C16_0E06, 32'd24, 32'd16, 32'd11, 32'd9, 32'd3, 32'd0,
                              32'h090F_0A05, 32'd12, 32'd4, 32'd0,
                              32'h0F30_2010, 32'd40, 32'd17, 32'd16, 32'd0};
@@ -2737,9 +3030,10 @@ module dmc_tb;
     int          held [$];
     int          occupancy, level, sent, done_before;
 
-    // release the class 2 lines of the trace
-    rdat_budget += 16;
+    // release the class 2 lines of the trace, and the holding read's line
+    rdat_budget += rq_state[holder] == ST_DONE ? 16 : 18;
     wait_idle("class 2 reads of the trace");
+    set_register(REG_CLASS + 3, RESET_CLASS);
 
     set_register(REG_CLASS + 1, 32'h0000_0140);
     sent = rd_seen;
@@ -2806,6 +3100,122 @@ module dmc_tb;
 
     void'(configure(REG_BUSY, RESET_BUSY));
     rdat_budget += 2;
+  endtask
+
+  // Crossing of 8 nclk cycles and 2 of level register and sampling
+  localparam real COUNT_CYCLES = 10.0;
+
+  // With busy thresholds 1, 2 and 3 and no hysteresis each level equals its
+  // class's count. One response credit is granted, so the second of two
+  // write completions waits for a credit, and the counts must still end on
+  // time: that of the second write, and that of a read of another class sent
+  // while the completion waits and read-data credits are held.
+  task automatic count_case();
+    logic [29:0] lines [$];
+    int          writes [2];
+    note("class counts while a write completion waits for a response credit");
+    set_register(REG_BUSY, 32'h0003_0201);
+    drain_rdat_credits();
+    rsp_withhold = 1;
+    rsp_budget   = 0;
+    while (rsp_held > 0)
+      wait_answer(configure(REG_BUSY, 32'h0003_0201), "configuration that spends response credits");
+
+    rsp_budget = 1;
+    lines = '{bank_line(1, 5800, 0), bank_line(2, 5800, 0)};
+    foreach (lines[k])
+      writes[k] = write(2, lines[k]);
+    count_release(2, lines, 1, "writes of class 2, one response credit");
+
+    rsp_budget += 1;
+    wait_answer(writes[0], "first write of class 2");
+    wait_answer(writes[1], "second write of class 2");
+    cycles(10);
+
+    rsp_budget = 1;
+    lines = '{bank_line(3, 5800, 0), bank_line(4, 5800, 0)};
+    foreach (lines[k])
+      writes[k] = write(3, lines[k]);
+    for (int waited = 0; waited < 4000; waited++) begin
+      if (u_ddr.data_seen_at.exists(int'(lines[0])) && u_ddr.data_seen_at.exists(int'(lines[1])) &&
+          (rq_state[writes[0]] == ST_DONE || rq_state[writes[1]] == ST_DONE))
+        break;
+      cycles(1);
+    end
+    cycles(20);
+    if (rq_state[writes[0]] == rq_state[writes[1]])
+      fail($sformatf("writes of class 3 with one response credit: states %0d and %0d, one completion should wait",
+                     rq_state[writes[0]], rq_state[writes[1]]));
+    lines = '{bank_line(5, 5800, 0)};
+    void'(read(2, lines[0]));
+    count_release(2, lines, 0, "read of class 2 behind a waiting completion of class 3");
+
+    rsp_withhold  = 0;
+    rdat_withhold = 0;
+    wait_idle("requests behind a waiting completion");
+    set_register(REG_BUSY, RESET_BUSY);
+  endtask
+
+  // Samples the busy level of class cls at every falling nclk edge until the
+  // DDR5 model has seen the second data cycle of a WR (data) or the RD of
+  // every line and the level has read 0, or 1 us has passed. The count ends
+  // within 8 nclk cycles of crossing after the end of the latest such mclk
+  // cycle. The level is registered once more in nclk and read at a falling
+  // edge, so it must read 0 within 10 nclk cycles.
+  task automatic count_release(int cls, logic [29:0] lines [$], bit data, string what);
+    real sample_at [$];
+    int  sample_level [$];
+    real start_ns, zero_ns, bound_ns;
+    int  prior_level;
+    string event_name;
+    event_name = data ? "second data cycle" : "RD";
+    start_ns = -1.0;
+    for (int waited = 0; waited < 4000; waited++) begin
+      @(negedge nclk);
+      sample_at.push_back($realtime);
+      sample_level.push_back(int'(busy_level[2*cls +: 2]));
+      if (start_ns < 0.0) begin
+        bit  seen;
+        real latest;
+        seen   = 1;
+        latest = 0.0;
+        foreach (lines[k]) begin
+          if (data ? !u_ddr.data_seen_at.exists(int'(lines[k])) : !u_ddr.rd_seen_at.exists(int'(lines[k])))
+            seen = 0;
+          else if ((data ? u_ddr.data_seen_at[int'(lines[k])] : u_ddr.rd_seen_at[int'(lines[k])]) > latest)
+            latest = data ? u_ddr.data_seen_at[int'(lines[k])] : u_ddr.rd_seen_at[int'(lines[k])];
+        end
+        if (seen)
+          start_ns = latest + 0.5 * mclk_ns;
+      end
+      if (start_ns >= 0.0 && ($realtime > start_ns + 1000.0 || ($realtime >= start_ns && sample_level[$] == 0)))
+        break;
+    end
+    if (start_ns < 0.0) begin
+      fail($sformatf("%s: no %s seen at the DFI within 4000 nclk cycles", what, event_name));
+      return;
+    end
+
+    bound_ns = start_ns + COUNT_CYCLES * nclk_ns;
+    zero_ns  = -1.0;
+    prior_level = -1;
+    foreach (sample_at[k]) begin
+      if (sample_at[k] < start_ns - mclk_ns)
+        prior_level = sample_level[k];
+      if (zero_ns < 0.0 && sample_at[k] >= start_ns && sample_level[k] == 0)
+        zero_ns = sample_at[k];
+    end
+    if (prior_level == 0)
+      fail($sformatf("%s: class %0d busy level already 0 before the last %s began", what, cls, event_name));
+    if (zero_ns < 0.0)
+      fail($sformatf("%s: class %0d busy level %0d for %.0f ns after the last %s left the pins, 0 due within %.1f ns",
+                     what, cls, sample_level[$], sample_at[$] - start_ns, event_name, COUNT_CYCLES * nclk_ns));
+    else if (zero_ns > bound_ns)
+      fail($sformatf("%s: class %0d busy level 0 only %.1f ns after the last %s left the pins, due within %.1f ns",
+                     what, cls, zero_ns - start_ns, event_name, COUNT_CYCLES * nclk_ns));
+    else
+      $display("%s: class %0d busy level 0 %.1f ns after the last %s left the pins (bound %.1f ns)", what, cls,
+               zero_ns - start_ns, event_name, COUNT_CYCLES * nclk_ns);
   endtask
 
   // ---------------------------------------------------------------------------

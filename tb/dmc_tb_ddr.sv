@@ -416,13 +416,36 @@ module dmc_tb_ddr
   // Command decode and checks
   // ---------------------------------------------------------------------------
 
-  function automatic void log_event(int kind, int bank, logic [29:0] line);
+  function automatic void log_event(int kind, int bank, logic [29:0] line, logic [27:0] ca);
     event_t entry;
     entry.at   = cycle;
     entry.kind = 8'(kind);
     entry.bank = 5'(bank);
     entry.line = line;
+    entry.ca   = ca;
     log_queue.push_back(entry);
+  endfunction
+
+  // Times at which the falling edge saw a line's RD and the second data cycle
+  // of its WR, for checks on the nclk side
+  real rd_seen_at   [int unsigned];
+  real data_seen_at [int unsigned];
+
+  // Fields of RD and WR that the DDR5 truth table fixes for a BL16 line
+  function automatic string column_fields(int kind, logic [13:0] ca0, logic [13:0] ca1);
+    string wrong;
+    wrong = "";
+    if (!ca0[5])
+      wrong = {wrong, ", BL* low (CA5)"};
+    if (ca1[1:0] != 2'b00)
+      wrong = {wrong, ", C3:C2 not 0 (CA1:CA0)"};
+    if (!ca1[10])
+      wrong = {wrong, ", auto-precharge (CA10 low)"};
+    if (kind == CMD_WR && !ca1[11])
+      wrong = {wrong, ", partial write (CA11 low)"};
+    if (ca0[13:11] != 0 || ca1[9] != 0 || ca1[13:12] != 0 || (kind == CMD_RD && ca1[11]))
+      wrong = {wrong, ", stray bits"};
+    return wrong;
   endfunction
 
   function automatic void command();
@@ -466,9 +489,12 @@ module dmc_tb_ddr
       CMD_ACT:
         if (ca0[13:11] != 0)
           fail($sformatf("ACT with CA0 bits [13:11] set: %h", ca0));
-      CMD_RD, CMD_WR:
-        if (ca0[13:11] != 0 || ca0[5] != 1 || ca1[1:0] != 0 || ca1[13:12] != 0 || ca1[10] != 1 || ca1[9] != 0 || ca1[11] != (kind == CMD_WR))
-          fail($sformatf("column command with stray CA bits: %h %h", ca0, ca1));
+      CMD_RD, CMD_WR: begin
+        string wrong;
+        wrong = column_fields(kind, ca0, ca1);
+        if (wrong != "")
+          fail($sformatf("%s to bank %0d with CA %h %h%s", kind == CMD_RD ? "RD" : "WR", bank, ca0, ca1, wrong));
+      end
       CMD_PRE:
         if (ca0[13:11] != 0 || ca0[5] != 0 || ca1 != 0)
           fail($sformatf("PRE with stray CA bits: %h %h", ca0, ca1));
@@ -551,6 +577,7 @@ module dmc_tb_ddr
             entry.snapshot = read_memory(line);
           end
           return_queue.push_back(entry);
+          rd_seen_at[int'(line)] = $realtime;
           if (measure)
             note_read_hit();
         end else begin
@@ -586,6 +613,14 @@ module dmc_tb_ddr
         last_col = cycle;
         bank_used[bank]  = 1;
         bank_empty[bank] = 0;
+
+        // The DRAM closes the bank itself once tRTP or tWR has passed, so a
+        // later column command needs an ACT first.
+        if (!ca1[10]) begin
+          bank_open[bank]     = 0;
+          bank_pre[bank]      = cycle + longint'(kind == CMD_RD ? bank_rd_need[bank] : bank_wr_need[bank]);
+          bank_pre_need[bank] = low(P_RP);
+        end
       end
 
       CMD_PRE, CMD_PREA: begin
@@ -646,7 +681,7 @@ module dmc_tb_ddr
       hit_count = 0;
     if (verbose > 1)
       $display("DFI %0d kind %0d bank %0d line %h", cycle, kind, bank, line);
-    log_event(kind, bank, line);
+    log_event(kind, bank, line, {ca1, ca0});
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -687,6 +722,7 @@ module dmc_tb_ddr
       end
       if (slot.half == 1) begin
         wr_done[id] = 1;
+        data_seen_at[int'(slot.line)] = $realtime;
         memory[int'(slot.line)] = wr_data[id];
         if (pending_write.exists(int'(slot.line)) && pending_write[int'(slot.line)] == id)
           pending_write.delete(int'(slot.line));

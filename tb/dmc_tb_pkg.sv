@@ -56,6 +56,9 @@ package dmc_tb_pkg;
   // DFI command codes, phase 0 bits [4:0]
   // ---------------------------------------------------------------------------
 
+  // RD and WR also carry BL* high (CA5), and in their second cycle the
+  // column C10:C4 on CA8:CA2, AP high (CA10) and, for WR, WR_Partial high
+  // (CA11): BL16, no auto-precharge, full write.
   localparam logic [4:0] CA_RD   = 5'b11101;
   localparam logic [4:0] CA_WR   = 5'b01101;
   localparam logic [4:0] CA_PRE  = 5'b11011;
@@ -74,6 +77,7 @@ package dmc_tb_pkg;
     logic [7:0]  kind;
     logic [4:0]  bank;
     logic [29:0] line;
+    logic [27:0] ca;      // {phase 1, phase 0}
   } event_t;
 
   // ---------------------------------------------------------------------------
@@ -153,6 +157,15 @@ package dmc_tb_pkg;
   function automatic logic [511:0] poison_pattern(logic [29:0] address);
     /*verilator no_inline_task*/
     return make_line({34'h2_DEAD_0000, address});
+  endfunction
+
+  // CA of a RD or WR of one line, {phase 1, phase 0}
+  function automatic logic [27:0] column_ca(int kind, int group, int bank, int column);
+    /*verilator no_inline_task*/
+    logic [13:0] phase0, phase1;
+    phase0 = {3'b000, 3'(group), 2'(bank), 1'b1, kind == CMD_RD ? CA_RD : CA_WR};
+    phase1 = {2'b00, 1'(kind == CMD_WR), 1'b1, 1'b0, 7'(column), 2'b00};
+    return {phase1, phase0};
   endfunction
 
   function automatic logic [29:0] line_address(int row, int group, int bank, int column);
