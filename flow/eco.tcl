@@ -165,7 +165,9 @@ foreach corner $eco_corners {
     }
     set net [get_full_name [get_nets -of_objects $pin]]
     puts [format "eco: %s %.1f ps at %s (limit %.0f), net %s" $name $slew $corner $limit $net]
-    dict set logic_nets $net 1
+    if {![dict exists $logic_nets $net] || $slew > [dict get $logic_nets $net]} {
+      dict set logic_nets $net $slew
+    }
   }
 }
 
@@ -215,12 +217,18 @@ proc centre {loads} {
 # bounding box and cut into slices of at most 13, and each slice gets a
 # buffer at its centre, so that the driver sees only buffer inputs and each
 # buffer a short wire. A net whose worst path has less than 40 ps of setup
-# slack at SS is left as it is, since the buffer adds a stage.
+# slack at SS is left as it is, since the buffer adds a stage, unless the
+# net is wire-limited (its worst load slew over three times its driver's).
+# There the buffers take more delay out of the wire and the loads than they
+# add: on full-7 a BUFx10 drove 30 loads over 45 um with 36 ps at its
+# output and 321 ps at the far loads, and one load buffer on the worst path
+# took 171 ps.
 set buffer_cell   BUFx4f_ASAP7_75t_L
 set slice_size    13
 set slack_needed  40.0
 set split_index   0
-dict for {name -} $logic_nets {
+set wire_ratio    3.0
+dict for {name worst_slew} $logic_nets {
   set net [get_nets $name]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {$driver eq ""} {
@@ -228,10 +236,17 @@ dict for {name -} $logic_nets {
     continue
   }
   set slack [get_property $driver slack_max]
-  if {[string is double -strict $slack] && $slack < $slack_needed} {
-    puts [format "eco: left as it is: net %s, setup slack %.1f ps through %s" $name $slack [get_full_name $driver]]
+  set driver_slew [get_property $driver slew_max]
+  if {![string is double -strict $driver_slew]} {
+    error "eco: no slew at the driver [get_full_name $driver] of $name"
+  }
+  set wire_limited [expr {$worst_slew > $wire_ratio * $driver_slew}]
+  if {[string is double -strict $slack] && $slack < $slack_needed && !$wire_limited} {
+    puts [format "eco: left as it is: net %s, setup slack %.1f ps through %s, %.1f ps at the driver and %.1f at the worst load" \
+      $name $slack [get_full_name $driver] $driver_slew $worst_slew]
     continue
   }
+  puts [format "eco: net %s: %.1f ps at the driver %s, %.1f at the worst load" $name $driver_slew [get_full_name $driver] $worst_slew]
   set loads [load_locations $net]
   set xs [lsort -real [lmap load $loads {lindex $load 1}]]
   set ys [lsort -real [lmap load $loads {lindex $load 2}]]
