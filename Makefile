@@ -95,7 +95,7 @@ signoff: $(MACRO_LIBS) | $(FINAL_RESULTS)/6_final.odb
 # Hand-off views
 # ============================================================================
 
-# GDS, LEF, netlists, SPEF and Liberty of the signed-off layout
+# GDS, LEF, netlists, SPEF and Liberty of the final layout
 # (VIEWS_LAYOUT) and the SDC of each mode in build/views, then their checks
 # (flow.mk, section "Hand-off views")
 .PHONY: views

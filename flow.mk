@@ -11,9 +11,9 @@ FLOW_VARIANT  ?= base
 FLOW_WORK      = build/flow
 FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/dmc/$(FLOW_VARIANT)
 FLOW_CHECK     = $(FLOW_WORK)/check/$(FLOW_VARIANT)
-# The signed-off layout: the base variant after the threshold-voltage swap
+# The final layout before the ECO: the base variant after the threshold-voltage swap
 VT_RESULTS     = $(FLOW_WORK)/results/asap7/dmc/vt
-# The signed-off layout: the routed ECO's result on the vt variant
+# The final layout: the routed ECO's result on the vt variant
 FINAL_RESULTS  = $(FLOW_WORK)/results/asap7/dmc/eco
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
@@ -116,13 +116,13 @@ place-image: | $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: route-image final-image
 
-# routing layers M2 to M7 of the signed-off GDS, variant eco
+# routing layers M2 to M7 of the final GDS, variant eco
 # (runs/img/*_route.png)
 route-image: | $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_WORK)/check/eco
 	klayout -b -rd gds=$(FINAL_RESULTS)/6_final.gds -rd png=$(FLOW_WORK)/check/eco/route.png -r flow/gds_image.py
 
-# cells of the signed-off layout by kind, with the register files and clock
+# cells of the final layout by kind, with the register files and clock
 # controllers named and the pins on the edges (runs/img/*_final.png)
 final-image: | $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_WORK)/check/eco

@@ -87,7 +87,7 @@ passes an on-chip clock controller, whose multiplexer is the root of the
 domain's tree. From layout full-6 on, each clock enters through a BUFx16f
 at its pin, reaches its controller on a repeated trunk, and the
 multiplexer drives the tree through a BUFx24 ('dmc specification', section
-9.4). The specification allows 350 ps of insertion from the clock pin to
+9.4). The requirements allow 350 ps of insertion from the clock pin to
 every sink in each mode.
 
 The insertion at SS of each layout is given below, from the earliest to
@@ -101,13 +101,16 @@ full-5   controllers at the centre, register-  362 to 432   288 to 397
          file pins on the nearest leaf         ps, routed   ps, routed
 full-6   fourth arrangement, controllers       203 to 331   243 to 367
          between their pins and sinks          ps, routed   ps, routed
+full-7   as full-6, RTL with the port repairs  202 to 331   241 to 369
+                                               ps, routed   ps, routed
 ======== ===================================== ============ ============
 
-Full-6 with the routed ECO is the layout of release 1.0, signed off
-(runs/release-1.0.rst). Its ``mclk`` figure misses the project's 350 ps by
-16.6 ps and in ``shift`` its ``nclk`` insertion reaches 353.3 ps (a listed
-miss); both skews meet 80 ps. The ECO added one buffer on the gated clock
-of write-queue entry 25 at its nine registers (runs/eco-2.rst).
+Full-7 with its routed ECO is the current layout (runs/full-7.rst). It
+passes the ``signoff`` command but is not signed off, because its ``mclk``
+insertion misses the 350 ps target by 19.1 ps and in ``shift`` its ``nclk``
+insertion reaches 360.9 ps. Both skews meet 80 ps (38.1 and 50.9 ps at SS).
+Full-6 with the routed ECO is the layout of release 1.0, which missed the
+same target (366.6 and 353.3 ps).
 
 The resets at the boundary are listed below. Both are active low.
 
@@ -125,7 +128,7 @@ Pin        Edge  Domain Behaviour
 4 Port timing
 =============
 
-The block is signed off with the budgets below at its pins. The neighbours
+The block is timed by sign-off with the budgets below at its pins. The neighbours
 must meet the other side of each budget.
 
 ================================ ===== =========================================
@@ -150,7 +153,7 @@ The scan and test pins are timed in shift mode on ``scan_clk`` only.
 
 The pin order published to the mesh and PHY owners is the pin-order file
 ``flow/pin_order.tcl``. The flow's pin placement reads that file, so the
-block is placed, routed and signed off against exactly the published order.
+block is placed, routed and timed against exactly the published order.
 On the west edge the mesh pins run north to south in the order of the
 block's bands: read data and responses, then requests and busy level, then
 write data. On the east edge the DFI pins run north to south as read data,
@@ -164,15 +167,15 @@ RTL freeze needs a new sign-off of all three modes.
 6 Hand-off views
 ================
 
-The views are built from the signed-off layout, the routed database of the
+The views are built from the final layout, the routed database of the
 ECO variant, by ``make views`` into build/views
 (``VIEWS_LAYOUT`` names another layout). None is committed. Each view is written in an openroad session of its own, and a
 tool error stops the build. The build then checks the SDC's exception
 comments and compares the views with the layout (section 6.5). The figures
 of sections 6.1 to 6.3 and 6.5 are from one build of the layout of run
-full-5 (commit fe74817); the build of release 1.0 passed every
-comparison for its own layout (runs/release-1.0.rst, section 5),
-and section 6.4 is from that build.
+full-5 (commit fe74817); the build of run full-7 (commit 05fb3e4) passed
+every comparison for its own layout (runs/full-7.rst, section 6), and
+section 6.4 is from the build of release 1.0.
 
 6.1 Views
 ---------

@@ -11,7 +11,7 @@ dmc pin positions
 
 The pins of ``dmc`` stand in one fixed order, given by the pin-order file
 ``flow/pin_order.tcl``. The flow's pin placement reads that file, so the
-block is placed, routed and signed off against the order published here.
+block is placed, routed and timed against the order published here.
 The mesh stop abuts the west edge and the PHY the east edge. Their owners
 take the pin positions from the table of section 2.
 

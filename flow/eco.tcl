@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : routed ECO on the signed-off layout
+# eco.tcl : routed ECO on the routed layout
 # ============================================================================
 
 set start [clock seconds]

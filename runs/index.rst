@@ -46,6 +46,10 @@ full-6    761070d  global route +16.5      -         +14.5    0        -     -  
 full-6    761070d  detail route -          -         -        -        0     -            -
 full-6    2d208b0  sign-off     +26.9      0         +1.2     -        0     15178        84001
 release   40aa9fa  sign-off     +27.0      0         +1.2     -        0     15179        84001
+full-7    5f9a152  clock tree   +25.5      -         -271     -        -     -            -
+full-7    5f9a152  global route +19.3      -         +15.0    0        -     -            -
+full-7    5f9a152  detail route -          -         -        -        0     -            -
+full-7    05fb3e4  sign-off     +18.8      0         +8.0     -        0     15474        86565
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -90,6 +94,11 @@ clock slew, runs/tree-1.rst section 6). The release row is one
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 40aa9fa, whose
 layout equals full-6's with the routed ECO of run eco-3 (runs/release-1.0.rst).
 
+The full-7 rows (runs/full-7.rst) follow the full-6 rules. They are the RTL
+with the port repairs of 8d2b025, laid out from an empty build folder in
+the working copy at 5f9a152; its sign-off row is the eco variant after the
+routed ECO of 05fb3e4, from one ``make signoff SIGNOFF_FLAGS=--record``.
+
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
 commit. The records below give the detail.
@@ -119,3 +128,5 @@ commit. The records below give the detail.
 * eco-2.rst : routed ECO as the layout's last stage on full-6: two logic nets split and a
   gated clock's sinks given a buffer (eco-3, 0 router violations, slew and clock slew mended);
   the clock driver moved instead (eco-2) stopped after its route
+* full-7.rst : the RTL with the port repairs laid out again; the routed ECO splits a
+  wire-limited net whatever its slack; ``signoff`` passes, insertion still missed
