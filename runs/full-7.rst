@@ -174,4 +174,6 @@ The layout was not repeated from a fresh clone; the ECO stage was run a
 second time on the same vt variant after its change, so ``make signoff``
 did not build the eco variant itself. The ECO's second route for a let-go
 net and its DRT-1231 retry were again not exercised. CI was rehearsed on
-5f9a152 while this layout ran (1,471 s).
+5f9a152 while this layout ran (1,471 s), and on 1be1725 with nothing else
+running (1,458 s, the flow to placement about 21 min of it), both over the
+20-minute aim.

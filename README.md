@@ -21,9 +21,10 @@ orange on the west (mesh), east (DFI) and north (scan and test) edges
 
 The current layout (run full-7, RTL of commit 8d2b025 with its four port
 repairs) passes the `signoff` command but is **not signed off**, because it
-misses the requirements' clock insertion target. One `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder ran the whole sign-off
-in `func`, `shift` and `capture` at SS, TT and FF: SIGNOFF PASS, 28 checks
+misses the requirements' clock insertion target. The layout was rebuilt
+from an empty build folder, with the routed ECO run again after its change,
+and one `make signoff SIGNOFF_FLAGS=--record` ran the whole sign-off in
+`func`, `shift` and `capture` at SS, TT and FF: SIGNOFF PASS, 28 checks
 passed, signoff/pending empty; setup +18.8 ps at SS, hold +8.0 ps at FF,
 worst slew 0.2756 ns (0.32 allowed), worst clock slew 45.9 ps (60 allowed),
 DRC, LVS, equivalence, gate simulation, crossings and static IR drop (1.93%
@@ -78,7 +79,7 @@ skew and insertion are the own clock check's with sign-off's extraction.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | full-7, 05fb3e4 |
 | Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-7, 05fb3e4 |
 | `make signoff` from an empty build folder | every result rebuilt, one command | the layout from synthesis in 3 h 50 min, the routed ECO rebuilt once after its change (section 3 of runs/full-7.rst), then `make signoff` in 43 min 30 s: SIGNOFF PASS, own checks 8 pass and the listed insertion miss | full-7, 05fb3e4 |
-| CI from a clean checkout | aims at 20 min | **missed**: 1,471 s (24.5 min), empty HOME, with the full-7 layout running beside it on the same machine | rehearsal of 5f9a152 |
+| CI from a clean checkout | aims at 20 min | **missed**: 1,458 s (24.3 min), empty HOME, nothing else running; the flow to placement alone takes about 21 min (synthesis 4.7, floorplan with its timing repair 7.1, placement 9.2) | rehearsal of 1be1725 |
 | Hand-off views | GDS, LEF, netlists, SPEF, Liberty, SDC from the Makefile | built by `make views` in 51 min beside the sign-off run; pins, instances, extraction and a DFI clock-to-output equal to the layout; stand-alone SDC per mode with port timing equal to the mode's own, 44 of 44 exceptions with a reason | full-7, 05fb3e4 |
 | Routed ECO stage | finishes on the routed layout | part of `make signoff`: 16 min 54 s, router 0 violations, 3 buffers added, slew mended (0.321 ns before) | full-7, 05fb3e4 |
 
@@ -203,8 +204,8 @@ clock-controller pulse simulation, four-state simulation), the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
 global placement, the placement check with its negative case, and the early
 sign-off of the placed database. The quick tests run beside the flow.
-A clean run of commit 5f9a152 took 1,471 s (24.5 min, against the aim
-of 20 min) with a layout run beside it on the same machine. Other targets:
+A clean run of commit 1be1725 took 1,458 s (24.3 min), which misses the
+aim of 20 minutes, because the flow to placement alone takes about 21. Other targets:
 
 | Target | Does |
 |---|---|
