@@ -186,9 +186,10 @@ takes effect as section 5 describes and is answered by one configuration
 completion.
 
 A request counts against its class's cap from its acceptance. A read counts
-until the crossing latency (at most 8 ``nclk`` cycles) after its RD leaves the
-DFI, and a write until the crossing latency after its second data cycle (t +
-``wl`` + 1) has left the pins. A request refused in that window was
+until the crossing latency (at most 8 ``nclk`` cycles) after the later of its
+RD and the second data cycle of every earlier WR has left the DFI, and a write
+until the crossing latency after its second data cycle (t + ``wl`` + 1) has
+left the pins. A request refused in that window was
 correctly refused. A queue entry is free again when its request stops
 counting against its class. Up to 16 write completions can wait for response
 credits without extending any window. While 16 wait, the window of every
