@@ -314,7 +314,110 @@ dict for {name -} $clock_nets {
   incr clock_index
 }
 
-if {$split_index == 0 && $clock_index == 0} {
+# ----------------------------------------------------------------------------
+# Change: clock trunks
+# ----------------------------------------------------------------------------
+
+# Two parts of a trunk, above every sink of a domain, cost insertion that
+# the edge does not need; each edit moves a whole domain and leaves its
+# skew alone. Both apply wherever they are found.
+#
+# A port buffer that feeds more than one repeater chain carries all their
+# wires on one net. On full-7 the scan_clk port buffer fed the chains to
+# both controllers, 72 um apart: 20.3 ps of wire and 63 ps of slew at the
+# nclk chain's first repeater, which then took 26.5 ps against 20.9 ps for
+# the next one with 24 ps, so nclk in shift reached 360.9 ps at SS. On
+# full-6 the nclk port buffer likewise fed two loads (10.3 ps of wire, 37
+# ps of slew) where on full-7 it fed one (4.7 ps, 18 ps), which took 6.8 ps
+# out of nclk in func and not in shift. Each chain beyond the nearest gets
+# a buffer of the port buffer's own cell beside it, fed from the port.
+set trunk_changes 0
+foreach port {nclk mclk scan_clk} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set port_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend port_loads $iterm
+    }
+  }
+  if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    puts "eco: left as it is: port $port does not drive exactly one buffer"
+    continue
+  }
+  set port_buffer [[lindex $port_loads 0] getInst]
+  lassign [$port_buffer getLocation] px py
+  set chains {}
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] lx ly
+      lappend chains [list $iterm [expr {abs($lx - $px) + abs($ly - $py)}]]
+    }
+  }
+  set chains [lsort -integer -index 1 $chains]
+  foreach chain [lrange $chains 1 end] {
+    lassign $chain iterm distance
+    set name "clkbuf_port_${port}_chain_$trunk_changes"
+    set buffer [odb::dbInst_create $block [$port_buffer getMaster] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s beside %s for %s/%s, %.1f um away" $name [$port_buffer getName] \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [ord::dbu_to_microns $distance]]
+    incr trunk_changes
+  }
+}
+
+# A buffer stacked on a controller's clock gate adds a stage to every sink
+# of its domain in func and capture. clock_top.tcl keeps such a buffer when
+# it receives more than 40 um of wire, to restore the edge; behind a trunk
+# repeater the edge needs no restoring. On full-7 clkbuf_0_mclk (BUFx12f,
+# 0.5 um from u_mclk_occ.u_icg) took 17.8 ps with 29.4 ps of slew at its
+# input, 57 um from the repeater. A buffer whose only load is the gate and
+# whose input slew is under 40 ps at the slow corner is removed, and the
+# gate takes its input net.
+foreach controller {u_nclk_occ u_mclk_occ} {
+  set gate_clock [[$block findInst $controller.u_icg] findITerm CLK]
+  set net [$gate_clock getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $loads != 1} {
+    puts "eco: left as it is: $controller.u_icg/CLK has no buffer of its own"
+    continue
+  }
+  set input_slew [get_property [get_pins [$driver getName]/A] slew_max]
+  if {![string is double -strict $input_slew]} {
+    error "eco: no slew at [$driver getName]/A"
+  }
+  if {$input_slew >= 40.0} {
+    puts [format "eco: left as it is: %s ahead of %s.u_icg, %.1f ps at its input" [$driver getName] $controller $input_slew]
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  set driver_name [$driver getName]
+  $gate_clock disconnect
+  [$driver findITerm A] disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $gate_clock connect $input
+  puts [format "eco: %s removed, %.1f ps at its input; %s.u_icg/CLK moves to %s" \
+          $driver_name $input_slew $controller [$input getName]]
+  incr trunk_changes
+}
+
+if {$split_index == 0 && $clock_index == 0 && $trunk_changes == 0} {
   puts "eco: nothing to change, the layout is written as it was read"
   filler_placement $::env(FILL_CELLS)
   global_connect
