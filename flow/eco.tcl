@@ -330,7 +330,11 @@ dict for {name -} $clock_nets {
 # full-6 the nclk port buffer likewise fed two loads (10.3 ps of wire, 37
 # ps of slew) where on full-7 it fed one (4.7 ps, 18 ps), which took 6.8 ps
 # out of nclk in func and not in shift. Each chain beyond the nearest gets
-# a buffer of the port buffer's own cell beside it, fed from the port.
+# a buffer of the port buffer's own cell beside it, fed from the port,
+# unless its first repeater lies within 20 um of the nearest chain's: such
+# chains share their wire most of the way, and the twin only loads the
+# port (on full-7's mclk, two chains 10 um apart, a twin brought the
+# first repeater's input 6.5 ps later).
 set trunk_changes 0
 foreach port {nclk mclk scan_clk} {
   set bterm [$block findBTerm $port]
@@ -354,9 +358,20 @@ foreach port {nclk mclk scan_clk} {
       lappend chains [list $iterm [expr {abs($lx - $px) + abs($ly - $py)}]]
     }
   }
+  if {[llength $chains] < 2} {
+    continue
+  }
   set chains [lsort -integer -index 1 $chains]
+  lassign [[[lindex $chains 0 0] getInst] getLocation] nx ny
   foreach chain [lrange $chains 1 end] {
     lassign $chain iterm distance
+    lassign [[$iterm getInst] getLocation] lx ly
+    set apart [expr {abs($lx - $nx) + abs($ly - $ny)}]
+    if {$apart <= [ord::microns_to_dbu 20.0]} {
+      puts [format "eco: left as it is: %s/%s, %.1f um from the nearest chain of %s" \
+              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [ord::dbu_to_microns $apart] $port]
+      continue
+    }
     set name "clkbuf_port_${port}_chain_$trunk_changes"
     set buffer [odb::dbInst_create $block [$port_buffer getMaster] $name]
     set output [odb::dbNet_create $block "${name}_net"]
