@@ -432,8 +432,41 @@ foreach controller {u_nclk_occ u_mclk_occ} {
   incr trunk_changes
 }
 
+# Each controller's clock gate and multiplexer lie above every sink of
+# their domain in the modes that pass them, and synthesis gave them LVT
+# cells, while the tree's own buffers are SLVT (CTS_BUF_LIST). On full-7,
+# after the trunk edits, the LVT multiplexer took 29.8 ps and the gate
+# 19.0 ps on the way to every mclk sink in func. Each takes its SLVT twin,
+# whose outline and pins are the same, so nothing moves and no wire
+# changes; the swap is therefore made once the route is done.
+proc clock_twins {} {
+  set swapped 0
+  foreach controller {u_nclk_occ u_mclk_occ} {
+    foreach cell {u_icg u_mux} {
+      set inst [[ord::get_db_block] findInst $controller.$cell]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $controller.$cell"
+      }
+      set master [[$inst getMaster] getName]
+      set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+      if {$twin eq $master} {
+        continue
+      }
+      set twin_master [[ord::get_db] findMaster $twin]
+      if {$twin_master eq "NULL"} {
+        error "eco: no SLVT twin $twin of $master"
+      }
+      $inst swapMaster $twin_master
+      puts "eco: $controller.$cell from $master to $twin"
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 if {$split_index == 0 && $clock_index == 0 && $trunk_changes == 0} {
   puts "eco: nothing to change, the layout is written as it was read"
+  clock_twins
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -847,6 +880,7 @@ step "detailed routed"
 # Fill and save
 # ----------------------------------------------------------------------------
 
+clock_twins
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
