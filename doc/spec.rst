@@ -589,8 +589,12 @@ slots, which holds most ``nclk`` registers. The ``mclk`` controller is
 placed at about (140, 80) um, east of the centre, towards its pin and the
 ``mclk`` clock-gate tree. Each of ``nclk``, ``mclk`` and ``scan_clk`` enters
 through a BUFx16f at its pin and reaches the controllers on a trunk with a
-BUFx16f repeater every 70 um at most, so no trunk wire slows the edge. Each
-multiplexer drives a BUFx24, which drives the roots of its domain's tree.
+BUFx16f repeater every 70 um at most, so no trunk wire slows the edge.
+Where the repeater chains of one pin part more than 20 um apart at their
+first repeaters (``scan_clk``, towards the two controllers), each chain has
+a BUFx16f of its own at the pin. Each controller's clock gate and
+multiplexer are SLVT cells, and each multiplexer drives a BUFx24, which
+drives the roots of its domain's tree.
 
 The tree builder builds each domain's tree below that buffer. Where it
 stacks two buffers on one load within 5 um, ahead of each controller's
