@@ -50,6 +50,7 @@ full-7    5f9a152  clock tree   +25.5      -         -271     -        -     -  
 full-7    5f9a152  global route +19.3      -         +15.0    0        -     -            -
 full-7    5f9a152  detail route -          -         -        -        0     -            -
 full-7    05fb3e4  sign-off     +18.8      0         +8.0     -        0     15474        86565
+eco-4     8ea29fd  sign-off     +17.7      0         +8.0     -        0     15474        86565
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -99,6 +100,11 @@ with the port repairs of 8d2b025, laid out from an empty build folder in
 the working copy at 5f9a152; its sign-off row is the eco variant after the
 routed ECO of 05fb3e4, from one ``make signoff SIGNOFF_FLAGS=--record``.
 
+The eco-4 row (runs/eco-4.rst) is full-7's vt variant after the routed ECO
+of 8ea29fd, which adds the clock trunk edits and the controllers' SLVT
+cells, from one ``make signoff SIGNOFF_FLAGS=--record`` in the working
+copy.
+
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
 commit. The records below give the detail.
@@ -130,3 +136,5 @@ commit. The records below give the detail.
   the clock driver moved instead (eco-2) stopped after its route
 * full-7.rst : the RTL with the port repairs laid out again; the routed ECO splits a
   wire-limited net whatever its slack; ``signoff`` passes, insertion still missed
+* eco-4.rst : where full-7's insertion went against full-6, and the routed ECO's clock trunk
+  edits and SLVT controller cells; insertion at most 346.4 ps, signed off
