@@ -78,7 +78,7 @@ skew and insertion are the own clock check's with sign-off's extraction.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | eco-4, 8ea29fd |
 | Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | eco-4, 8ea29fd |
 | `make signoff` from an empty build folder | every result rebuilt, one command | not repeated for eco-4: full-7 from synthesis in 3 h 50 min (runs/full-7.rst), the routed ECO of 8ea29fd run again on its vt variant (eco.tcl 597 s, 0 violations), then `make signoff` in 37 min 26 s with nothing else to build: SIGNOFF PASS, own checks 9 pass | eco-4, 8ea29fd |
-| CI from a clean checkout | aims at 20 min | **missed**: 1,305 s (21.8 min) on 8ea29fd with the routed ECO and sign-off running beside it, 1,458 s (24.3 min) on 1be1725 with nothing else running; the flow to placement alone takes about 21 min (synthesis 4.7, floorplan with its timing repair 7.1, placement 9.2, on 1be1725) | rehearsals of 8ea29fd and 1be1725 |
+| CI from a clean checkout | aims at 20 min | **missed**: 1,273 s (21.2 min) on 358eeef with nothing else running, empty HOME; 1,305 s on 8ea29fd with the routed ECO and sign-off beside it; the flow to placement alone takes about 21 min (synthesis 4.7, floorplan with its timing repair 7.1, placement 9.2, on 1be1725) | rehearsals of 358eeef and 8ea29fd |
 | Hand-off views | GDS, LEF, netlists, SPEF, Liberty, SDC from the Makefile | built by `make views` in 43 min beside the sign-off run; pins, instances, extraction and a DFI clock-to-output equal to the layout; stand-alone SDC per mode with port timing equal to the mode's own, 44 of 44 exceptions with a reason | eco-4, 8ea29fd |
 | Routed ECO stage | finishes on the routed layout | eco.tcl 597 s, router 0 violations in one attempt; 4 buffers added (3 for slew, 1 trunk twin), 1 stacked clock buffer removed, 4 controller cells to SLVT | eco-4, 8ea29fd |
 
@@ -205,8 +205,8 @@ clock-controller pulse simulation, four-state simulation), the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
 global placement, the placement check with its negative case, and the early
 sign-off of the placed database. The quick tests run beside the flow.
-A clean run of commit 1be1725 took 1,458 s (24.3 min), and one of 8ea29fd
-1,305 s (21.8 min), which miss the aim of 20 minutes, because the flow to
+A clean run of commit 358eeef with nothing else running took 1,273 s
+(21.2 min), which misses the aim of 20 minutes, because the flow to
 placement alone takes about 21. Other targets:
 
 | Target | Does |
