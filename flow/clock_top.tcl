@@ -149,6 +149,67 @@ foreach port {nclk mclk} {
 repeat_trunk [[$scan_buffer findITerm Y] getNet]
 
 # ----------------------------------------------------------------------------
+# Port buffer twins
+# ----------------------------------------------------------------------------
+
+# A port buffer that feeds more than one repeater chain carries all their
+# wires on one net. On full-7 the scan_clk port buffer fed the chains to
+# both controllers, 72 um apart: 20.3 ps of wire and 63 ps of slew at the
+# nclk chain's first repeater, which then took 26.5 ps against 20.9 ps for
+# the next one with 24 ps, so nclk in shift reached 360.9 ps at SS (353.3
+# on full-6). Each load of a port buffer beyond the nearest therefore gets
+# a buffer of the port buffer's own cell beside it, fed from the port,
+# unless it lies within 20 um of the nearest load: such chains share their
+# wire most of the way, and a twin only loads the port (on full-7's mclk,
+# two chains 10 um apart, a twin brought the first repeater's input 6.5 ps
+# later).
+proc twin_port_buffer {port} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set port_loads [clock_loads $port_net]
+  if {[llength $port_loads] != 1} {
+    error "clock_top: port $port does not drive exactly one buffer"
+  }
+  set port_buffer [[lindex $port_loads 0] getInst]
+  lassign [$port_buffer getLocation] px py
+  set loads {}
+  foreach iterm [clock_loads [[$port_buffer findITerm Y] getNet]] {
+    lassign [[$iterm getInst] getLocation] lx ly
+    lappend loads [list $iterm [expr {abs($lx - $px) + abs($ly - $py)}]]
+  }
+  set loads [lsort -integer -index 1 $loads]
+  lassign [[[lindex $loads 0 0] getInst] getLocation] nx ny
+  set twins 0
+  foreach load [lrange $loads 1 end] {
+    lassign $load iterm distance
+    lassign [[$iterm getInst] getLocation] lx ly
+    set apart [expr {abs($lx - $nx) + abs($ly - $ny)}]
+    if {$apart <= [ord::microns_to_dbu 20.0]} {
+      puts [format "clock_top: no twin for %s/%s, %.1f um from the nearest load of %s" \
+              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [ord::dbu_to_microns $apart] $port]
+      continue
+    }
+    set name "clkbuf_port_${port}_chain_$twins"
+    set buffer [odb::dbInst_create $block [$port_buffer getMaster] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    puts [format "clock_top: %s beside %s for %s/%s, %.1f um away" $name [$port_buffer getName] \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [ord::dbu_to_microns $distance]]
+    incr twins
+  }
+}
+
+foreach port {nclk mclk scan_clk} {
+  twin_port_buffer $port
+}
+
+# ----------------------------------------------------------------------------
 # Stacked buffers
 # ----------------------------------------------------------------------------
 
@@ -206,6 +267,41 @@ proc bypass_stacked {} {
 }
 puts "clock_top: [bypass_stacked] stacked buffers bypassed"
 
+# A buffer left stacked on a controller's clock gate because it receives
+# more than 40 um of wire adds a stage to every sink of its domain in func
+# and capture. Behind a trunk repeater the edge needs no restoring: on
+# full-7 clkbuf_0_mclk (BUFx12f, 0.5 um from u_mclk_occ.u_icg) took 17.8 ps
+# with 29.4 ps of slew at its input, 57 um from the repeater. A buffer whose
+# only load is the gate and whose input slew is under 40 ps at the slow
+# corner (placement estimate) is removed, and the gate takes its input net.
+estimate_parasitics -placement
+foreach controller {u_nclk_occ u_mclk_occ} {
+  set gate_clock [[$block findInst $controller.u_icg] findITerm CLK]
+  set net [$gate_clock getNet]
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [clock_loads $net]] != 1} {
+    puts "clock_top: $controller.u_icg/CLK has no buffer of its own"
+    continue
+  }
+  set input_slew [get_property [get_pins [$driver getName]/A] slew_max]
+  if {![string is double -strict $input_slew]} {
+    error "clock_top: no slew at [$driver getName]/A"
+  }
+  if {$input_slew >= 40.0} {
+    puts [format "clock_top: %s kept ahead of %s.u_icg, %.1f ps at its input" [$driver getName] $controller $input_slew]
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  set driver_name [$driver getName]
+  $gate_clock disconnect
+  [$driver findITerm A] disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $gate_clock connect $input
+  puts [format "clock_top: %s removed, %.1f ps at its input; %s.u_icg/CLK moves to %s" \
+          $driver_name $input_slew $controller [$input getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Multiplexer drivers
 # ----------------------------------------------------------------------------
@@ -218,4 +314,34 @@ foreach controller {u_nclk_occ u_mclk_occ} {
   lassign [$mux getLocation] x y
   split_net $net $root_buffer "clkbuf_root_$controller" [expr {$x + [[$mux getMaster] getWidth]}] $y
   puts "clock_top: BUFx24 drives the tree of $controller"
+}
+
+# ----------------------------------------------------------------------------
+# Controller cells
+# ----------------------------------------------------------------------------
+
+# Each controller's clock gate and multiplexer lie above every sink of
+# their domain in the modes that pass them, and synthesis gives them LVT
+# cells, while the tree's own buffers are SLVT (CTS_BUF_LIST). On full-7 the
+# LVT multiplexer took 29.8 ps and the gate 19.0 ps on the way to every mclk
+# sink in func. Each takes its SLVT twin, whose outline and pins are the
+# same.
+foreach controller {u_nclk_occ u_mclk_occ} {
+  foreach cell {u_icg u_mux} {
+    set inst [$block findInst $controller.$cell]
+    if {$inst eq "NULL"} {
+      error "clock_top: no cell $controller.$cell"
+    }
+    set master [[$inst getMaster] getName]
+    set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+    if {$twin eq $master} {
+      continue
+    }
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master eq "NULL"} {
+      error "clock_top: no SLVT twin $twin of $master"
+    }
+    $inst swapMaster $twin_master
+    puts "clock_top: $controller.$cell from $master to $twin"
+  }
 }

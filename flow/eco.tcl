@@ -318,23 +318,16 @@ dict for {name -} $clock_nets {
 # Change: clock trunks
 # ----------------------------------------------------------------------------
 
-# Two parts of a trunk, above every sink of a domain, cost insertion that
-# the edge does not need; each edit moves a whole domain and leaves its
-# skew alone. Both apply wherever they are found.
+# The tree stage (clock_top.tcl) makes the three edits below when the tree
+# is built, and gives their reasons and figures. The stage here makes them
+# again wherever a layout still has the parts, so that a layout built
+# before they were in the tree stage gets them too; on a layout of the
+# tree stage it finds nothing to change. Each edit lies above every sink of
+# a domain, so it moves the whole domain and leaves its skew alone.
 #
-# A port buffer that feeds more than one repeater chain carries all their
-# wires on one net. On full-7 the scan_clk port buffer fed the chains to
-# both controllers, 72 um apart: 20.3 ps of wire and 63 ps of slew at the
-# nclk chain's first repeater, which then took 26.5 ps against 20.9 ps for
-# the next one with 24 ps, so nclk in shift reached 360.9 ps at SS. On
-# full-6 the nclk port buffer likewise fed two loads (10.3 ps of wire, 37
-# ps of slew) where on full-7 it fed one (4.7 ps, 18 ps), which took 6.8 ps
-# out of nclk in func and not in shift. Each chain beyond the nearest gets
-# a buffer of the port buffer's own cell beside it, fed from the port,
-# unless its first repeater lies within 20 um of the nearest chain's: such
-# chains share their wire most of the way, and the twin only loads the
-# port (on full-7's mclk, two chains 10 um apart, a twin brought the
-# first repeater's input 6.5 ps later).
+# A load of a port buffer beyond the nearest gets a buffer of the port
+# buffer's own cell beside it, fed from the port, unless it lies within 20
+# um of the nearest load.
 set trunk_changes 0
 foreach port {nclk mclk scan_clk} {
   set bterm [$block findBTerm $port]
@@ -388,14 +381,9 @@ foreach port {nclk mclk scan_clk} {
   }
 }
 
-# A buffer stacked on a controller's clock gate adds a stage to every sink
-# of its domain in func and capture. clock_top.tcl keeps such a buffer when
-# it receives more than 40 um of wire, to restore the edge; behind a trunk
-# repeater the edge needs no restoring. On full-7 clkbuf_0_mclk (BUFx12f,
-# 0.5 um from u_mclk_occ.u_icg) took 17.8 ps with 29.4 ps of slew at its
-# input, 57 um from the repeater. A buffer whose only load is the gate and
-# whose input slew is under 40 ps at the slow corner is removed, and the
-# gate takes its input net.
+# A buffer whose only load is a controller's clock gate and whose input
+# slew is under 40 ps at the slow corner is removed, and the gate takes its
+# input net.
 foreach controller {u_nclk_occ u_mclk_occ} {
   set gate_clock [[$block findInst $controller.u_icg] findITerm CLK]
   set net [$gate_clock getNet]
@@ -432,11 +420,7 @@ foreach controller {u_nclk_occ u_mclk_occ} {
   incr trunk_changes
 }
 
-# Each controller's clock gate and multiplexer lie above every sink of
-# their domain in the modes that pass them, and synthesis gave them LVT
-# cells, while the tree's own buffers are SLVT (CTS_BUF_LIST). On full-7,
-# after the trunk edits, the LVT multiplexer took 29.8 ps and the gate
-# 19.0 ps on the way to every mclk sink in func. Each takes its SLVT twin,
+# Each controller's clock gate and multiplexer take their SLVT twins,
 # whose outline and pins are the same, so nothing moves and no wire
 # changes; the swap is therefore made once the route is done.
 proc clock_twins {} {
