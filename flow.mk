@@ -263,16 +263,11 @@ $(VIEWS_DIR)/compare.rpt: $(VIEWS_FILES) flow/views_compare.tcl
 # that layout's own extraction at SS, TT and FF: every net with a pin within
 # 10% of the slew limits is changed (logic nets split by buffers at their
 # loads, a wire-limited clock net's register sinks given a buffer at their
-# centre), and two trunk parts above every sink of a domain are mended (a
-# port buffer shared by repeater chains that part early gets a twin for
-# each, a buffer stacked on a controller's clock gate with a sharp edge at
-# its input is removed). Only the changed cells move, and only their nets
-# are routed again while every other wire is held. After the route each
-# controller's clock gate and multiplexer take their SLVT twins, which
-# changes no wire. ORFS then reports and streams the result as the variant
-# eco, which `make signoff` signs off. With nothing to change the layout
-# passes through, with the twins. At 4 threads the stage took 12 GB on eco-1 and 22 GB on
-# eco-2.
+# centre). Only the changed cells move, and only their nets are routed
+# again while every other wire is held. ORFS then reports and streams the
+# result as the variant eco, which `make signoff` signs off. With nothing
+# to change the layout passes through. At 4 threads the stage took 12 GB
+# on eco-1 and 22 GB on eco-2.
 ECO_LAYOUT  = $(VT_RESULTS)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dmc/eco
 ECO_CORES  ?= 4

@@ -599,7 +599,10 @@ drives the roots of its domain's tree.
 The tree builder builds each domain's tree below that buffer. Where it
 stacks two buffers on one load within 5 um, ahead of each controller's
 clock gate and where it splits the ``mclk`` registers from the clock gates,
-the first is removed, unless a balancing delay buffer lies above it. Each
+the first is removed, unless a balancing delay buffer lies above it or it
+receives more than 40 um of wire. Such a buffer ahead of a controller's
+clock gate is removed even so when the edge at its input is under 40 ps at
+the slow corner (``mclk``'s, behind its trunk repeater). Each
 tree reaches all register and macro clock pins of its domain. Each macro
 carries both trees, ``wclk`` on the writing domain and ``rclk`` on the
 reading one. The macro clock pins are taken off before the builder runs.

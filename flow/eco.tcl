@@ -314,143 +314,8 @@ dict for {name -} $clock_nets {
   incr clock_index
 }
 
-# ----------------------------------------------------------------------------
-# Change: clock trunks
-# ----------------------------------------------------------------------------
-
-# The tree stage (clock_top.tcl) makes the three edits below when the tree
-# is built, and gives their reasons and figures. The stage here makes them
-# again wherever a layout still has the parts, so that a layout built
-# before they were in the tree stage gets them too; on a layout of the
-# tree stage it finds nothing to change. Each edit lies above every sink of
-# a domain, so it moves the whole domain and leaves its skew alone.
-#
-# A load of a port buffer beyond the nearest gets a buffer of the port
-# buffer's own cell beside it, fed from the port, unless it lies within 20
-# um of the nearest load.
-set trunk_changes 0
-foreach port {nclk mclk scan_clk} {
-  set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
-  set port_loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend port_loads $iterm
-    }
-  }
-  if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
-    puts "eco: left as it is: port $port does not drive exactly one buffer"
-    continue
-  }
-  set port_buffer [[lindex $port_loads 0] getInst]
-  lassign [$port_buffer getLocation] px py
-  set chains {}
-  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] lx ly
-      lappend chains [list $iterm [expr {abs($lx - $px) + abs($ly - $py)}]]
-    }
-  }
-  if {[llength $chains] < 2} {
-    continue
-  }
-  set chains [lsort -integer -index 1 $chains]
-  lassign [[[lindex $chains 0 0] getInst] getLocation] nx ny
-  foreach chain [lrange $chains 1 end] {
-    lassign $chain iterm distance
-    lassign [[$iterm getInst] getLocation] lx ly
-    set apart [expr {abs($lx - $nx) + abs($ly - $ny)}]
-    if {$apart <= [ord::microns_to_dbu 20.0]} {
-      puts [format "eco: left as it is: %s/%s, %.1f um from the nearest chain of %s" \
-              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [ord::dbu_to_microns $apart] $port]
-      continue
-    }
-    set name "clkbuf_port_${port}_chain_$trunk_changes"
-    set buffer [odb::dbInst_create $block [$port_buffer getMaster] $name]
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $output
-    $iterm disconnect
-    $iterm connect $output
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
-    puts [format "eco: %s beside %s for %s/%s, %.1f um away" $name [$port_buffer getName] \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [ord::dbu_to_microns $distance]]
-    incr trunk_changes
-  }
-}
-
-# A buffer whose only load is a controller's clock gate and whose input
-# slew is under 40 ps at the slow corner is removed, and the gate takes its
-# input net.
-foreach controller {u_nclk_occ u_mclk_occ} {
-  set gate_clock [[$block findInst $controller.u_icg] findITerm CLK]
-  set net [$gate_clock getNet]
-  set driver ""
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $loads != 1} {
-    puts "eco: left as it is: $controller.u_icg/CLK has no buffer of its own"
-    continue
-  }
-  set input_slew [get_property [get_pins [$driver getName]/A] slew_max]
-  if {![string is double -strict $input_slew]} {
-    error "eco: no slew at [$driver getName]/A"
-  }
-  if {$input_slew >= 40.0} {
-    puts [format "eco: left as it is: %s ahead of %s.u_icg, %.1f ps at its input" [$driver getName] $controller $input_slew]
-    continue
-  }
-  set input [[$driver findITerm A] getNet]
-  set driver_name [$driver getName]
-  $gate_clock disconnect
-  [$driver findITerm A] disconnect
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  $gate_clock connect $input
-  puts [format "eco: %s removed, %.1f ps at its input; %s.u_icg/CLK moves to %s" \
-          $driver_name $input_slew $controller [$input getName]]
-  incr trunk_changes
-}
-
-# Each controller's clock gate and multiplexer take their SLVT twins,
-# whose outline and pins are the same, so nothing moves and no wire
-# changes; the swap is therefore made once the route is done.
-proc clock_twins {} {
-  set swapped 0
-  foreach controller {u_nclk_occ u_mclk_occ} {
-    foreach cell {u_icg u_mux} {
-      set inst [[ord::get_db_block] findInst $controller.$cell]
-      if {$inst eq "NULL"} {
-        error "eco: no cell $controller.$cell"
-      }
-      set master [[$inst getMaster] getName]
-      set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
-      if {$twin eq $master} {
-        continue
-      }
-      set twin_master [[ord::get_db] findMaster $twin]
-      if {$twin_master eq "NULL"} {
-        error "eco: no SLVT twin $twin of $master"
-      }
-      $inst swapMaster $twin_master
-      puts "eco: $controller.$cell from $master to $twin"
-      incr swapped
-    }
-  }
-  return $swapped
-}
-
-if {$split_index == 0 && $clock_index == 0 && $trunk_changes == 0} {
+if {$split_index == 0 && $clock_index == 0} {
   puts "eco: nothing to change, the layout is written as it was read"
-  clock_twins
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -864,7 +729,6 @@ step "detailed routed"
 # Fill and save
 # ----------------------------------------------------------------------------
 
-clock_twins
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
