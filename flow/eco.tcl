@@ -394,6 +394,29 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
+# Nets named in flow/eco_reroute.txt are routed again too, so that the router
+# reads them as its own rather than as held shapes. It lists the two nets
+# of the corner spacing violation on M4 that sign-off's routing check found
+# on full-8 after this stage (net13875, routed again here beside the held
+# net11661; the router had reported 0 violations, since it does not judge
+# that rule against held shapes).
+set reroute_file [file join [file dirname [info script]] eco_reroute.txt]
+if {[file exists $reroute_file]} {
+  set handle [open $reroute_file]
+  foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $reroute_file names $name, which is not a net of this layout"
+    }
+    dict set dirty $name $net
+  }
+  close $handle
+}
+
 set wires 0
 dict for {name net} $dirty {
   if {[$net getWire] ne "NULL"} {
