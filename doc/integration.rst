@@ -105,14 +105,15 @@ full-7   as full-6, RTL with the port repairs  202 to 331   241 to 369
                                                ps, routed   ps, routed
 eco-4    full-7 with the routed ECO's trunk    192 to 321   218 to 346
          edits and SLVT controller cells       ps, routed   ps, routed
+full-8   the same edits made by the tree       192 to 318   214 to 343
+         stage                                 ps, routed   ps, routed
 ======== ===================================== ============ ============
 
-Full-7 with the routed ECO of run eco-4 is the current layout
-(runs/eco-4.rst). Its insertion meets 350 ps in every mode: at most
-346.4 ps (``mclk``, ``func`` and ``capture``) and 337.6 ps (``nclk``,
-``shift``) at SS. Both skews meet 80 ps (38.1 and 50.9 ps at SS). Full-6
-with the routed ECO is the layout of release 1.0, which missed the target
-(366.6 and 353.3 ps).
+Run full-8 is the current layout (runs/full-8.rst). Its insertion meets
+350 ps in every mode: at most 343.1 ps (``mclk``, ``func`` and
+``capture``) and 339.3 ps (``nclk``, ``shift``) at SS. Both skews meet 80
+ps (42.8 and 51.6 ps at SS). Full-6 with the routed ECO is the layout of
+release 1.0, which missed the target (366.6 and 353.3 ps).
 
 The resets at the boundary are listed below. Both are active low.
 
@@ -176,9 +177,10 @@ tool error stops the build. The build then checks the SDC's exception
 comments and compares the views with the layout (section 6.5). The figures
 of sections 6.1 to 6.3 and 6.5 are from one build of the layout of run
 full-5 (commit fe74817); the builds of run full-7 (commit 05fb3e4) and of
-its layout after the routed ECO of run eco-4 (commit 8ea29fd) passed every
-comparison for their own layouts (runs/full-7.rst, section 6, and
-runs/eco-4.rst, section 5), and section 6.4 is from the build of release
+its layout after the routed ECO of run eco-4 (commit 8ea29fd) and of run
+full-8 (commit ff67e66) passed every comparison for their own layouts
+(runs/full-7.rst, section 6, runs/eco-4.rst, section 5, and
+runs/full-8.rst, section 6), and section 6.4 is from the build of release
 1.0.
 
 6.1 Views

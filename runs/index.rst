@@ -51,6 +51,11 @@ full-7    5f9a152  global route +19.3      -         +15.0    0        -     -  
 full-7    5f9a152  detail route -          -         -        -        0     -            -
 full-7    05fb3e4  sign-off     +18.8      0         +8.0     -        0     15474        86565
 eco-4     8ea29fd  sign-off     +17.7      0         +8.0     -        0     15474        86565
+full-8    eedbd1c  clock tree   +25.5      -         -271     -        -     -            -
+full-8    eedbd1c  global route +22.0      -         +15.0    0        -     -            -
+full-8    eedbd1c  detail route -          -         -        -        0     -            -
+full-8    9e01137  sign-off     +10.1      0         +7.2     -        0     15458        86565
+full-8    ff67e66  sign-off     +10.1      0         +7.2     -        0     15458        86565
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -105,6 +110,13 @@ of 8ea29fd, which adds the clock trunk edits and the controllers' SLVT
 cells, from one ``make signoff SIGNOFF_FLAGS=--record`` in the working
 copy.
 
+The full-8 rows (runs/full-8.rst) follow the full-6 rules. They are full-7's
+placed database (inputs unchanged) laid out from the clock trees on with
+the trunk edits in the tree stage of eedbd1c, in the working copy. Its
+first sign-off row is the eco variant of 9e01137 (SIGNOFF FAIL on one
+routing marker); the second is the routed ECO run again at ff67e66 on
+the same vt variant, from one ``make signoff SIGNOFF_FLAGS=--record``.
+
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
 commit. The records below give the detail.
@@ -138,3 +150,6 @@ commit. The records below give the detail.
   wire-limited net whatever its slack; ``signoff`` passes, insertion still missed
 * eco-4.rst : where full-7's insertion went against full-6, and the routed ECO's clock trunk
   edits and SLVT controller cells; insertion at most 346.4 ps, signed off
+* full-8.rst : the clock trunk edits made by the tree stage, laid out from full-7's placement;
+  tree-buffer twins tried and dropped at global route; one routing marker of the ECO mended
+  by a second ECO run; insertion at most 343.1 ps, signed off

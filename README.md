@@ -9,31 +9,36 @@ encoded per beat; read data is corrected, buffered and returned as 256-bit
 flits. The block is hardened flat in ASAP7 with ten two-clock register files
 and is timed in three modes: `func`, `shift` and `capture`.
 
-<img src="runs/img/eco4_final.png" width="900" alt="dmc layout of run full-7 with the routed ECO of run eco-4, cells by kind">
+<img src="runs/img/full8_final.png" width="900" alt="dmc layout of run full-8, cells by kind">
 
-The picture shows the cells of the current layout (run full-7 with the
-routed ECO of run eco-4) by kind: register files in black with their names, scan flops
+The picture shows the cells of the current layout (run full-8) by kind: register files in black with their names, scan flops
 dark blue, logic light blue, buffers green, plain flops and clock gates
 red, the two clock controllers ringed in magenta (`nclk`'s west of the
 read-request payload macros, `mclk`'s east of the centre), and the pins in
 orange on the west (mesh), east (DFI) and north (scan and test) edges
 (`make -f flow.mk final-image`).
 
-The current layout (run full-7, RTL of commit 8d2b025 with its four port
-repairs, with the routed ECO of run eco-4 at commit 8ea29fd) is **signed
-off**: one `make signoff SIGNOFF_FLAGS=--record` ran the whole sign-off in
-`func`, `shift` and `capture` at SS, TT and FF, SIGNOFF PASS with 28 checks
-passed and signoff/pending empty (setup +17.7 ps at SS, hold +8.0 ps at FF,
-worst slew 0.2756 ns against 0.32, worst clock slew 45.9 ps against 60,
-DRC, LVS, equivalence, gate simulation, crossings and static IR drop of
+The current layout (run full-8: RTL of commit 8d2b025 with its four port
+repairs, the clock tree stage of commit eedbd1c onwards and the routed ECO
+of commit ff67e66) is **signed off**: one `make signoff
+SIGNOFF_FLAGS=--record` ran the whole sign-off in `func`, `shift` and
+`capture` at SS, TT and FF, SIGNOFF PASS with 28 checks passed and
+signoff/pending empty (setup +10.1 ps at SS, hold +7.2 ps at FF,
+worst slew 0.2857 ns against 0.32, worst clock slew 52.6 ps against
+60, DRC, LVS, equivalence, gate simulation, crossings and static IR drop of
 1.93% on the worst rail among them), and all nine of the project's own
-checks passed, the clock check among them: insertion at most 346.4 ps
-(`mclk`, `func` and `capture`) and 337.6 ps (`nclk`, `shift`) at SS
-against the requirements' 350 ps, skew 38.1 and 50.9 ps against 80 ps
-(runs/eco-4.rst). Full-7 itself was rebuilt from an empty build folder
-(runs/full-7.rst); the ECO stage of 8ea29fd was then run again on its
-threshold-voltage variant, and `make signoff` built nothing else. The pin
-order is published (section "RTL freeze").
+checks passed, the clock check among them: insertion at most 343.1 ps
+(`mclk`, `func` and `capture`) and 339.3 ps (`nclk`, `shift`) at SS
+against the requirements' 350 ps, skew 42.8 and 51.6 ps against 80 ps
+(runs/full-8.rst). The clock tree stage (flow/clock_top.tcl) now builds
+the trunk parts that run eco-4 had mended in its routed ECO: a port buffer
+of its own for each repeater chain that parts early (`scan_clk`'s chain to
+the `nclk` controller), no stacked buffer ahead of the `mclk` controller's
+clock gate, and SLVT clock gates and multiplexers in both controllers. That
+ECO section, as it ran at commit 8ea29fd on full-7's layout, is kept outside
+the build and CI in flow/retired/eco4_clock_trunks.tcl. Full-8 started from
+full-7's placed database, whose inputs are unchanged; it was not built from
+a fresh clone. The pin order is published (section "RTL freeze").
 
 ## Release 1.0
 
@@ -52,35 +57,35 @@ skew and insertion are the own clock check's with sign-off's extraction.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Signed off | SIGNOFF PASS at every level and the project's scripts passing | yes: SIGNOFF PASS and all nine own checks pass | eco-4, 8ea29fd |
-| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending | eco-4, 8ea29fd |
-| Setup, SS, func and capture | 0 ps | +17.7 ps | eco-4, 8ea29fd |
-| Setup, SS, shift | 0 ps | +199 ps | eco-4, 8ea29fd |
-| Setup, TT and FF, every mode | 0 ps | +185 ps (TT), +257 ps (FF) | eco-4, 8ea29fd |
-| Hold, every mode | 0 ps | +26.5 (SS), +18.1 (TT), +8.0 ps (FF) | eco-4, 8ea29fd |
-| Slew | 0.32 ns | no pin over (worst 0.2756 ns SS, 0.2674 ns FF; 0.321 ns at FF before full-7's routed ECO) | eco-4, 8ea29fd |
-| Clock slew | 60 ps | no pin over (worst 45.9 ps at TT) | eco-4, 8ea29fd |
-| Router violations, DRC, LVS | none | 0, 0, pass | eco-4, 8ea29fd |
-| IR drop, static | 3% per rail | 1.18% VDD, 1.93% VSS | eco-4, 8ea29fd |
-| Power on the workload | - | 74.1 mW (31.5 mW in the register files, 3.0 mW each as specified) | eco-4, 8ea29fd |
-| Shift port budgets | from each domain's mean clock arrival | pass | eco-4, 8ea29fd |
-| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | eco-4, 8ea29fd, scan check |
-| Skew, macro clock pins included | at most 80 ps per domain | nclk 38.1 ps, mclk 50.9 ps (SS, every mode); 32.3 and 38.8 ps (FF) | eco-4, 8ea29fd, clock check |
-| Insertion through each controller | at most 350 ps | met: mclk 346.4 ps (func, capture), 330.7 ps (shift); nclk 321.1 ps (func, capture), 337.6 ps (shift); at SS; FF at most 239.3 ps (full-7 before eco-4: 369.1 and 360.9 ps) | eco-4, 8ea29fd, clock check |
-| Scan-enable slew | within 10% of 0.32 ns at every corner | no pin of any kind over 0.2756 ns (SS) or 0.2674 ns (FF); the scan-enable tree of flow/scan_enable.tcl and the routed ECO's 10% margin | eco-4, 8ea29fd |
-| Cells | about 50,000 in the first estimate, corrected to about 84,000 at 48 entries (doc/spec.rst, section 10.5); locked ceiling 100,000, checked at 1.5 times | 86,565 at synthesis (78,921 logic cells) | eco-4, 8ea29fd |
-| Utilization | 52% after routing | 52.5% | eco-4, 8ea29fd, layout check |
-| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | eco-4, 8ea29fd, layout check |
-| SLVT share | at most 25% of cells | 14.7% of 103,310 cells | eco-4, 8ea29fd, layout check |
-| Peak throughput | 2.0 mclk per line | 2.0 | eco-4, 8ea29fd |
-| Bench runs | all pass | 12 of 12, with the parts `encoding`, `starve`, `count` and `zero` of the port repairs | eco-4, 8ea29fd |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the other two listed as equivalent (doc/testbench.rst) | eco-4, 8ea29fd |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | eco-4, 8ea29fd |
-| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | eco-4, 8ea29fd |
-| `make signoff` from an empty build folder | every result rebuilt, one command | not repeated for eco-4: full-7 from synthesis in 3 h 50 min (runs/full-7.rst), the routed ECO of 8ea29fd run again on its vt variant (eco.tcl 597 s, 0 violations), then `make signoff` in 37 min 26 s with nothing else to build: SIGNOFF PASS, own checks 9 pass | eco-4, 8ea29fd |
-| CI from a clean checkout | aims at 20 min | **missed**: 1,273 s (21.2 min) on 358eeef with nothing else running, empty HOME; 1,305 s on 8ea29fd with the routed ECO and sign-off beside it; the flow to placement alone takes about 21 min (synthesis 4.7, floorplan with its timing repair 7.1, placement 9.2, on 1be1725) | rehearsals of 358eeef and 8ea29fd |
-| Hand-off views | GDS, LEF, netlists, SPEF, Liberty, SDC from the Makefile | built by `make views` in 43 min beside the sign-off run; pins, instances, extraction and a DFI clock-to-output equal to the layout; stand-alone SDC per mode with port timing equal to the mode's own, 44 of 44 exceptions with a reason | eco-4, 8ea29fd |
-| Routed ECO stage | finishes on the routed layout | eco.tcl 597 s, router 0 violations in one attempt; 4 buffers added (3 for slew, 1 trunk twin), 1 stacked clock buffer removed, 4 controller cells to SLVT | eco-4, 8ea29fd |
+| Signed off | SIGNOFF PASS at every level and the project's scripts passing | yes: SIGNOFF PASS and all nine own checks pass | full-8, ff67e66 |
+| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending | full-8, ff67e66 |
+| Setup, SS, func and capture | 0 ps | +10.1 ps | full-8, ff67e66 |
+| Setup, SS, shift | 0 ps | +198 ps | full-8, ff67e66 |
+| Setup, TT and FF, every mode | 0 ps | +186 ps (TT), +259 ps (FF) | full-8, ff67e66 |
+| Hold, every mode | 0 ps | +20.7 (SS), +12.6 (TT), +7.2 ps (FF) | full-8, ff67e66 |
+| Slew | 0.32 ns | no pin over (worst 0.2857 ns SS, 0.2781 ns FF) | full-8, ff67e66 |
+| Clock slew | 60 ps | no pin over (worst 52.6 ps at TT) | full-8, ff67e66 |
+| Router violations, DRC, LVS | none | 0, 0, pass (the first ECO run of full-8 left one corner spacing marker, section 4 of runs/full-8.rst) | full-8, ff67e66 |
+| IR drop, static | 3% per rail | 1.18% VDD, 1.93% VSS | full-8, ff67e66 |
+| Power on the workload | - | 74.0 mW (31.5 mW in the register files, 3.0 mW each as specified) | full-8, ff67e66 |
+| Shift port budgets | from each domain's mean clock arrival | pass | full-8, ff67e66 |
+| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-8, ff67e66, scan check |
+| Skew, macro clock pins included | at most 80 ps per domain | nclk 42.8 ps, mclk 51.6 ps (SS, every mode); 36.7 and 39.8 ps (FF) | full-8, ff67e66, clock check |
+| Insertion through each controller | at most 350 ps | met: mclk 343.1 ps (func, capture), 328.0 ps (shift); nclk 317.5 ps (func, capture), 339.3 ps (shift); at SS; FF at most 236.8 ps (eco-4, with the trunk edits in its routed ECO: 346.4 and 337.6 ps) | full-8, ff67e66, clock check |
+| Scan-enable slew | within 10% of 0.32 ns at every corner | no pin of any kind over 0.2857 ns (SS) or 0.2781 ns (FF); the scan-enable tree of flow/scan_enable.tcl and the routed ECO's 10% margin | full-8, ff67e66 |
+| Cells | about 50,000 in the first estimate, corrected to about 84,000 at 48 entries (doc/spec.rst, section 10.5); locked ceiling 100,000, checked at 1.5 times | 86,565 at synthesis (78,921 logic cells) | full-8, ff67e66 |
+| Utilization | 52% after routing | 52.5% | full-8, ff67e66, layout check |
+| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | full-8, ff67e66, layout check |
+| SLVT share | at most 25% of cells | 14.8% of 103,066 cells | full-8, ff67e66, layout check |
+| Peak throughput | 2.0 mclk per line | 2.0 | full-8, ff67e66 |
+| Bench runs | all pass | 12 of 12, with the parts `encoding`, `starve`, `count` and `zero` of the port repairs | full-8, ff67e66 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the other two listed as equivalent (doc/testbench.rst) | full-8, ff67e66 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | full-8, ff67e66 |
+| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-8, ff67e66 |
+| `make signoff` from an empty build folder | every result rebuilt, one command | not repeated for full-8: the flow from the clock trees on full-7's placed database (unchanged inputs), the routed ECO run again at ff67e66 on its vt variant, then `make signoff` with nothing else to build (the sign-off run 40 min 40 s beside `make views` and a CI rehearsal) | full-8, ff67e66 |
+| CI from a clean checkout | aims at 20 min | **missed**: 1,402 s (23.4 min) on 9e01137 with full-8's final report, vt and routed ECO stages beside it; 1,273 s (21.2 min) on 358eeef with nothing else running; the flow to placement alone takes about 21 min (synthesis 4.7, floorplan with its timing repair 7.1, placement 9.2, on 1be1725) | rehearsals of 9e01137 and 358eeef |
+| Hand-off views | GDS, LEF, netlists, SPEF, Liberty, SDC from the Makefile | built by `make views` in 68 min beside the sign-off run; pins, instances, extraction and a DFI clock-to-output equal to the layout; stand-alone SDC per mode with port timing equal to the mode's own, 44 of 44 exceptions with a reason | full-8, ff67e66 |
+| Routed ECO stage | finishes on the routed layout | eco.tcl 923 s, router 0 violations in one attempt; 13 buffers added for slew, 18 nets routed again, the two of flow/eco_reroute.txt among them | full-8, ff67e66 |
 
 The first full pass (run full-1, the frozen RTL) is recorded in
 runs/full-1.rst; runs/full-2.rst compares the two, and runs/full-3.rst
@@ -92,9 +97,10 @@ records the trials of the fourth arrangement and the global routes of
 full-6, runs/eco-1.rst the routed ECO on full-5's layout, runs/eco-2.rst
 the routed ECO on full-6 (runs eco-2 and eco-3), runs/release-1.0.rst
 release 1.0 built from a fresh clone, runs/full-7.rst the layout and
-sign-off of the RTL with the port repairs, and runs/eco-4.rst where
+sign-off of the RTL with the port repairs, runs/eco-4.rst where
 full-7's clock insertion went and the clock edits of the routed ECO that
-brought it under 350 ps.
+brought it under 350 ps, and runs/full-8.rst the layout with those edits
+made by the clock tree stage.
 
 Sign-off figures are written by `signoff run --record` into
 runs/signoff.csv, which the `record` check compares against.
@@ -136,9 +142,8 @@ bars), the four-state and clock-controller simulations, the constraints of
 the three modes, the crossing list, the flow to GDS with scan insertion,
 clock trees, hold repair, the DFI input delay chains, detailed routing,
 fill, the threshold-voltage swap and the routed ECO on the routed layout,
-and the whole `signoff` run, which passes on full-7 with the routed ECO
-of eco-4 (SIGNOFF PASS, nothing pending), the clock insertion and skew
-targets among the own checks. The hand-off views (`make views`: GDS, LEF, netlists with
+and the whole `signoff` run, which passes on full-8 (SIGNOFF PASS, nothing
+pending), the clock insertion and skew targets among the own checks. The hand-off views (`make views`: GDS, LEF, netlists with
 and without supply pins, SPEF and Liberty models at SS, TT and FF in each
 mode, each model in a session of its own, and one stand-alone SDC per mode)
 were built from that layout and compared with it
@@ -146,27 +151,33 @@ were built from that layout and compared with it
 
 Open:
 
-- Clock insertion meets 350 ps by 3.6 ps at the least (`mclk` in `func`
-  and `capture` at SS, 346.4 ps). The `mclk` clock-gate tree lies about
-  10 ps behind its register tree because of the tree builder's balancing
-  delay buffer above it; removing that buffer was timed to break hold on
-  scan inputs by up to 0.2 ps at FF (runs/eco-4.rst, section 4). The clock
-  edits of eco-4 live in the routed ECO stage; the tree stage still builds
-  the shared `scan_clk` port buffer and the stacked `mclk` buffer, which that
-  stage mends, and no layout has been built from scratch with them.
+- Clock insertion meets 350 ps by 6.9 ps at the least (`mclk` in `func`
+  and `capture` at SS, 343.1 ps). The `nclk` register tree keeps the wide
+  nets that the tree builder gives it (on full-8 a BUFx12f with 16 leaf
+  buffers over 78 um, and clkbuf_4_10_0_nclk_g_regs with 8 over 133 um and a
+  dummy load); twin drivers for them, chosen from the placement estimate,
+  made the global route slower and were dropped (runs/full-8.rst,
+  section 3). The `mclk` clock-gate tree lies behind the builder's
+  balancing delay buffer delaybuf_10_mclk_occ.
+- The routed ECO routes again the two nets of flow/eco_reroute.txt, which
+  name a corner spacing violation that the router missed against a held
+  wire on full-8's first ECO run. The router does not judge that rule
+  against held wires, and the stage does not yet check its rerouted nets
+  against their neighbours itself; another layout can meet it elsewhere.
 - The routed ECO stage's second route, for a held net let go after the
   first (with new guides from an incremental global route), and its
-  DRT-1231 retry have never run: eco-3, full-7's and eco-4's ECO routed in
-  one pass (runs/eco-2.rst, runs/full-7.rst, runs/eco-4.rst).
+  DRT-1231 retry have never run: eco-3 and the ECO runs of full-7, eco-4
+  and full-8 routed in one pass (runs/eco-2.rst, runs/full-7.rst,
+  runs/eco-4.rst, runs/full-8.rst).
 - The Liberty models carry no derates and one late table per output arc
   (doc/integration.rst, section 6.3). The stand-alone SDC files name this
   layout's reference pins and need a new build for another layout
   (section 6.4).
 - Routing is repeatable only at a fixed thread count: full-5 repeated
   full-4 exactly at 8 threads (12 for detailed routing). Other thread
-  counts or tool versions can land on other paths near the limits. Run
-  full-7 has not been repeated from a fresh clone; the routed ECO of eco-4
-  gave the same database size on each of its runs at 4 threads.
+  counts or tool versions can land on other paths near the limits. Runs
+  full-7 and full-8 have not been repeated from a fresh clone (full-8
+  started from full-7's placed database, whose inputs are unchanged).
 - A write's class count ends on its free record only while fewer than 16
   completions wait for response credits (dmc interface, section 3).
 - A configuration write of an mclk-side register answered within about
@@ -206,8 +217,9 @@ checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
 global placement, the placement check with its negative case, and the early
 sign-off of the placed database. The quick tests run beside the flow.
 A clean run of commit 358eeef with nothing else running took 1,273 s
-(21.2 min), which misses the aim of 20 minutes, because the flow to
-placement alone takes about 21. Other targets:
+(21.2 min), and one of 9e01137 with layout stages beside it 1,402 s, which
+miss the aim of 20 minutes, because the flow to placement alone takes
+about 21. Other targets:
 
 | Target | Does |
 |---|---|
@@ -218,10 +230,10 @@ placement alone takes about 21. Other targets:
 | `make views` | hand-off views of the final layout (variant `eco`, or `VIEWS_LAYOUT`) in build/views: GDS, LEF, netlists with and without supply pins, SPEF at SS, TT and FF, a Liberty model per corner and mode each in a session of its own, one stand-alone SDC per mode (the sign-off helper's reference pins written out, port timing equal to the mode's own SDC), then the reason check on every exception and the comparisons with the layout, each seen to fail on a bad copy |
 | `make -f flow.mk pin-table` | the pin position table of doc/pinout.rst |
 | `make -f flow.mk route-image` | the routed layout picture (runs/img/*_route.png) from the final GDS (variant `eco`) |
-| `make -f flow.mk final-image` | the cells of the final layout by kind, with register files, clock controllers and pins marked (runs/img/eco4_final.png) |
+| `make -f flow.mk final-image` | the cells of the final layout by kind, with register files, clock controllers and pins marked (runs/img/full8_final.png) |
 | `make macro-libs` | sign-off copies of the register files' Liberty views with the placeholder internal energy set to 0 (flow/macro_lib.py), so each counts the specified 3.0 mW; `bench`, `early` and `signoff` build them |
 | `make -f flow.mk vt` | threshold-voltage swap on the routed database as variant `vt` (flow/eco_vt.tcl): cells on the paths that miss setup at SS go to their SLVT twin, which has the same outline and pins, so no cell moves and no wire changes; the routed ECO starts from it |
-| `make -f flow.mk eco` | the layout's last stage, variant `eco` on the variant `vt` (flow/eco.tcl): every net with a pin within 10% of the slew limits (0.32 ns at any corner, 60 ps at register clock pins at TT) is split by buffers at its loads, changed cells are legalized with every other cell locked, only their nets are routed again while every other wire is held, then the flow's report and GDS; a net whose worst load slew is over three times its driver's is split whatever its setup slack, others only with 40 ps of slack; a port buffer shared by repeater chains whose first repeaters are more than 20 um apart gets a twin for each further chain, a buffer stacked on a controller's clock gate with under 40 ps of slew at its input is removed, and after the route each controller's clock gate and multiplexer take their SLVT twins; `make signoff` builds it and runs the sign-off on it (runs eco-1, eco-2, full-7, eco-4) |
+| `make -f flow.mk eco` | the layout's last stage, variant `eco` on the variant `vt` (flow/eco.tcl): every net with a pin within 10% of the slew limits (0.32 ns at any corner, 60 ps at register clock pins at TT) is split by buffers at its loads, changed cells are legalized with every other cell locked, only their nets are routed again while every other wire is held, then the flow's report and GDS; a net whose worst load slew is over three times its driver's is split whatever its setup slack, others only with 40 ps of slack; the nets named in flow/eco_reroute.txt are routed again too; `make signoff` builds it and runs the sign-off on it (runs eco-1, eco-2, full-7, eco-4, full-8). Its clock trunk edits of run eco-4 (commit 8ea29fd), which the clock tree stage now makes, are kept outside the build in flow/retired/eco4_clock_trunks.tcl |
 
 ## Layout of the repository
 
