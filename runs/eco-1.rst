@@ -1,16 +1,16 @@
 .. ============================================================================
-.. eco-1.rst : routed ECO on the signed-off layout, scan-enable split
+.. eco-1.rst : routed ECO on full-5's layout, scan-enable split
 .. ============================================================================
 
 ==================================================================
-eco-1: routed ECO on the signed-off layout, scan-enable split
+eco-1: routed ECO on full-5's layout, scan-enable split
 ==================================================================
 
 1 What was run
 ==============
 
 The routed ECO stage (``make -f flow.mk eco``, flow/eco.tcl) ran on the
-signed-off layout of dmc, the vt variant's 6_final.odb of full-5, timed from
+layout of dmc that passed ``signoff``, the vt variant's 6_final.odb of full-5, timed from
 that layout's own 6_final.spef with SS and FF loaded. It made one change,
 legalized the new cells with every other cell locked, routed the changed
 nets again, placed fill, ran global_connect and wrote 6_1_fill.odb and
@@ -40,7 +40,7 @@ do-gds                                    17
 2 The change
 ============
 
-The worst slew of the signed-off layout is on the scan enable of 65
+The worst slew of that layout is on the scan enable of 65
 u_rdp.capture_data registers ([186] to [319]), net net14970. Its driver
 place14977 (BUFx10_ASAP7_75t_SL) sits at the top of a column of SDFHx1
 registers 10 um wide and 19 um tall (x 220.9 to 229.7 um, y 110.4 to
@@ -155,7 +155,7 @@ view gives sign-off's setup and hold of full-5 (+14.8 ps at SS, +6.3 ps at
 FF). The slew limit is 320 ps, and 10% under it is 288 ps.
 
 ========================================= =================== ===================
-Figure                                    vt (signed off)     eco
+Figure                                    vt (SIGNOFF PASS)     eco
 ========================================= =================== ===================
 setup, SS (ps)                            +14.82              +14.82
 setup, TT / FF (ps)                       +198.39 / +254.11   +198.39 / +254.11

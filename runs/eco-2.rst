@@ -195,5 +195,5 @@ build's (runs/release-1.0.rst).
 
 - The second route of a let-go net with new guides has not run (eco-3
   routed in one pass).
-- No picture of the change was made; the signed-off layout is pictured in
+- No picture of the change was made; the layout is pictured in
   runs/img/full6_eco_final.png.

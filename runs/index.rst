@@ -139,7 +139,7 @@ commit. The records below give the detail.
   the layout of full-4 repeated
 * tree-1.rst : where full-5's clock insertion went, six tree trials after the tree, the fourth
   arrangement and the first global routes of full-6
-* eco-1.rst : routed ECO on full-5's signed-off layout, the capture_data scan enable split by
+* eco-1.rst : routed ECO on full-5's layout, the capture_data scan enable split by
   five buffers, untouched wires held for the route
 * release-1.0.rst : ``make signoff`` and ``make views`` from a fresh clone of 40aa9fa, the
   full-6 layout with the routed ECO; SIGNOFF PASS
@@ -149,7 +149,9 @@ commit. The records below give the detail.
 * full-7.rst : the RTL with the port repairs laid out again; the routed ECO splits a
   wire-limited net whatever its slack; ``signoff`` passes, insertion still missed
 * eco-4.rst : where full-7's insertion went against full-6, and the routed ECO's clock trunk
-  edits and SLVT controller cells; insertion at most 346.4 ps, signed off
+  edits and SLVT controller cells; insertion at most 346.4 ps; passes ``signoff``, not signed
+  off (built by hand in the working copy, not by one ``make signoff`` from a clean checkout)
 * full-8.rst : the clock trunk edits made by the tree stage, laid out from full-7's placement;
   tree-buffer twins tried and dropped at global route; one routing marker of the ECO mended
-  by a second ECO run; insertion at most 343.1 ps, signed off
+  by a second ECO run; insertion at most 343.1 ps; passes ``signoff``, not signed off (built
+  by hand from full-7's placement, not by one ``make signoff`` from a clean checkout)

@@ -2,9 +2,9 @@
 .. release-1.0.rst : release 1.0 of dmc, built from a fresh clone
 .. ============================================================================
 
-==================================================
-release-1.0: dmc built and signed off from a clone
-==================================================
+==============================================================
+release-1.0: dmc built and passed through signoff from a clone
+==============================================================
 
 1 What was run
 ==============
@@ -60,7 +60,7 @@ listed miss, 0 unexpected (section 4).
 3 Figures against the previous runs
 ===================================
 
-Full-5 is the previous signed-off layout (third clock arrangement, no
+Full-5 is the previous layout that passed ``signoff`` (third clock arrangement, no
 scan-enable tree); full-6 vt is the routed layout of the fourth arrangement
 before the ECO (SIGNOFF FAIL). Timing and electrical figures are
 sign-off's, clock figures the own clock check's with sign-off's extraction.
@@ -151,7 +151,7 @@ copy of crossings.sdc without the reset's reason.
 .. image:: img/full6_eco_final.png
    :width: 900
 
-Cells of the signed-off layout by kind (``make -f flow.mk final-image``
+Cells of the release layout by kind (``make -f flow.mk final-image``
 on the working build's eco variant, whose DEF equals the release's).
 
 7 Not run or open

@@ -20,18 +20,27 @@ orange on the west (mesh), east (DFI) and north (scan and test) edges
 
 The current layout (run full-8: RTL of commit 8d2b025 with its four port
 repairs, the clock tree stage of commit eedbd1c onwards and the routed ECO
-of commit ff67e66) is **signed off**: one `make signoff
-SIGNOFF_FLAGS=--record` ran the whole sign-off in `func`, `shift` and
-`capture` at SS, TT and FF, SIGNOFF PASS with 28 checks passed and
-signoff/pending empty (setup +10.1 ps at SS, hold +7.2 ps at FF,
-worst slew 0.2857 ns against 0.32, worst clock slew 52.6 ps against
-60, DRC, LVS, equivalence, gate simulation, crossings and static IR drop of
-1.93% on the worst rail among them), and all nine of the project's own
-checks passed, the clock check among them: insertion at most 343.1 ps
-(`mclk`, `func` and `capture`) and 339.3 ps (`nclk`, `shift`) at SS
-against the requirements' 350 ps, skew 42.8 and 51.6 ps against 80 ps
-(runs/full-8.rst). The clock tree stage (flow/clock_top.tcl) now builds
-the trunk parts that run eco-4 had mended in its routed ECO: a port buffer
+of commit ff67e66) passes the `signoff` command, but it is **not signed
+off**. The requirements count the design as signed off when one `make
+signoff` has rebuilt every level from a clean checkout to GDS, ECOs
+included, and that run gives SIGNOFF PASS with the project's scripts
+passing. Full-8 was not built that way: its clock tree stage was started on
+full-7's placed database, which was still in the build folder (the inputs
+of synthesis, floorplan and placement are unchanged since 5f9a152), its
+routed ECO was run a second time after a failed sign-off, and `make
+signoff` then had only the sign-off left to run. That run, `make signoff
+SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in `func`, `shift` and
+`capture` at SS, TT and FF with 28 checks passed and signoff/pending empty
+(setup +10.1 ps at SS, hold +7.2 ps at FF, worst slew 0.2857 ns against
+0.32, worst clock slew 52.6 ps against 60, DRC, LVS, equivalence, gate
+simulation, crossings and static IR drop of 1.93% on the worst rail among
+them), and all nine of the project's own checks passed, the clock check
+among them: insertion at most 343.1 ps (`mclk`, `func` and `capture`) and
+339.3 ps (`nclk`, `shift`) at SS against the requirements' 350 ps, skew
+42.8 and 51.6 ps against 80 ps (runs/full-8.rst). The routed ECO reads
+flow/eco_reroute.txt, which names two nets of full-8's layout; whether a
+clean build reaches SIGNOFF PASS with it is what the clean run shows.
+The clock tree stage (flow/clock_top.tcl) now builds the trunk parts that run eco-4 had mended in its routed ECO: a port buffer
 of its own for each repeater chain that parts early (`scan_clk`'s chain to
 the `nclk` controller), no stacked buffer ahead of the `mclk` controller's
 clock gate, and SLVT clock gates and multiplexers in both controllers. That
@@ -57,8 +66,8 @@ skew and insertion are the own clock check's with sign-off's extraction.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Signed off | SIGNOFF PASS at every level and the project's scripts passing | yes: SIGNOFF PASS and all nine own checks pass | full-8, ff67e66 |
-| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending | full-8, ff67e66 |
+| Signed off | one `make signoff` rebuilds every level from a clean checkout to GDS, ECOs included, gives SIGNOFF PASS at every level, and the project's scripts pass | **no**: full-8 passes `signoff` and all nine own checks, but was not built by one `make signoff` from a clean checkout | full-8, ff67e66 |
+| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending (on full-8's hand-built layout) | full-8, ff67e66 |
 | Setup, SS, func and capture | 0 ps | +10.1 ps | full-8, ff67e66 |
 | Setup, SS, shift | 0 ps | +198 ps | full-8, ff67e66 |
 | Setup, TT and FF, every mode | 0 ps | +186 ps (TT), +259 ps (FF) | full-8, ff67e66 |
@@ -151,6 +160,10 @@ were built from that layout and compared with it
 
 Open:
 
+- Sign-off: no `make signoff` from a clean checkout has built the current
+  flow's layout. Full-8 passes `signoff` and the own checks, but was built
+  by hand from full-7's placed database with its routed ECO run twice, so
+  the design is not signed off.
 - Clock insertion meets 350 ps by 6.9 ps at the least (`mclk` in `func`
   and `capture` at SS, 343.1 ps). The `nclk` register tree keeps the wide
   nets that the tree builder gives it (on full-8 a BUFx12f with 16 leaf
