@@ -109,7 +109,9 @@ full-8   the same edits made by the tree       192 to 318   214 to 343
          stage                                 ps, routed   ps, routed
 ======== ===================================== ============ ============
 
-Run full-8 is the current layout (runs/full-8.rst). Its insertion meets
+Run full-9, the rebuild of full-8 by one ``make signoff`` from a clean
+checkout of commit 3c9a2ae, is the current and signed-off layout; every
+saved database of it equals full-8's (runs/full-9.rst). Its insertion meets
 350 ps in every mode: at most 343.1 ps (``mclk``, ``func`` and
 ``capture``) and 339.3 ps (``nclk``, ``shift``) at SS. Both skews meet 80
 ps (42.8 and 51.6 ps at SS). Full-6 with the routed ECO is the layout of
@@ -178,9 +180,10 @@ comments and compares the views with the layout (section 6.5). The figures
 of sections 6.1 to 6.3 and 6.5 are from one build of the layout of run
 full-5 (commit fe74817); the builds of run full-7 (commit 05fb3e4) and of
 its layout after the routed ECO of run eco-4 (commit 8ea29fd) and of run
-full-8 (commit ff67e66) passed every comparison for their own layouts
-(runs/full-7.rst, section 6, runs/eco-4.rst, section 5, and
-runs/full-8.rst, section 6), and section 6.4 is from the build of release
+full-8 (commit ff67e66) and of run full-9 (commit 3c9a2ae, in its clean
+clone) passed every comparison for their own layouts (runs/full-7.rst,
+section 6, runs/eco-4.rst, section 5, runs/full-8.rst, section 6, and
+runs/full-9.rst, section 4), and section 6.4 is from the build of release
 1.0.
 
 6.1 Views

@@ -56,6 +56,10 @@ full-8    eedbd1c  global route +22.0      -         +15.0    0        -     -  
 full-8    eedbd1c  detail route -          -         -        -        0     -            -
 full-8    9e01137  sign-off     +10.1      0         +7.2     -        0     15458        86565
 full-8    ff67e66  sign-off     +10.1      0         +7.2     -        0     15458        86565
+full-9    3c9a2ae  clock tree   +25.5      -         -271     -        -     -            -
+full-9    3c9a2ae  global route +22.0      -         +15.0    0        -     -            -
+full-9    3c9a2ae  detail route -          -         -        -        0     -            -
+full-9    3c9a2ae  sign-off     +10.1      0         +7.2     -        0     15458        86565
 ========= ======== ============ ========== ========= ======== ======== ===== ============ =========
 
 The full-1 rows after placement use the flow's own slack with propagated
@@ -117,6 +121,11 @@ first sign-off row is the eco variant of 9e01137 (SIGNOFF FAIL on one
 routing marker); the second is the routed ECO run again at ff67e66 on
 the same vt variant, from one ``make signoff SIGNOFF_FLAGS=--record``.
 
+The full-9 rows (runs/full-9.rst) follow the full-6 rules. They are one
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 3c9a2ae with an
+empty build folder, which rebuilt every stage to the routed ECO and signed
+off its result; every saved database equals full-8's.
+
 The trial-1 netlist was synthesized from the RTL of the mclk core shortly
 before its commit, so its count differs slightly from a synthesis of that
 commit. The records below give the detail.
@@ -155,3 +164,5 @@ commit. The records below give the detail.
   tree-buffer twins tried and dropped at global route; one routing marker of the ECO mended
   by a second ECO run; insertion at most 343.1 ps; passes ``signoff``, not signed off (built
   by hand from full-7's placement, not by one ``make signoff`` from a clean checkout)
+* full-9.rst : ``make signoff`` from a clean checkout of 3c9a2ae, every stage rebuilt to the
+  routed ECO, every saved database equal to full-8's; SIGNOFF PASS and all own checks, signed off

@@ -9,38 +9,37 @@ encoded per beat; read data is corrected, buffered and returned as 256-bit
 flits. The block is hardened flat in ASAP7 with ten two-clock register files
 and is timed in three modes: `func`, `shift` and `capture`.
 
-<img src="runs/img/full8_final.png" width="900" alt="dmc layout of run full-8, cells by kind">
+<img src="runs/img/full8_final.png" width="900" alt="dmc layout of runs full-8 and full-9, cells by kind">
 
-The picture shows the cells of the current layout (run full-8) by kind: register files in black with their names, scan flops
+The picture shows the cells of the current layout (runs full-8 and full-9, which are equal) by kind: register files in black with their names, scan flops
 dark blue, logic light blue, buffers green, plain flops and clock gates
 red, the two clock controllers ringed in magenta (`nclk`'s west of the
 read-request payload macros, `mclk`'s east of the centre), and the pins in
 orange on the west (mesh), east (DFI) and north (scan and test) edges
 (`make -f flow.mk final-image`).
 
-The current layout (run full-8: RTL of commit 8d2b025 with its four port
+The current layout (run full-9: RTL of commit 8d2b025 with its four port
 repairs, the clock tree stage of commit eedbd1c onwards and the routed ECO
-of commit ff67e66) passes the `signoff` command, but it is **not signed
-off**. The requirements count the design as signed off when one `make
-signoff` has rebuilt every level from a clean checkout to GDS, ECOs
-included, and that run gives SIGNOFF PASS with the project's scripts
-passing. Full-8 was not built that way: its clock tree stage was started on
-full-7's placed database, which was still in the build folder (the inputs
-of synthesis, floorplan and placement are unchanged since 5f9a152), its
-routed ECO was run a second time after a failed sign-off, and `make
-signoff` then had only the sign-off left to run. That run, `make signoff
-SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in `func`, `shift` and
-`capture` at SS, TT and FF with 28 checks passed and signoff/pending empty
-(setup +10.1 ps at SS, hold +7.2 ps at FF, worst slew 0.2857 ns against
-0.32, worst clock slew 52.6 ps against 60, DRC, LVS, equivalence, gate
-simulation, crossings and static IR drop of 1.93% on the worst rail among
-them), and all nine of the project's own checks passed, the clock check
-among them: insertion at most 343.1 ps (`mclk`, `func` and `capture`) and
-339.3 ps (`nclk`, `shift`) at SS against the requirements' 350 ps, skew
-42.8 and 51.6 ps against 80 ps (runs/full-8.rst). The routed ECO reads
-flow/eco_reroute.txt, which names two nets of full-8's layout; whether a
-clean build reaches SIGNOFF PASS with it is what the clean run shows.
-The clock tree stage (flow/clock_top.tcl) now builds the trunk parts that run eco-4 had mended in its routed ECO: a port buffer
+of commit ff67e66) is **signed off**. One `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit 3c9a2ae, with an
+empty build folder, rebuilt every stage to GDS, the threshold-voltage swap
+and the routed ECO included, in 14,465 s; it gave SIGNOFF PASS in `func`,
+`shift` and `capture` at SS, TT and FF with 27 checks passed and
+signoff/pending empty, and all nine of the project's own checks passed.
+The lock check was not applicable in that run, because the clone's folder
+did not have the locked limits beside it; the same command run again in
+the clone with them beside it, nothing left to build, gave SIGNOFF PASS
+with 28 checks passed, the lock among them, and the nine own checks
+passing. The figures: setup +10.1 ps at SS, hold +7.2 ps at FF, worst slew
+0.2857 ns against 0.32, worst clock slew 52.6 ps against 60, DRC, LVS,
+equivalence, gate simulation, crossings and static IR drop of 1.93% on the
+worst rail among the checks; clock insertion at most 343.1 ps (`mclk`,
+`func` and `capture`) and 339.3 ps (`nclk`, `shift`) at SS against the
+requirements' 350 ps, skew 42.8 and 51.6 ps against 80 ps. Every saved
+database of that build, from placement to the routed ECO, equals the one of
+run full-8, which had been built by hand from full-7's placed database
+(runs/full-9.rst). Commits after 3c9a2ae change only documents and run
+records. The clock tree stage (flow/clock_top.tcl) now builds the trunk parts that run eco-4 had mended in its routed ECO: a port buffer
 of its own for each repeater chain that parts early (`scan_clk`'s chain to
 the `nclk` controller), no stacked buffer ahead of the `mclk` controller's
 clock gate, and SLVT clock gates and multiplexers in both controllers. That
@@ -66,35 +65,35 @@ skew and insertion are the own clock check's with sign-off's extraction.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Signed off | one `make signoff` rebuilds every level from a clean checkout to GDS, ECOs included, gives SIGNOFF PASS at every level, and the project's scripts pass | **no**: full-8 passes `signoff` and all nine own checks, but was not built by one `make signoff` from a clean checkout | full-8, ff67e66 |
-| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, nothing pending (on full-8's hand-built layout) | full-8, ff67e66 |
-| Setup, SS, func and capture | 0 ps | +10.1 ps | full-8, ff67e66 |
-| Setup, SS, shift | 0 ps | +198 ps | full-8, ff67e66 |
-| Setup, TT and FF, every mode | 0 ps | +186 ps (TT), +259 ps (FF) | full-8, ff67e66 |
-| Hold, every mode | 0 ps | +20.7 (SS), +12.6 (TT), +7.2 ps (FF) | full-8, ff67e66 |
-| Slew | 0.32 ns | no pin over (worst 0.2857 ns SS, 0.2781 ns FF) | full-8, ff67e66 |
-| Clock slew | 60 ps | no pin over (worst 52.6 ps at TT) | full-8, ff67e66 |
-| Router violations, DRC, LVS | none | 0, 0, pass (the first ECO run of full-8 left one corner spacing marker, section 4 of runs/full-8.rst) | full-8, ff67e66 |
-| IR drop, static | 3% per rail | 1.18% VDD, 1.93% VSS | full-8, ff67e66 |
-| Power on the workload | - | 74.0 mW (31.5 mW in the register files, 3.0 mW each as specified) | full-8, ff67e66 |
-| Shift port budgets | from each domain's mean clock arrival | pass | full-8, ff67e66 |
-| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-8, ff67e66, scan check |
-| Skew, macro clock pins included | at most 80 ps per domain | nclk 42.8 ps, mclk 51.6 ps (SS, every mode); 36.7 and 39.8 ps (FF) | full-8, ff67e66, clock check |
-| Insertion through each controller | at most 350 ps | met: mclk 343.1 ps (func, capture), 328.0 ps (shift); nclk 317.5 ps (func, capture), 339.3 ps (shift); at SS; FF at most 236.8 ps (eco-4, with the trunk edits in its routed ECO: 346.4 and 337.6 ps) | full-8, ff67e66, clock check |
-| Scan-enable slew | within 10% of 0.32 ns at every corner | no pin of any kind over 0.2857 ns (SS) or 0.2781 ns (FF); the scan-enable tree of flow/scan_enable.tcl and the routed ECO's 10% margin | full-8, ff67e66 |
-| Cells | about 50,000 in the first estimate, corrected to about 84,000 at 48 entries (doc/spec.rst, section 10.5); locked ceiling 100,000, checked at 1.5 times | 86,565 at synthesis (78,921 logic cells) | full-8, ff67e66 |
-| Utilization | 52% after routing | 52.5% | full-8, ff67e66, layout check |
-| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | full-8, ff67e66, layout check |
-| SLVT share | at most 25% of cells | 14.8% of 103,066 cells | full-8, ff67e66, layout check |
-| Peak throughput | 2.0 mclk per line | 2.0 | full-8, ff67e66 |
-| Bench runs | all pass | 12 of 12, with the parts `encoding`, `starve`, `count` and `zero` of the port repairs | full-8, ff67e66 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the other two listed as equivalent (doc/testbench.rst) | full-8, ff67e66 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | full-8, ff67e66 |
-| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-8, ff67e66 |
-| `make signoff` from an empty build folder | every result rebuilt, one command | not repeated for full-8: the flow from the clock trees on full-7's placed database (unchanged inputs), the routed ECO run again at ff67e66 on its vt variant, then `make signoff` with nothing else to build (the sign-off run 40 min 40 s beside `make views` and a CI rehearsal) | full-8, ff67e66 |
+| Signed off | one `make signoff` rebuilds every level from a clean checkout to GDS, ECOs included, gives SIGNOFF PASS at every level, and the project's scripts pass | yes: one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, SIGNOFF PASS (lock not applicable in its folder; passed in the same command run again with the locked limits beside it) and all nine own checks pass | full-9, 3c9a2ae |
+| Sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed with the lock, nothing pending | full-9, 3c9a2ae |
+| Setup, SS, func and capture | 0 ps | +10.1 ps | full-9, 3c9a2ae |
+| Setup, SS, shift | 0 ps | +198 ps | full-9, 3c9a2ae |
+| Setup, TT and FF, every mode | 0 ps | +186 ps (TT), +259 ps (FF) | full-9, 3c9a2ae |
+| Hold, every mode | 0 ps | +20.7 (SS), +12.6 (TT), +7.2 ps (FF) | full-9, 3c9a2ae |
+| Slew | 0.32 ns | no pin over (worst 0.2857 ns SS, 0.2781 ns FF) | full-9, 3c9a2ae |
+| Clock slew | 60 ps | no pin over (worst 52.6 ps at TT) | full-9, 3c9a2ae |
+| Router violations, DRC, LVS | none | 0, 0, pass (the first ECO run of full-8, before flow/eco_reroute.txt, left one corner spacing marker, section 4 of runs/full-8.rst) | full-9, 3c9a2ae |
+| IR drop, static | 3% per rail | 1.18% VDD, 1.93% VSS | full-9, 3c9a2ae |
+| Power on the workload | - | 74.0 mW (31.5 mW in the register files, 3.0 mW each as specified) | full-9, 3c9a2ae |
+| Shift port budgets | from each domain's mean clock arrival | pass | full-9, 3c9a2ae |
+| Scan shift through every chain | all 32 chains | 32 of 32 on the routed netlist | full-9, 3c9a2ae, scan check |
+| Skew, macro clock pins included | at most 80 ps per domain | nclk 42.8 ps, mclk 51.6 ps (SS, every mode); 36.7 and 39.8 ps (FF) | full-9, 3c9a2ae, clock check |
+| Insertion through each controller | at most 350 ps | met: mclk 343.1 ps (func, capture), 328.0 ps (shift); nclk 317.5 ps (func, capture), 339.3 ps (shift); at SS; FF at most 236.8 ps (eco-4, with the trunk edits in its routed ECO: 346.4 and 337.6 ps) | full-9, 3c9a2ae, clock check |
+| Scan-enable slew | within 10% of 0.32 ns at every corner | no pin of any kind over 0.2857 ns (SS) or 0.2781 ns (FF); the scan-enable tree of flow/scan_enable.tcl and the routed ECO's 10% margin | full-9, 3c9a2ae |
+| Cells | about 50,000 in the first estimate, corrected to about 84,000 at 48 entries (doc/spec.rst, section 10.5); locked ceiling 100,000, checked at 1.5 times | 86,565 at synthesis (78,921 logic cells) | full-9, 3c9a2ae |
+| Utilization | 52% after routing | 52.5% | full-9, 3c9a2ae, layout check |
+| Outline | about 1.5:1, long side west-east | 233.28 x 156.87 um (1.487:1) | full-9, 3c9a2ae, layout check |
+| SLVT share | at most 25% of cells | 14.8% of 103,066 cells | full-9, 3c9a2ae, layout check |
+| Peak throughput | 2.0 mclk per line | 2.0 | full-9, 3c9a2ae |
+| Bench runs | all pass | 12 of 12, with the parts `encoding`, `starve`, `count` and `zero` of the port repairs | full-9, 3c9a2ae |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the other two listed as equivalent (doc/testbench.rst) | full-9, 3c9a2ae |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | full-9, 3c9a2ae |
+| Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-9, 3c9a2ae |
+| `make signoff` from an empty build folder | every result rebuilt, one command | yes: 14,465 s (4 h 1 min) from a clean clone, detailed routing 2:03:20 of it; every saved database equal to full-8's | full-9, 3c9a2ae |
 | CI from a clean checkout | aims at 20 min | **missed**: 1,402 s (23.4 min) on 9e01137 with full-8's final report, vt and routed ECO stages beside it; 2,210 s on ff67e66 with full-8's sign-off and views beside it; 1,273 s (21.2 min) on 358eeef with nothing else running; the flow to placement alone takes about 21 min (synthesis 4.7, floorplan with its timing repair 7.1, placement 9.2, on 1be1725) | rehearsals of ff67e66, 9e01137 and 358eeef |
-| Hand-off views | GDS, LEF, netlists, SPEF, Liberty, SDC from the Makefile | built by `make views` in 68 min beside the sign-off run; pins, instances, extraction and a DFI clock-to-output equal to the layout; stand-alone SDC per mode with port timing equal to the mode's own, 44 of 44 exceptions with a reason | full-8, ff67e66 |
-| Routed ECO stage | finishes on the routed layout | eco.tcl 923 s, router 0 violations in one attempt; 13 buffers added for slew, 18 nets routed again, the two of flow/eco_reroute.txt among them | full-8, ff67e66 |
+| Hand-off views | GDS, LEF, netlists, SPEF, Liberty, SDC from the Makefile | built by `make views` in the clean clone in 2,680 s beside its sign-off; pins, instances, extraction and a DFI clock-to-output equal to the layout; stand-alone SDC per mode with port timing equal to the mode's own, 44 of 44 exceptions with a reason | full-9, 3c9a2ae |
+| Routed ECO stage | finishes on the routed layout | eco.tcl 675 s, router 0 violations in one attempt; 13 buffers added for slew, 18 nets routed again, the two of flow/eco_reroute.txt among them | full-9, 3c9a2ae |
 
 The first full pass (run full-1, the frozen RTL) is recorded in
 runs/full-1.rst; runs/full-2.rst compares the two, and runs/full-3.rst
@@ -108,8 +107,9 @@ the routed ECO on full-6 (runs eco-2 and eco-3), runs/release-1.0.rst
 release 1.0 built from a fresh clone, runs/full-7.rst the layout and
 sign-off of the RTL with the port repairs, runs/eco-4.rst where
 full-7's clock insertion went and the clock edits of the routed ECO that
-brought it under 350 ps, and runs/full-8.rst the layout with those edits
-made by the clock tree stage.
+brought it under 350 ps, runs/full-8.rst the layout with those edits
+made by the clock tree stage, and runs/full-9.rst its rebuild and sign-off
+by one `make signoff` from a clean checkout.
 
 Sign-off figures are written by `signoff run --record` into
 runs/signoff.csv, which the `record` check compares against.
@@ -151,8 +151,8 @@ bars), the four-state and clock-controller simulations, the constraints of
 the three modes, the crossing list, the flow to GDS with scan insertion,
 clock trees, hold repair, the DFI input delay chains, detailed routing,
 fill, the threshold-voltage swap and the routed ECO on the routed layout,
-and the whole `signoff` run, which passes on full-8 (SIGNOFF PASS, nothing
-pending), the clock insertion and skew targets among the own checks. The hand-off views (`make views`: GDS, LEF, netlists with
+and the whole `signoff` run, which passes on full-9 (SIGNOFF PASS, nothing
+pending, the layout rebuilt by one `make signoff` from a clean checkout), the clock insertion and skew targets among the own checks. The hand-off views (`make views`: GDS, LEF, netlists with
 and without supply pins, SPEF and Liberty models at SS, TT and FF in each
 mode, each model in a session of its own, and one stand-alone SDC per mode)
 were built from that layout and compared with it
@@ -160,10 +160,6 @@ were built from that layout and compared with it
 
 Open:
 
-- Sign-off: no `make signoff` from a clean checkout has built the current
-  flow's layout. Full-8 passes `signoff` and the own checks, but was built
-  by hand from full-7's placed database with its routed ECO run twice, so
-  the design is not signed off.
 - Clock insertion meets 350 ps by 6.9 ps at the least (`mclk` in `func`
   and `capture` at SS, 343.1 ps). The `nclk` register tree keeps the wide
   nets that the tree builder gives it (on full-8 a BUFx12f with 16 leaf
@@ -188,9 +184,9 @@ Open:
   (section 6.4).
 - Routing is repeatable only at a fixed thread count: full-5 repeated
   full-4 exactly at 8 threads (12 for detailed routing). Other thread
-  counts or tool versions can land on other paths near the limits. Runs
-  full-7 and full-8 have not been repeated from a fresh clone (full-8
-  started from full-7's placed database, whose inputs are unchanged).
+  counts or tool versions can land on other paths near the limits. Full-9
+  repeated full-8 exactly from a clean clone on this machine; full-7 has
+  not been repeated.
 - A write's class count ends on its free record only while fewer than 16
   completions wait for response credits (dmc interface, section 3).
 - A configuration write of an mclk-side register answered within about
