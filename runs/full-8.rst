@@ -224,6 +224,8 @@ placement estimate, did not reach the one that matters
 made the route slower. The ``mclk`` clock-gate tree still lies behind the
 builder's balancing buffer delaybuf_10_mclk_occ. The layout was built from
 full-7's placed database, whose inputs are unchanged, not from a fresh
-clone. flow/eco_reroute.txt names two nets of this layout; the router's
+clone, and so it was not signed off; run full-9 rebuilt it by one ``make
+signoff`` from a clean checkout of 3c9a2ae, with every saved database
+equal to this run's, and signed it off (runs/full-9.rst). flow/eco_reroute.txt names two nets of this layout; the router's
 blind spot for held wires is not mended in general, and another layout
 can meet it elsewhere.
