@@ -89,7 +89,8 @@ config         configuration packets and register reset values, timing writes
 workload       sustained workload, ``FIGURE peak_mclk_per_line``, worst latency
                against the age limit
 age            precharges forced around column commands (``close``), aged
-               pairs (``pair``)
+               pairs (``pair``), an entry aged under hits of its own queue to
+               its bank (``hits``, section 2.10)
 restart        ``mrst_n`` after a write at write latency 14 (``write``), inside
                tWR and tRFC (``recovery``), registers kept (``registers``)
 ============== ================================================================
@@ -101,7 +102,10 @@ With the parts of sections 2.5 to 2.8 the twelve runs simulate 393 us on
 the RTL of commit 8d2b025, against 390 us for the bench before them. Built
 as the sign-off command builds them, they took 12.3 s of CPU time against
 11.9 s, each the least of three runs alternated on one machine (Verilator
-5.046).
+5.046). With the ``hits`` part of section 2.10 the twelve runs simulate
+409 us, 62 us of them in the age run, and took 20.1 s of simulation in all
+in run bench-t3, which ran the bench beside the other checks of its
+command.
 
 2.2 Shift and capture
 ---------------------
@@ -310,6 +314,47 @@ zero       stops at 40 errors, and on the CA   41 of 41 within 186 ns, 4 of
            within 3 us
 ========== =================================== ==============================
 
+2.10 Aged entry under hits of its own queue
+-------------------------------------------
+
+The ``hits`` part of the age run checks the age count of 'dmc
+specification', section 3.5, in the one case where nothing but that count
+can close a row. A request opens a row of a bank, four hits to that row
+follow, and then a request of the same kind to another row of the bank.
+The mesh stop then sends more hits to the open row whenever fewer than 16
+requests are open and fewer than four wait to be sent. A hit of the current
+mode is always waiting, so the row pick may not close the bank for the
+other request (section 3.4) until that request has been the oldest of its
+queue for the age limit; its count must go on while the younger hits
+issue. The request is sent after a REF, so that no refresh closes the bank
+within the bound, and the hits go on until it is answered or until 600 ns
+past the bound. The part fails a request answered
+
+* after the served bound of section 2.6 for its age limit, or
+* before its age limit has passed, which would mean that the row was closed
+  under waiting hits (or that the hits did not hold it and the case did
+  not test the count).
+
+Four trials are made, a read and a write at age limits of 40 and 300
+cycles. The watermarks are 1 (high) and 0 (low), so that write mode holds
+while writes wait. Run bench-t3 printed the figures below; seeds 2 to 5 of
+the part alone gave the same to within 4 ns.
+
+============ ============ ============ ============ =======================
+Entry, age   Answered     Least        Bound        Younger hits answered
+limit        after                                  before it
+============ ============ ============ ============ =======================
+read, 40     136 ns       44 ns        615 ns       7
+read, 300    421 ns       333 ns       904 ns       50
+write, 40    154 ns       44 ns        615 ns       7
+write, 300   440 ns       333 ns       904 ns       50
+============ ============ ============ ============ =======================
+
+Section 4 lists the two local copies of the RTL that fail the part. The
+lower bound at an age limit of 40 is close to the time the bank needs to
+close and open, so it would not see an entry that ages at once; the trials
+at 300 do.
+
 3 Models in the bench
 =====================
 
@@ -398,6 +443,19 @@ capture pulses                  the bench's controller model    ``mesh outputs
                                                                 were not
                                                                 capture
                                                                 pulses``
+entry aged under hits of its    local copy of the RTL whose age 4 of 4 trials
+own queue, bound (``hits``,     count restarts at every column  fail: answered
+section 2.10)                   command of its queue            after 1,352,
+                                (``dmc_queue.v``, the restart   1,644, 1,373
+                                condition with ``col_fire |``   and 1,666 ns,
+                                in place of ``col_fire &``)     bounds 615 and
+                                                                904 ns
+entry aged under hits of its    local copy of the RTL whose     2 of 4 trials
+own queue, least wait           oldest entry is aged at once    fail: answered
+(``hits``)                      (``age_reached`` tied to 1)     after 97 and
+                                                                113 ns at age
+                                                                limit 300,
+                                                                least 333 ns
 =============================== =============================== ==============
 
 5 Mutants
@@ -428,27 +486,33 @@ of ``push_line``
 
 The mutants and coverage checks of ``signoff run signoff/dmc.toml --only
 lock,design,bench,mutants,coverage --out build/signoff/bench-t2`` on the bench
-of this document gave the figures below, against those of run full. Run
-bench-t1, before the ``+part`` selections of the reset_nclk and config runs
-were added, gave the same counts.
+of this document before its ``hits`` part gave the figures below, against
+those of run full. Run bench-t1, before the ``+part`` selections of the
+reset_nclk and config runs were added, gave the same counts. Run bench-t3
+is the same command (``--out build/signoff/bench-t3``, sign-off 1.6d) on the
+bench with the ``hits`` part. It leaves the same two survivors, 6 and 94,
+and its coverage counts 961 lines and 452 branches where bench-t2 counted
+949 and 448. Its simulation time is the sum of the twelve runs' wall times
+while the other checks of the command ran beside them.
 
-=================================== ================= =================
-Figure                              full              bench-t2
-=================================== ================= =================
-mutants caught, all modules         27 of 30 (90.0%)  29 of 30 (96.7%)
-mutants caught, control             19 of 20 (95.0%), 19 of 20 (95.0%)
+=================================== ================= ================= =================
+Figure                              full              bench-t2          bench-t3
+=================================== ================= ================= =================
+mutants caught, all modules         27 of 30 (90.0%)  29 of 30 (96.7%)  29 of 30 (96.7%)
+mutants caught, control             19 of 20 (95.0%), 19 of 20 (95.0%)  19 of 20 (95.0%)
                                     106 set aside
-lines covered                       942 of 949        947 of 949
-                                    (99.26%)          (99.79%)
-branches covered                    444 of 448        446 of 448
-                                    (99.11%)          (99.55%)
-RTL simulation, all runs            13.6 s            19.1 s
-=================================== ================= =================
+lines covered                       942 of 949        947 of 949        959 of 961
+                                    (99.26%)          (99.79%)          (99.79%)
+branches covered                    444 of 448        446 of 448        450 of 452
+                                    (99.11%)          (99.55%)          (99.56%)
+RTL simulation, all runs            13.6 s            19.1 s            20.1 s
+=================================== ================= ================= =================
 
 Mutant 106 (``u_nclk_occ`` capture start inverted), which run full set aside
 because it shows only when a clock gate's test pin rises, is now caught by
 the capture step. The lines and branches still not reached are
-``dmc_admit.v:157`` (the default of the handshake state case) and
+``dmc_admit.v:157`` (the default of the handshake state case, with its
+assignment on line 158, which run bench-t3 lists as a line of its own) and
 ``dmc_egress.v:189`` (the implicit else that holds ``line_pending`` while the
 line FIFO is full, which a read that starts only with room in that FIFO
 never meets).

@@ -135,4 +135,5 @@ input of synthesis, placement or routing, another thread count or another
 tool version can give a layout where the router's blind spot for held
 wires (runs/full-8.rst, section 4) falls on other nets, and the routed ECO
 does not yet find such a case itself. Commits after 3c9a2ae change only
-documents and run records.
+documents, run records and the bench (the ``hits`` part of the age run,
+runs/bench-t3.rst), which no stage of the layout reads.

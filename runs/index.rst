@@ -166,3 +166,6 @@ commit. The records below give the detail.
   by hand from full-7's placement, not by one ``make signoff`` from a clean checkout)
 * full-9.rst : ``make signoff`` from a clean checkout of 3c9a2ae, every stage rebuilt to the
   routed ECO, every saved database equal to full-8's; SIGNOFF PASS and all own checks, signed off
+* bench-t3.rst : the bench with an entry aged under hits of its own queue (``hits`` part of the
+  age run); bench, coverage and mutants pass, and a copy of the RTL whose age count restarts at
+  every column command fails it

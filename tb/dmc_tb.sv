@@ -1,7 +1,7 @@
 // =============================================================================
 // dmc_tb.sv : self-checking top-level testbench of dmc
 // Usage: +test=reset_nclk|reset_mclk|chains|caps|ecc|order|refresh|busy|config|workload|age|restart
-//        [+part=close|pair|write|recovery|registers (age, restart)|scan|refresh (refresh)|encoding|hold (order)
+//        [+part=close|pair|hits|write|recovery|registers (age, restart)|scan|refresh (refresh)|encoding|hold (order)
 //        |stale (reset_nclk)|pair (config)|starve|zero (caps)|count (busy)]
 //        [+negative=timing (config)] [+seed=N] [+mclk_ns=1.111] [+verbose=1]
 // =============================================================================
@@ -3581,7 +3581,8 @@ module dmc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // age: precharges forced in every cycle around a column command, aged pairs
+  // age: precharges forced in every cycle around a column command, aged pairs,
+  // an entry aged under hits of its own queue
   // ---------------------------------------------------------------------------
 
   string part = "";
@@ -3734,6 +3735,69 @@ module dmc_tb;
   int  aged_limit = 8;
   real worst_aged = 0.0;
 
+  // An entry to another row of a bank whose open row a stream of hits from
+  // the entry's own queue keeps issuable ('dmc specification', sections 3.4
+  // and 3.5). Only the age limit closes the row for it, and its count runs
+  // from the cycle it became the oldest of its queue while younger entries of
+  // that queue issue. It must therefore wait at least its age limit and be
+  // answered within the served bound of 'dmc interface', section 4, while the
+  // hits go on. The entry follows a REF, so no refresh closes the bank for it
+  // within the bound. The hits are fed until the entry is answered or until
+  // 600 ns past the bound.
+  task automatic aged_under_own_hits(int op, int bank, int row, int age_limit);
+    int     conflict, n, hits_after, waited;
+    int     stream [$];
+    real    bound_ns, floor_ns, waited_ns;
+    string  what;
+    what = $sformatf("%0s to row %0d of bank %0d under hits of its queue to row %0d, age limit %0d",
+                     op == OP_READ ? "read" : "write", row + 1, bank, row, age_limit);
+    // high watermark 1 and low watermark 0 keep write mode while writes wait
+    set_register(REG_WATERMARK, {4'd0, 12'(age_limit), 8'd0, 8'd1});
+    begin
+      int refs;
+      refs = u_ddr.refreshes;
+      for (waited = 0; u_ddr.refreshes == refs && waited < 10000; waited++)
+        cycles(1);
+      if (u_ddr.refreshes == refs) begin
+        fail($sformatf("%0s: no REF within 10000 cycles", what));
+        return;
+      end
+    end
+    wait_answer(enqueue(op, 0, bank_line(bank, row, 127), 0, -1), "request that opens the row of the hits");
+    for (n = 0; n < 4; n++)
+      stream.push_back(enqueue(op, n % 4, bank_line(bank, row, n), n % 4, -1));
+    conflict = enqueue(op, 0, bank_line(bank, row + 1, 0), 0, -1);
+    bound_ns = served_bound_ns(age_limit);
+    floor_ns = real'(age_limit) * mclk_ns;
+    for (waited = 0; rq_state[conflict] <= ST_SENT && waited < 20000 &&
+                     (rq_sent[conflict] == 0 || real'(ncycle - rq_sent[conflict]) * nclk_ns < bound_ns + 600.0);
+         waited++) begin
+      if (open_count < 16 && req_fifo.size() + arrivals.size() < 4) begin
+        stream.push_back(enqueue(op, n % 4, bank_line(bank, row, n % 127), n % 4, -1));
+        n++;
+      end
+      cycles(1);
+    end
+    wait_idle({what, ", hits and entry"});
+    if (rq_state[conflict] != ST_DONE) begin
+      fail($sformatf("%0s: entry not answered", what));
+      return;
+    end
+    waited_ns  = real'(rq_answer[conflict] - rq_sent[conflict]) * nclk_ns;
+    hits_after = 0;
+    foreach (stream[k])
+      if (rq_state[stream[k]] == ST_DONE && rq_sent[stream[k]] > rq_sent[conflict] &&
+          rq_answer[stream[k]] < rq_answer[conflict])
+        hits_after++;
+    $display("%0s: answered after %.0f ns (at least %.0f, bound %.0f ns), %0d younger hits answered before it, %0d hits in all",
+             what, waited_ns, floor_ns, bound_ns, hits_after, n);
+    if (waited_ns > bound_ns)
+      fail($sformatf("%0s: answered after %.0f ns, bound %.0f ns", what, waited_ns, bound_ns));
+    if (waited_ns < floor_ns)
+      fail($sformatf("%0s: answered after %.0f ns, before its age limit of %.0f ns, so the hits did not hold the row",
+                     what, waited_ns, floor_ns));
+  endtask
+
   task automatic test_age();
     power_on();
     u_ddr.livelock_limit = 4;
@@ -3769,6 +3833,16 @@ module dmc_tb;
       set_register(REG_WATERMARK, RESET_WATERMARK);
       set_register(REG_TIMING0, RESET_TIMING0);
       case_end("aged pair");
+    end
+    if (wanted("hits")) begin
+      case_begin();
+      note("an entry aged under hits of its own queue to its bank");
+      aged_under_own_hits(OP_READ, 6, 3600, 40);
+      aged_under_own_hits(OP_READ, 23, 3610, 300);
+      aged_under_own_hits(OP_WRITE, 14, 3620, 40);
+      aged_under_own_hits(OP_WRITE, 29, 3630, 300);
+      set_register(REG_WATERMARK, RESET_WATERMARK);
+      case_end("aged under own hits");
     end
     final_checks(1);
   endtask

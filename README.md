@@ -38,8 +38,12 @@ worst rail among the checks; clock insertion at most 343.1 ps (`mclk`,
 requirements' 350 ps, skew 42.8 and 51.6 ps against 80 ps. Every saved
 database of that build, from placement to the routed ECO, equals the one of
 run full-8, which had been built by hand from full-7's placed database
-(runs/full-9.rst). Commits after 3c9a2ae change only documents and run
-records. The clock tree stage (flow/clock_top.tcl) now builds the trunk parts that run eco-4 had mended in its routed ECO: a port buffer
+(runs/full-9.rst). Commits after 3c9a2ae change only documents, run
+records and the bench, which no stage of the layout reads: the bench
+gained the `hits` part of its `age` run (doc/testbench.rst, section 2.10).
+Sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks
+passed on that bench in run bench-t3 (runs/bench-t3.rst); the whole
+sign-off has not been run on it. The clock tree stage (flow/clock_top.tcl) now builds the trunk parts that run eco-4 had mended in its routed ECO: a port buffer
 of its own for each repeater chain that parts early (`scan_clk`'s chain to
 the `nclk` controller), no stacked buffer ahead of the `mclk` controller's
 clock gate, and SLVT clock gates and multiplexers in both controllers. That
