@@ -95,7 +95,7 @@ skew and insertion are the own clock check's with sign-off's extraction.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | full-9, 3c9a2ae |
 | Crossings | every crossing listed and of its scheme | 9 of 9 on the final netlist | full-9, 3c9a2ae |
 | `make signoff` from an empty build folder | every result rebuilt, one command | yes: 14,465 s (4 h 1 min) from a clean clone, detailed routing 2:03:20 of it; every saved database equal to full-8's | full-9, 3c9a2ae |
-| CI from a clean checkout | aims at 20 min | **missed**: 1,236 s (20.6 min) on bb0f259 with nothing else running; 1,402 s (23.4 min) on 9e01137 with full-8's final report, vt and routed ECO stages beside it; 2,210 s on ff67e66 with full-8's sign-off and views beside it; 1,273 s (21.2 min) on 358eeef with nothing else running; the flow to placement alone takes about 21 min (synthesis 4.7, floorplan with its timing repair 7.1, placement 9.2, on 1be1725) | rehearsals of bb0f259, ff67e66, 9e01137 and 358eeef |
+| CI from a clean checkout | aims at 20 min | **missed**: 1,741 s (29.0 min) on e83c571 with nothing else running, on another machine of the same kind, where synthesis took 6.6 min, the floorplan stages 7.8 and placement 10.9; 1,236 s (20.6 min) on bb0f259 with nothing else running; 1,402 s (23.4 min) on 9e01137 with full-8's final report, vt and routed ECO stages beside it; 2,210 s on ff67e66 with full-8's sign-off and views beside it; 1,273 s (21.2 min) on 358eeef with nothing else running; the flow to placement alone takes about 21 min (synthesis 4.7, floorplan with its timing repair 7.1, placement 9.2, on 1be1725) | rehearsals of e83c571, bb0f259, ff67e66, 9e01137 and 358eeef |
 | Hand-off views | GDS, LEF, netlists, SPEF, Liberty, SDC from the Makefile | built by `make views` in the clean clone in 2,680 s beside its sign-off; pins, instances, extraction and a DFI clock-to-output equal to the layout; stand-alone SDC per mode with port timing equal to the mode's own, 44 of 44 exceptions with a reason | full-9, 3c9a2ae |
 | Routed ECO stage | finishes on the routed layout | eco.tcl 675 s, router 0 violations in one attempt; 13 buffers added for slew, 18 nets routed again, the two of flow/eco_reroute.txt among them | full-9, 3c9a2ae |
 
